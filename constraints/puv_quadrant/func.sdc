@@ -1,0 +1,11 @@
+# puv_quadrant, functional mode
+
+# mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# core_clk
+create_clock -name core_clk -period 8.3167 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+source constraints/puv_quadrant/ports.sdc

@@ -1,0 +1,73 @@
+{
+  "top": "puv_quadrant",
+  "files": [
+    "rtl/puv_pair_pkg.sv",
+    "rtl/puv_bist_pkg.sv",
+    "rtl/puv_clock_gate.sv",
+    "rtl/puv_sync.sv",
+    "rtl/puv_reset_sync.sv",
+    "rtl/puv_sram.sv",
+    "rtl/link_rx.sv",
+    "rtl/align_bank.sv",
+    "rtl/bist_slice.sv",
+    "rtl/hit_buffer.sv",
+    "rtl/mask_unit.sv",
+    "rtl/coinc_matrix.sv",
+    "rtl/puv_quadrant.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "puv_tb",
+    "files": [
+      "rtl/xing_seq.sv",
+      "rtl/hist_sum.sv",
+      "rtl/peak_find.sv",
+      "rtl/veto_out.sv",
+      "rtl/reg_if.sv",
+      "rtl/mbist_ctrl.sv",
+      "rtl/puv_top.sv",
+      "tb/puv_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "model/pair_table_w16.txt"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_quad0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/puv_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/puv_quadrant/config.mk",
+    "sdc": [
+      "constraints/puv_quadrant_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

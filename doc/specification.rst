@@ -1,0 +1,411 @@
+Varna-PUV specification
+=======================
+
+Varna-PUV is the pile-up veto vertex processor of the Level-0 trigger ASIC. For every bunch
+crossing it takes the radial hit bitmaps of two backward silicon planes (A near, B far) in four
+quadrants, builds a histogram of the z positions of all A-B rays, finds the main vertex, removes
+the hits that made it, builds the histogram again and sets a veto when a second vertex is large
+enough. It runs on ``core_clk`` at 120.24 MHz (8.3167 ns), three core cycles per 40.08 MHz
+crossing, with every crossing filled, in IHP SG13G2.
+
+The block is hardened as two levels. ``puv_quadrant`` is one partition, hardened once and placed
+four times (``u_quad0`` to ``u_quad3``, west to east). ``puv_top`` holds the four quadrants and the
+band logic. Ports and registers are listed in the interface description; this document gives the
+function, the timing of the pipeline and the physical plan.
+
+Conventions
+-----------
+
+Cycle ``n`` is the ``core_clk`` period that begins with rising edge ``n``. A register loaded at
+edge ``n`` shows its new value during cycle ``n``. A port value driven during cycle ``n`` is
+sampled at edge ``n + 1``. Crossing IDs run from 0 to 3,563 and wrap at the orbit length of
+3,564, so ``next(x)`` is 0 for x = 3,563 and x + 1 otherwise, and all ID arithmetic below is
+modulo 3,564.
+
+Link format
+-----------
+
+Each quadrant receives an A link and a B link, each a 64-bit stream with a valid bit. A beat is
+taken in every cycle in which valid is 1. Gaps between beats are allowed anywhere. A crossing is
+sent as a header beat, followed by two bitmap beats when the crossing is filled. An empty
+crossing is a header alone. Without beam the links still send one empty header per crossing.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:48
+     - marker, always ``16'hB38F``
+   * - 47:13
+     - reserved, sent as 0 and ignored
+   * - 12
+     - filled
+   * - 11:0
+     - crossing ID, 0 to 3,563
+
+Bitmap beat 0 carries radial bins 0 to 63 (bit b is bin b), and beat 1 carries bins 64 to 127
+(bit b is bin 64 + b). A bitmap beat can hold any pattern, including the marker.
+
+Framing
+~~~~~~~
+
+``link_rx`` frames each link on its own. A beat is in *header position* when it is the first
+beat after a header of an empty crossing, the third beat after a header of a filled crossing,
+or any beat while the link is hunting.
+
+A beat in header position is a *good header* when bits 63:48 equal the marker and the ID is
+below 3,564. The receiver keeps a chain length, the number of good headers in a row in header
+positions, each with the ID ``next()`` of the one before. The chain length saturates at 3.
+
+* A good header whose ID is ``next()`` of the previous good header extends the chain.
+* A good header with any other ID starts a new chain of length 1 and, when the chain before it
+  was at least 1, counts a sequence error.
+* A beat in header position that is not a good header ends the chain (length 0, hunting) and,
+  when the chain was at least 1, counts a framing error. While hunting, beats without the marker
+  are dropped without a count.
+
+The link is *locked* while its chain length is 3. A single bitmap beat that happens to carry
+the marker during hunting cannot lock the link, because two more good headers with successive
+IDs must follow it in header positions.
+
+Each header's ID is adjusted by the link's programmed offset: ``adj = id + offset``, reduced by
+3,564 when the sum is 3,564 or more. Offsets are meant to be below 3,564. Larger values are
+reduced the same way, once, and the result is truncated to 12 bits.
+
+Alignment bank
+--------------
+
+Each link owns a bank of two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros (``u_ram0`` holds bits
+31:0 of each bitmap beat, ``u_ram1`` bits 63:32) and a 256-entry array of filled flags in flops.
+Crossing ``adj`` uses entry ``e = adj[7:0]``, and its beats are stored at macro addresses
+``{e, 1'b0}`` (beat 0) and ``{e, 1'b1}`` (beat 1). Port A writes and port B reads. ``A_DLY`` and
+``B_DLY`` are tied to 1 and the bit masks to all ones.
+
+The bank holds 256 crossings, but only 236 across the orbit wrap, so a crossing is accepted only
+when it is 1 to 235 crossings ahead of the crossing being read. With ``rd`` the quadrant's
+current ``rd_xing``, ``diff = (adj - rd) mod 3564`` classifies a crossing as
+
+* accepted for 1 <= diff <= 235,
+* early for 236 <= diff <= 1,781,
+* late for diff = 0 or diff >= 1,782.
+
+Writing a crossing follows the framing:
+
+1. A good header that extends the chain (length 2 or 3 after it) is checked against ``rd``.
+   Early and late crossings are counted and dropped. An accepted filled crossing has its two
+   bitmap beats written to the macros as they arrive. An accepted empty crossing writes nothing
+   yet.
+2. The crossing is committed when the next beat in header position is a good header that
+   extends the chain. Its flag is written (1 for filled, 0 for empty) if it is still 1 to 235
+   ahead of ``rd`` at that moment. Otherwise it is counted late and its flag is left alone.
+3. If the next beat in header position is not a good header, or breaks the chain, the pending
+   crossing is dropped. Only the framing or sequence error is counted.
+
+So a crossing reaches its flag only when the headers before and after it were good and in
+sequence, and a crossing whose framing is in doubt never does. A header with a corrupted ID
+breaks the chain, so its bitmap is never written over another crossing's entry.
+
+Reading a crossing clears its flag. A link's hits are zero whenever its flag is clear, because a
+macro keeps its last output when it is not enabled. Macro read enables are asserted only when
+the flag is set, and macro write enables only for accepted filled crossings. A read can meet a
+write of the same entry only when the crossing being written arrived too late. That crossing's
+flag is still clear, so its hits read as zero, and it is counted late at its commit.
+
+``rd_clear`` clears every flag of both links. The top issues it when the read delay or an
+offset is written, when an MBIST run ends, and when a resynchronisation has drained. A commit in
+the same cycle as a clear is lost.
+
+Crossing sequencer
+------------------
+
+``xing_seq`` in the top keeps the crossing counter T, the slot phase and the read requests.
+
+T follows the reference link, which is link A of the quadrant selected by the ``CONTROL``
+register (quadrant 0 after reset). Every quadrant reports each header received while its link
+is locked on ``stat_hdr_valid`` and ``stat_hdr_id`` (the adjusted ID). While the sequencer is
+unlocked, the first such report from the reference link loads T and starts the slot phase. The
+sequencer is then locked. T advances by one at the start of every later slot and wraps at 3,564.
+Later reports from the reference link are compared with T of the slot in which they arrive, and
+each disagreement counts a reference sequence error. The sequencer never reloads T by itself.
+
+A slot is three cycles, phases 0, 1 and 2. In phase 0 of every slot while locked, ``rd_start``
+is high for one cycle with ``rd_xing = T - D`` (D is the ``READ_DELAY`` register). A new D or a
+new reference quadrant takes effect at the next slot.
+
+The sequencer is unlocked after a core reset and after a resynchronise command. A resynchronise
+command stops new read requests at once, waits 27 cycles after the last one, so that the last
+veto word has been loaded and held for its three cycles, issues ``rd_clear``, and then waits for the next reference report to load
+T again. While unlocked the sequencer issues no reads and ``veto_valid`` stays low.
+
+Timing of the load
+~~~~~~~~~~~~~~~~~~
+
+With the loading header on the reference link's pins during cycle ``h`` and adjusted ID ``H``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - h + 1
+     - the quadrant's link input register takes the header
+   * - h + 2
+     - ``stat_hdr_valid`` and ``stat_hdr_id`` registered at the quadrant's pins
+   * - h + 3
+     - T = H, first cycle of slot H, ``rd_start`` registered in the top
+   * - h + 4
+     - the quadrant's ``rd_start`` register
+   * - h + 5
+     - bank read of crossing ``H - D``: the macros take the address of beat 0
+
+The bank read of crossing X therefore happens at edge ``h + 5 + 3 * ((X + D - H) mod 3564)``.
+This is the reference point of the latency figure.
+
+Coincidence matrix
+------------------
+
+Plane geometry
+~~~~~~~~~~~~~~
+
+Plane A lies at z = -300 mm and plane B at z = -400 mm. A bin i (0 to 127) is centred at radius
+``rA(i) = 24 + 0.25 (i + 0.5)`` mm, and B bin j at ``rB(j) = 33 + 0.30 (j + 0.5)`` mm. The ray
+through the centres of A bin i and B bin j crosses the beam axis at
+
+``z(i, j) = -300 - rA(i) (-400 + 300) / (rB(j) - rA(i))`` mm.
+
+Each A bin pairs with the ``PAIR_WINDOW`` B bins ``j = i + k`` for
+``k = -floor(W/2) ... W - 1 - floor(W/2)`` (W = ``PAIR_WINDOW``), where ``0 <= j <= 127``.
+The z range is the span of the pairs of the chosen window, from the smallest to the largest
+``z(i, j)``, cut into 128 equal bins, with the largest pair in bin 127. Every one of the 128 bins
+then holds at least one pair for every window from 12 to 20. For the planned window of 16 the
+range is -83.146 to 130.636 mm, 1.670 mm a bin, and there are 1,984 pairs. The table is
+generated by ``model/pair_table.py`` into ``model/pair_table_wW.txt`` and
+``rtl/puv_pair_pkg.sv``.
+
+Histogram
+~~~~~~~~~
+
+Each pair gate is the AND of its A hit and its B hit. The count of z bin z is the number of pair
+gates of that bin that are 1, saturated at 31 (5 bits). The quadrant's ``hist_count`` carries
+bin z in bits ``5z + 4 : 5z``.
+
+Mask and rebuild
+~~~~~~~~~~~~~~~~
+
+With the window ``[lo, hi]`` of the first pass, a pair is *in the window* when both its hits are
+1 and ``lo <= z(i, j) <= hi``. The mask drops every A hit and every B hit that belongs to at
+least one pair in the window. The second pass counts the pairs of the remaining hits in the same
+way.
+
+Top processing
+--------------
+
+``hist_sum`` adds the quadrants: the pair sums ``S01 = c0 + c1`` and ``S23 = c2 + c3`` (6 bits)
+and the final sum ``S = S01 + S23`` (7 bits), bin by bin. A quadrant's counts are taken as zero
+for a pass in which its ``hist_valid`` is 0, so a quadrant that is empty in a filled crossing adds
+nothing, whatever its gated count registers still hold.
+
+``peak_find`` gives the bin with the highest sum and its height. When several bins share the
+highest sum the lowest bin wins, and an all-zero histogram gives bin 0 with height 0. After the
+first pass the window is ``lo = max(peak - w, 0)`` and ``hi = min(peak + w, 127)``, with the
+half-width w from the ``WINDOW`` register (0 to 3, 1 after reset).
+
+``veto_out`` loads the veto word once per slot. Veto is 1 when the crossing is filled and the
+second peak's height is at least the ``THRESHOLD`` register (7 bits, 4 after reset).
+
+.. list-table:: Veto word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:36
+     - crossing ID (``rd_xing`` of the read)
+   * - 35:29
+     - first peak bin
+   * - 28:22
+     - first peak height
+   * - 21:15
+     - second peak bin
+   * - 14:8
+     - second peak height
+   * - 7
+     - veto
+   * - 6
+     - filled
+   * - 5:0
+     - status
+
+A crossing is filled when at least one flag of one link of one quadrant was set at its read.
+When filled is 0, bits 35:7 are 0. The status bits are
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - set when
+   * - 0
+     - a framing error was counted on any link in the slot before the word was loaded
+   * - 1
+     - a link sequence error was counted, likewise
+   * - 2
+     - an early crossing was counted, likewise
+   * - 3
+     - a late crossing was counted, likewise
+   * - 4
+     - a reference sequence error was counted, likewise
+   * - 5
+     - MBIST is active (see MBIST)
+
+The word is held for three cycles and ``veto_valid`` is high in its first cycle, so the receiver
+has the bunch-clock phase at the boundary. After reset the word is 0.
+
+Pipeline
+--------
+
+The matrix serves both passes: pass 1 of one crossing and pass 2 of an earlier one enter it in
+different phases of the slot. Edges are counted from the bank read of beat 0 of crossing X (edge
+E0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - quadrant
+     - top
+   * - E0
+     - macros take the beat-0 address, flags read and cleared
+     -
+   * - E1
+     - beat 0 captured at the macro pins, macros take the beat-1 address, ``stat_filled``
+     -
+   * - E2
+     - beat 1 captured, hits of X enter the matrix (pass 1)
+     -
+   * - E3
+     - matrix stage 1
+     -
+   * - E4
+     - ``hist_count`` pass 1 at the pins
+     -
+   * - E5
+     -
+     - pair sums in the band
+   * - E6
+     -
+     - final sum
+   * - E7
+     -
+     - peak search stage 1
+   * - E8
+     -
+     - peak, height, ``win_lo`` and ``win_hi``
+   * - E9
+     - window registered at the pins
+     -
+   * - E10
+     - masked hits enter the matrix (pass 2)
+     -
+   * - E11
+     - matrix stage 1
+     -
+   * - E12
+     - ``hist_count`` pass 2 at the pins
+     -
+   * - E13 to E16
+     -
+     - pair sums, final sum, second peak
+   * - E17
+     -
+     - veto word at the pins
+
+The latency from the bank read to the veto word is 17 cycles, against the limit of 24. A stage
+added on a path that both passes use (matrix, band transport, sums, peak search) costs two
+cycles of latency and one on the window or mask path costs one. With k and m such stages the
+latency is ``17 + 2k + m`` and the loop from pass-1 entry to pass-2 entry is ``8 + k + m``, which
+must not be a multiple of three, or pass 2 would meet a later pass 1 in the matrix. At most three
+shared stages can be added.
+
+Every pipeline stage carries a token of stage valid, filled flag and crossing ID that moves
+ungated. The data registers of each stage have a clock gate enabled by the token's valid and
+filled bits, so an empty crossing keeps its slot and the latency stays fixed. The veto word is
+loaded in every slot.
+
+Throughput is one crossing every three cycles with every crossing filled.
+
+Registers and resets
+--------------------
+
+The register file, counters and all configuration are in the core domain. The register port is
+on ``reg_clk``; its handshake, the outcome of each reset alone and the register map are given in
+the interface description.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``reg_rst_n`` are low active, asserted asynchronously and released through a
+two-flop synchroniser in their own domain. A core reset returns every core register to its reset
+value: flags cleared, counters zero, configuration at its defaults, links hunting, the sequencer
+unlocked, MBIST idle. While the core is in reset, no link beat and no register request is taken.
+A register reset returns the register side of the handshake to idle. While the register side is
+in reset, ``reg_ack`` is 0 and no request is passed to the core.
+
+MBIST
+-----
+
+The MBIST controller in the top runs March C- (RTL2GDS: DFT. SCAN, BIST, ATPG, section 4.1, the March
+algorithm) on all 16 macros in parallel, at the functional clock:
+
+``{⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0)}``
+
+It runs the sequence for six data backgrounds (solid ``32'h00000000`` and the stripes
+``32'h55555555``, ``32'h33333333``, ``32'h0F0F0F0F``, ``32'h00FF00FF``, ``32'h0000FFFF``), where 0
+stands for the background and 1 for its inverse, so that shorts between any two bits of a word
+are seen. Each background runs twice, first writing through port A and reading through port B,
+then the reverse. A read and the following write of the same address go in consecutive cycles.
+A run takes 12 x 5,120 operations, about 62,000 cycles or 0.52 ms.
+
+The broadcast (``mbist_en``, ``mbist_addr``, ``mbist_op``, ``mbist_data``, ``mbist_bg``,
+``mbist_cmp``) is registered at each quadrant's pins and again in each ``bist_slice`` next to the
+macros, and every slice compares its own read data and keeps a sticky fail bit per macro. The
+macros allow no access in the cycle before and after ``*_BIST_EN`` changes. So the run is
+
+1. start (a write of 1 to bit 0 of ``MBIST_CONTROL``): the fail bits clear, the status bit of the
+   veto word rises, and ``mbist_op`` goes to hold, which stops functional macro enables and flag
+   writes in every quadrant;
+2. after two idle cycles at the macros, ``BIST_EN`` rises, and two more idle cycles follow;
+3. the March sequence;
+4. two idle cycles, ``BIST_EN`` falls, two more idle cycles, and hold is released;
+5. ``rd_clear``, done set, and the status bit stays set until 27 cycles later, when the last
+   crossing read during the run has left its veto word.
+
+While hold is in force every read sees clear flags, so every veto word carries filled 0 and veto
+0. A start while a run is in progress is ignored.
+
+Workload
+--------
+
+The design occupancy is the full-load workload of the testbench: every crossing filled on all
+eight links, one primary vertex with z uniform in -60 to +100 mm and 6 to 14 tracks per
+quadrant, a second vertex in 30% of crossings with 3 to 10 tracks per quadrant, and noise hits
+with a probability of 2% per bin, which gives about 12 hits per link per crossing (9% of bins).
+The partial workload fills 40% of crossings at random, and idle sends empty headers only.
+
+Floorplan and clocking
+----------------------
+
+The floorplan, the clock trees and the power grid are described in the floorplan section of the
+plan, which this specification keeps: the four quadrants stand in a row along the south edge of
+a 4.5:1 outline, with 40 um channels and 20 um margins, and the top owns a band along the north
+edge of at least 320 um.
+
+Inside a quadrant the four macros form one column along the west side in two facing pairs: A0
+(MX) and A1 (R0) around a 60 um pin channel, then B0 (MX) and B1 (R0) around another. The
+macros' pins lie on their bottom edge, so MX turns them up toward the channel above. Each
+channel holds that link's write path, read capture flops and hold delay cells. The column blocks
+Metal1 to Metal4, and Metal5 runs east-west over it.
+
+Read data goes from the macros straight into flops at their pin edge, since clock to ``DOUT`` is
+6.6 ns at the slow corner. The macro clock pins lead the channel flops by about 0.8 ns, because
+the macros' write and BIST inputs need up to 1.0 ns of hold at the slow corner and 0.4 ns at the
+fast one.

@@ -1,0 +1,51 @@
+# puv_quadrant settings for the flow, by stage
+
+export DESIGN_NAME = puv_quadrant
+export DESIGN_NICKNAME = puv_quadrant
+export PLATFORM = ihp-sg13g2
+
+# sources
+export VERILOG_FILES = $(PUV_QUADRANT_RTL)
+export SDC_FILE = $(PUV_ROOT)/constraints/puv_quadrant/flow.sdc
+export PUV_SDC = $(SDC_FILE)
+
+# macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# corners: synthesis maps at the slow one, repair sees both
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8316.7
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PUV_ROOT)/flow/puv_quadrant/setup.tcl
+export POST_FLOORPLAN_TCL = $(PUV_ROOT)/flow/puv_quadrant/floorplan.tcl
+export MAKE_TRACKS = $(PUV_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL = $(PUV_ROOT)/flow/lib/routing.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export PDN_TCL = $(PUV_ROOT)/flow/puv_quadrant/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PUV_ROOT)/flow/puv_quadrant/clock.tcl
+export HOLD_SLACK_MARGIN = 0.03

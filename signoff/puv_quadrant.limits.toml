@@ -1,0 +1,23 @@
+# Varna-PUV quadrant partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "mbist"]
+period_ns = 8.3167
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
