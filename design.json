@@ -15,6 +15,7 @@
     "rtl/coinc_matrix.sv",
     "rtl/puv_quadrant.sv",
     "rtl/xing_seq.sv",
+    "rtl/hist_pair.sv",
     "rtl/hist_sum.sv",
     "rtl/peak_find.sv",
     "rtl/veto_out.sv",
@@ -24,24 +25,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.3167, "target_ns": 8.3167},
-    {"port": "reg_clk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "puv_tb",
-    "files": ["tb/puv_tb.sv"],
-    "inc": ["tb"],
-    "data": ["model/pair_table_w16.txt"],
+    "files": [
+      "tb/puv_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "model/pair_table_w16.txt",
+      "tests/cases/events.hex",
+      "tests/cases/peaks.hex",
+      "tests/cases/schedule_full.hex",
+      "tests/cases/schedule_partial.hex",
+      "tests/cases/schedule_idle.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=link_errors",
+      "+test=reg_hazards",
+      "+test=mbist",
+      "+test=mbist_fault +fault_macro=u_quad1.u_bank_b.u_ram0 +fault_kind=stuck1_bit7 +fault_macro2=u_quad2.u_bank_a.u_ram1 +fault_kind2=short_bits4_5",
+      "+test=mbist_traffic",
+      "+test=resync",
+      "+test=sparse_quadrants"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/puv_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/puv_top/config.mk", "sdc": ["constraints/puv_top_func.sdc"]},
+  "flow": {
+    "config": "flow/puv_top/config.mk",
+    "sdc": [
+      "constraints/puv_top/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -33,6 +33,7 @@
     "top": "puv_tb",
     "files": [
       "rtl/xing_seq.sv",
+      "rtl/hist_pair.sv",
       "rtl/hist_sum.sv",
       "rtl/peak_find.sv",
       "rtl/veto_out.sv",
@@ -62,7 +63,7 @@
   "flow": {
     "config": "flow/puv_quadrant/config.mk",
     "sdc": [
-      "constraints/puv_quadrant_func.sdc"
+      "constraints/puv_quadrant/func.sdc"
     ]
   },
   "goal": null,
