@@ -1,6 +1,6 @@
 # puv_quadrant, functional mode
 
-# mode
+# scan_en and test_mode are held low in functional use.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # core_clk

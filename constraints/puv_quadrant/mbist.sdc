@@ -1,6 +1,6 @@
 # puv_quadrant, MBIST at functional clocks
 
-# mode
+# The MBIST run uses the functional clocks with scan_en and test_mode held low.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # core_clk

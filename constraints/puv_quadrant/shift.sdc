@@ -1,6 +1,6 @@
 # puv_quadrant, scan shift
 
-# mode
+# Shift holds scan_en and test_mode high: the chains shift and every reset comes from its pin.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # core_clk

@@ -3,6 +3,7 @@
 export DESIGN_NAME = puv_quadrant
 export DESIGN_NICKNAME = puv_quadrant
 export PLATFORM = ihp-sg13g2
+export SKIP_REPORT_METRICS = 1
 
 # sources
 export VERILOG_FILES = $(PUV_QUADRANT_RTL)
@@ -39,9 +40,14 @@ export REMOVE_ABC_BUFFERS = 1
 export PDN_TCL = $(PUV_ROOT)/flow/puv_quadrant/pdn.tcl
 
 # placement
+# Scan stitching after global placement needs timing-driven placement off on this kit.
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PUV_ROOT)/flow/lib/global_place.tcl
+export PORT_REGISTER_SKIP = core_clk core_rst_n test_mode scan_*
+export PIN_REGISTER_MACROS = $(SRAM)
+export POST_DETAIL_PLACE_TCL = $(PUV_ROOT)/flow/lib/repair.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -49,3 +55,4 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PUV_ROOT)/flow/puv_quadrant/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
+

@@ -19,15 +19,15 @@ set macro_width [expr {[$macro getWidth] / double($dbu)}]
 set macro_height [expr {[$macro getHeight] / double($dbu)}]
 set halo 10.0
 set channel 60.0
-set column_height [expr {4 * $macro_height + 2 * $channel + 6 * $halo}]
+set column_height [expr {4 * $macro_height + 2 * $channel + 4 * $halo}]
 set column_area [expr {4 * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
 
-# cell area after scan replacement
+# cell area after scan replacement, without the buffers that synthesis leaves
 set cell_area 0.0
 set scan_growth 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
   set scan_master [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
@@ -37,10 +37,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# We size for 46% of the free core area with an allowance for the repair buffers, clock tree
-# and hold cells that come after placement.
+# We size for 46% of the free core area at the end, with an allowance for what comes after
+# synthesis: the netlist grew by 16% up to placement, and the tree and hold cells add more.
 set utilization 0.46
-set allowance 1.08
+set allowance 1.20
 set placed_area [expr {($cell_area + $scan_growth) * $allowance}]
 set rows [expr {int(ceil($column_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]

@@ -1,0 +1,202 @@
+# Varna-PUV implementation: synthesis to placement of puv_quadrant and puv_top on ORFS
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES := 8
+BUILD ?= build/flow
+PUV_ROOT := $(CURDIR)
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# The top reads the quadrant as the hardened block's Liberty view, not as RTL.
+QUADRANT_RTL ?= $(sort $(filter-out rtl/puv_top.sv,$(wildcard rtl/*.sv)))
+TOP_RTL ?= $(sort $(filter-out rtl/puv_quadrant.sv,$(wildcard rtl/*.sv)))
+
+Q := $(BUILD)/puv_quadrant
+T := $(BUILD)/puv_top
+Q_RESULTS := $(Q)/results/ihp-sg13g2/puv_quadrant/base
+T_RESULTS := $(T)/results/ihp-sg13g2/puv_top/base
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+CELLS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELLS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELLS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_slow := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_fast := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+SRAM_typ := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) PUV_ROOT=$(PUV_ROOT)
+ORFS_Q = $(ORFS) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_quadrant/config.mk WORK_HOME=$(PUV_ROOT)/$(Q) \
+	PUV_QUADRANT_RTL="$(abspath $(QUADRANT_RTL))"
+ORFS_T = $(ORFS) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_top/config.mk WORK_HOME=$(PUV_ROOT)/$(T) \
+	PUV_TOP_RTL="$(abspath $(TOP_RTL))" PUV_QUADRANT_VIEWS=$(PUV_ROOT)/$(Q)/views
+OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -threads $(NUM_CORES) -exit
+
+FLOORPLAN_LIB := flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/routing.tcl
+Q_FLOORPLAN := $(addprefix flow/puv_quadrant/,setup.tcl floorplan.tcl pdn.tcl)
+T_FLOORPLAN := $(addprefix flow/puv_top/,setup.tcl floorplan.tcl pdn.tcl taps.tcl)
+PLACE_LIB := flow/lib/global_place.tcl flow/lib/pin_registers.tcl flow/lib/scan.tcl flow/lib/repair.tcl
+Q_FLOW_SDC := constraints/puv_quadrant/flow.sdc constraints/puv_quadrant/ports.sdc
+T_FLOW_SDC := $(addprefix constraints/puv_top/,flow.sdc crossings.sdc ports.sdc scan_pins.sdc)
+MODES := func mbist shift flow
+
+.PHONY: all synth-quadrant floorplan-quadrant place-quadrant views-quadrant \
+	synth-top floorplan-top place-top flow-checks-quadrant flow-checks-top ci-flow \
+	floorplan-check floorplan-check-quadrant floorplan-check-top floorplan-check-fails \
+	cell-counts timing pictures FORCE
+all: place-top
+
+# Content stamps: a stage reruns when the hash of its inputs changes, whatever their dates.
+# The hash file keeps its date while its content stays the same.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(strip $(2))"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# puv_quadrant
+$(Q)/stamp/synth.hash: FORCE
+	$(call stamp,$(QUADRANT_RTL) flow/puv_quadrant/config.mk $(Q_FLOW_SDC),$(QUADRANT_RTL) $(NUM_CORES))
+
+$(Q)/synth.done: $(Q)/stamp/synth.hash
+	$(ORFS_Q) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(Q)/stamp/floorplan.hash: $(Q)/synth.done FORCE
+	$(call stamp,$(Q)/stamp/synth.hash $(Q_FLOORPLAN) $(FLOORPLAN_LIB))
+
+$(Q)/floorplan.done: $(Q)/stamp/floorplan.hash
+	$(ORFS_Q) do-floorplan
+	touch $@
+
+$(Q)/stamp/place.hash: $(Q)/floorplan.done FORCE
+	$(call stamp,$(Q)/stamp/floorplan.hash $(PLACE_LIB))
+
+$(Q)/place.done: $(Q)/stamp/place.hash
+	$(ORFS_Q) do-place
+	touch $@
+
+# Each corner's view comes from a session of its own.
+$(Q)/stamp/views.hash: $(Q)/place.done FORCE
+	$(call stamp,$(Q)/stamp/place.hash flow/lib/views.tcl)
+
+define view
+	VIEW_CORNER=$(1) VIEW_LIBS="$(CELLS_$(1)) $(SRAM_$(1))" VIEW_DB=$(Q_RESULTS)/3_place.odb \
+	  VIEW_SDC=constraints/puv_quadrant/flow.sdc VIEW_OUT=$(Q)/views/puv_quadrant_$(1) $(2) \
+	  $(OPENROAD) flow/lib/views.tcl > $(Q)/views/$(1).log 2>&1
+endef
+
+$(Q)/views.done: $(Q)/stamp/views.hash
+	mkdir -p $(Q)/views
+	$(call view,slow,VIEW_LEF=$(Q)/views/puv_quadrant.lef)
+	$(call view,fast)
+	$(call view,typ)
+	touch $@
+
+synth-quadrant: $(Q)/synth.done
+floorplan-quadrant: $(Q)/floorplan.done
+place-quadrant: $(Q)/place.done
+views-quadrant: $(Q)/views.done
+
+# puv_top, on the placed quadrant's views
+$(T)/stamp/synth.hash: $(Q)/views.done FORCE
+	$(call stamp,$(TOP_RTL) flow/puv_top/config.mk $(T_FLOW_SDC) $(Q)/stamp/views.hash,$(TOP_RTL) $(NUM_CORES))
+
+$(T)/synth.done: $(T)/stamp/synth.hash
+	$(ORFS_T) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(T)/stamp/floorplan.hash: $(T)/synth.done FORCE
+	$(call stamp,$(T)/stamp/synth.hash $(T_FLOORPLAN) $(FLOORPLAN_LIB))
+
+$(T)/floorplan.done: $(T)/stamp/floorplan.hash
+	$(ORFS_T) do-floorplan
+	touch $@
+
+$(T)/stamp/place.hash: $(T)/floorplan.done FORCE
+	$(call stamp,$(T)/stamp/floorplan.hash $(PLACE_LIB))
+
+$(T)/place.done: $(T)/stamp/place.hash
+	$(ORFS_T) do-place
+	touch $@
+
+synth-top: $(T)/synth.done
+floorplan-top: $(T)/floorplan.done
+place-top: $(T)/place.done
+
+# Flow checks on each placed level in every mode: a constraint that matches nothing, an
+# unconstrained endpoint, an illegal macro or an unconnected supply fails the target.
+define flow_check
+	mkdir -p $(BUILD)/$(1)/checks
+	CHECK_DB=$(2) CHECK_SDC=constraints/$(1)/$(3).sdc CHECK_LIBS="$(4)" CHECK_OUT=$(BUILD)/$(1)/checks/$(3) \
+	  $(OPENROAD) flow/lib/checks.tcl > $(BUILD)/$(1)/checks/$(3).log 2>&1 \
+	  || { grep -A8 "FAIL\|Error" $(BUILD)/$(1)/checks/$(3).log | head -60; exit 1; }
+	grep "Flow checks" $(BUILD)/$(1)/checks/$(3).log
+
+endef
+
+flow-checks-quadrant: $(Q)/place.done
+	$(foreach mode,$(MODES),$(call flow_check,puv_quadrant,$(Q_RESULTS)/3_place.odb,$(mode),$(CELLS_slow) $(SRAM_slow)))
+
+flow-checks-top: $(T)/place.done
+	$(foreach mode,$(MODES),$(call flow_check,puv_top,$(T_RESULTS)/3_place.odb,$(mode),$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib))
+
+# floorplan and scan targets
+floorplan-check-quadrant: $(Q)/place.done
+	CHECK_BLOCK=puv_quadrant CHECK_DB=$(Q_RESULTS)/3_place.odb CHECK_CONFIG=flow/puv_quadrant/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(Q)/floorplan_check.log
+
+floorplan-check-top: $(T)/place.done
+	CHECK_BLOCK=puv_top CHECK_DB=$(T_RESULTS)/3_place.odb CHECK_CONFIG=flow/puv_top/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(T)/floorplan_check.log
+
+floorplan-check: floorplan-check-quadrant floorplan-check-top
+
+# The check must catch a quadrant whose A1 SRAM is mirrored away from its pin channel.
+floorplan-check-fails: $(Q)/place.done
+	if CHECK_BLOCK=puv_quadrant CHECK_DB=$(Q_RESULTS)/3_place.odb CHECK_CONFIG=flow/puv_quadrant/config.mk \
+	  CHECK_PATCH=tests/cases/quadrant_mirrored_sram.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(Q)/floorplan_check_fails.log 2>&1; then \
+	  echo "the floorplan check passed a mirrored SRAM"; exit 1; fi
+	grep "FAIL orientation" $(Q)/floorplan_check_fails.log
+
+# CI: the quadrant through placement, its flow checks and its floorplan check
+ci-flow: flow-checks-quadrant floorplan-check-quadrant floorplan-check-fails
+
+# cell counts at first synthesis, with and without the buffers and ties that synthesis leaves
+cell-counts: $(BUILD)/cell_counts.txt
+$(BUILD)/cell_counts.txt: $(Q)/synth.done $(T)/synth.done
+	{ printf "%-14s %8s %8s %6s %13s %8s %6s\n" level cells buffers ties without_both flops gates; \
+	  for level in puv_quadrant puv_top; do \
+	    awk -v level=$$level '$$3 ~ /^sg13g2_/ { cells += $$1 } $$3 ~ /^sg13g2_buf_/ { buffers += $$1 } \
+	      $$3 ~ /^sg13g2_tie/ { ties += $$1 } $$3 ~ /^sg13g2_(s?df|dll|dlh)/ { flops += $$1 } $$3 ~ /gcp_/ { gates += $$1 } \
+	      END { printf "%-14s %8d %8d %6d %13d %8d %6d\n", level, cells, buffers, ties, cells - buffers - ties, flops, gates }' \
+	      $(BUILD)/$$level/reports/ihp-sg13g2/$$level/base/synth_stat.txt; \
+	  done; } > $@
+	cat $@
+
+# placed timing at the slow corner in functional mode
+timing: $(Q)/place.done $(T)/place.done
+	REPORT_DB=$(Q_RESULTS)/3_place.odb REPORT_SDC=constraints/puv_quadrant/func.sdc REPORT_LIBS="$(CELLS_slow) $(SRAM_slow)" \
+	  REPORT_OUT=$(Q)/timing_func_slow.rpt $(OPENROAD) flow/lib/report.tcl > $(Q)/timing.log 2>&1
+	REPORT_DB=$(T_RESULTS)/3_place.odb REPORT_SDC=constraints/puv_top/func.sdc \
+	  REPORT_LIBS="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" \
+	  REPORT_OUT=$(T)/timing_func_slow.rpt $(OPENROAD) flow/lib/report.tcl > $(T)/timing.log 2>&1
+	head -4 $(Q)/timing_func_slow.rpt $(T)/timing_func_slow.rpt
+
+# pictures of the placed levels
+define picture
+	echo "read_db $(2); write_def $(BUILD)/$(1)/3_place.def" > $(BUILD)/$(1)/write_def.tcl
+	$(OPENROAD) $(BUILD)/$(1)/write_def.tcl > /dev/null
+	klayout -zz -r flow/lib/picture.py -rd layout=$(BUILD)/$(1)/3_place.def -rd lefs="$(3)" \
+	  -rd png=$(BUILD)/$(1)_placed.png -rd width=800
+endef
+
+pictures: $(Q)/place.done $(T)/place.done
+	$(call picture,puv_quadrant,$(Q_RESULTS)/3_place.odb,$(LEFS) $(SRAM_DIR)/lef/$(SRAM).lef)
+	$(call picture,puv_top,$(T_RESULTS)/3_place.odb,$(LEFS) $(Q)/views/puv_quadrant.lef)
+
+FORCE:

@@ -1,0 +1,92 @@
+# Registers beside their pins, after global placement
+#
+# A partition registers every data port at its pin and leaves the rest of the cycle to the
+# other side, but global placement pulls these registers towards their fan-out. We move each
+# one to the core's edge next to its pin, and legalisation settles it there. Ports named in
+# PORT_REGISTER_SKIP are not registered at the pin.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set row [[lindex [$block getRows] 0] getSite]
+set row_height [$row getHeight]
+set skip [expr {[info exists ::env(PORT_REGISTER_SKIP)] ? $::env(PORT_REGISTER_SKIP) : {}}]
+
+# the nets of a port, through the buffers that buffer_ports put at it
+proc port_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set other [expr {[$iterm isInputSignal] ? [$inst findITerm X] : [$inst findITerm A]}]
+      if {[$other getNet] ne "NULL" && [$other getNet] ne $net} { lappend nets [$other getNet] }
+    }
+  }
+  return $nets
+}
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+  set skipped 0
+  foreach pattern $skip {
+    if {[string match $pattern [$bterm getName]]} { set skipped 1 }
+  }
+  if {$skipped} continue
+
+  # registers on the port's nets: loads at an input, the driver at an output
+  set registers {}
+  foreach net [port_nets [$bterm getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {([$bterm getIoType] eq "INPUT" && $pin eq "D") || ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+        lappend registers $inst
+      }
+    }
+  }
+
+  # the core's edge next to the pin
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach inst $registers {
+    set width [[$inst getMaster] getWidth]
+    set px [expr {max([$core xMin], min([$core xMax] - $width, $x - $width / 2))}]
+    set py [expr {max([$core yMin], min([$core yMax] - $row_height, $y - $row_height / 2))}]
+    $inst setLocation $px $py
+    incr moved
+  }
+}
+puts "Port registers: moved $moved to their pins"
+
+# SRAM read registers beside the macro pins
+# The read data leaves the macro late in the cycle, so the registers that take it straight
+# from a pin go to the macro's pin edge in the channel. PIN_REGISTER_MACROS names the macros'
+# masters. Gates in front of a register would need the channel's room too, so those stay put.
+set masters [expr {[info exists ::env(PIN_REGISTER_MACROS)] ? $::env(PIN_REGISTER_MACROS) : {}}]
+set halo [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $masters} continue
+  set box [$inst getBBox]
+  set facing_up [expr {[$inst getOrient] eq "MX"}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+
+    # one row each, stacked from the halo's edge into this macro's half of the channel
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set step 0
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {![[$cell getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} continue
+      set y [expr {$facing_up ? [$box yMax] + $halo + $step * $row_height : [$box yMin] - $halo - ($step + 1) * $row_height}]
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+      set step [expr {($step + 1) % 5}]
+      incr moved
+    }
+  }
+}
+puts "SRAM read registers: moved $moved to the macro pins"
