@@ -347,7 +347,9 @@ Where requests meet
    * - flag commit and ``rd_clear`` in one cycle
      - the clear wins, the crossing reads as empty
    * - flag commit and read of the same entry
-     - cannot happen: a commit needs the crossing 1 to 235 ahead of the read
+     - a commit decided one crossing ahead in the last cycle of a slot can meet the read of the
+       next slot. The commit is passed straight to the read, which returns the crossing's data
+       and leaves the flag clear
    * - counter clear (a write) and an increment in one cycle
      - the clear wins and that event is not counted; events in later cycles count
    * - ``READ_DELAY`` or ``OFFSET`` written in traffic
@@ -387,7 +389,7 @@ Resets
        links hunting, MBIST idle, veto word 0. The register side keeps running
      - the core leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises. A link
        beat presented in the cycle after that edge is taken; a register request that is waiting
-       is executed then
+       is executed two cycles later, once its synchroniser has left reset and seen it
    * - ``reg_rst_n`` alone
      - the register side of the handshake to idle: ``reg_ack`` 0, ``reg_rdata`` 0, the request
        withdrawn from the core. Configuration, counters and traffic are not affected

@@ -54,8 +54,9 @@ Framing
 beat after a header of an empty crossing, the third beat after a header of a filled crossing,
 or any beat while the link is hunting.
 
-A beat in header position is a *good header* when bits 63:48 equal the marker and the ID is
-below 3,564. The receiver keeps a chain length, the number of good headers in a row in header
+A beat in header position is a *good header* when bits 63:48 equal the marker, the reserved
+bits 47:13 are 0 and the ID is below 3,564. Checking the reserved bits makes a bitmap beat that
+passes for a header about 2^35 times rarer than the marker alone would. The receiver keeps a chain length, the number of good headers in a row in header
 positions, each with the ID ``next()`` of the one before. The chain length saturates at 3.
 
 * A good header whose ID is ``next()`` of the previous good header extends the chain.
@@ -70,8 +71,9 @@ the marker during hunting cannot lock the link, because two more good headers wi
 IDs must follow it in header positions.
 
 Each header's ID is adjusted by the link's programmed offset: ``adj = id + offset``, reduced by
-3,564 when the sum is 3,564 or more. Offsets are meant to be below 3,564. Larger values are
-reduced the same way, once, and the result is truncated to 12 bits.
+3,564 when the sum is 3,564 or more. Offsets must be below 3,564. Larger values are reduced
+the same way, once, and the result is truncated to 12 bits, which can give an ID outside the
+orbit; such a setting is not supported.
 
 Alignment bank
 --------------
@@ -101,6 +103,9 @@ Writing a crossing follows the framing:
    ahead of ``rd`` at that moment. Otherwise it is counted late and its flag is left alone.
 3. If the next beat in header position is not a good header, or breaks the chain, the pending
    crossing is dropped. Only the framing or sequence error is counted.
+4. The pending crossing is also dropped, without a count, by ``rd_clear``, by MBIST hold, and
+   when ``rd`` reaches its adjusted ID (a link that stops for an orbit must not commit an old
+   bitmap). While hold is in force no header is accepted.
 
 So a crossing reaches its flag only when the headers before and after it were good and in
 sequence, and a crossing whose framing is in doubt never does. A header with a corrupted ID
@@ -112,9 +117,21 @@ the flag is set, and macro write enables only for accepted filled crossings. A r
 write of the same entry only when the crossing being written arrived too late. That crossing's
 flag is still clear, so its hits read as zero, and it is counted late at its commit.
 
-``rd_clear`` clears every flag of both links. The top issues it when the read delay or an
-offset is written, when an MBIST run ends, and when a resynchronisation has drained. A commit in
-the same cycle as a clear is lost.
+``rd_clear`` clears every flag of both links and drops both links' pending crossings. The top
+issues it together with the first ``rd_start`` after T is loaded, after the read delay or an
+offset is written, and after a resynchronisation has drained, so that this read already sees
+every flag clear and no flag committed against an old read crossing or an old offset survives.
+It also issues it at the end of an MBIST run. A commit in the same cycle as a clear is lost, and
+a read in the same cycle as a clear sees a clear flag.
+
+A commit decided one crossing ahead in the last cycle of a slot can meet the read of that
+crossing at the next edge. The commit is passed straight to the read, so the crossing is read
+with its hits and its flag is left clear.
+
+The framing rules leave one known limit. After a lost bitmap beat, a beat of the next crossing
+that carries the marker, zero reserved bits and exactly the next ID would be taken as a good
+header, and the crossing would be committed with a wrong beat. This needs 63 bits of a bitmap to
+match by chance.
 
 Crossing sequencer
 ------------------
@@ -135,8 +152,8 @@ new reference quadrant takes effect at the next slot.
 
 The sequencer is unlocked after a core reset and after a resynchronise command. A resynchronise
 command stops new read requests at once, waits 27 cycles after the last one, so that the last
-veto word has been loaded and held for its three cycles, issues ``rd_clear``, and then waits for the next reference report to load
-T again. While unlocked the sequencer issues no reads and ``veto_valid`` stays low.
+veto word has been loaded and held for its three cycles, and then waits for the next reference
+report to load T again. The first read after the load carries ``rd_clear``. While unlocked the sequencer issues no reads and ``veto_valid`` stays low.
 
 Timing of the load
 ~~~~~~~~~~~~~~~~~~
@@ -375,9 +392,13 @@ macros allow no access in the cycle before and after ``*_BIST_EN`` changes. So t
    writes in every quadrant;
 2. after two idle cycles at the macros, ``BIST_EN`` rises, and two more idle cycles follow;
 3. the March sequence;
-4. two idle cycles, ``BIST_EN`` falls, two more idle cycles, and hold is released;
-5. ``rd_clear``, done set, and the status bit stays set until 27 cycles later, when the last
-   crossing read during the run has left its veto word.
+4. two idle cycles, ``BIST_EN`` falls, and two more idle cycles;
+5. ``rd_clear`` and the release of hold reach the quadrants' pins in the same cycle, or the clear
+   first, because a flag committed before the run would otherwise point at MBIST data for a read
+   in between;
+6. done is set once the last compare has reached the fail bits, and the status bit stays set
+   until 27 cycles after the release, when the last crossing read during the run has left its
+   veto word.
 
 While hold is in force every read sees clear flags, so every veto word carries filled 0 and veto
 0. A start while a run is in progress is ignored.
