@@ -57,9 +57,9 @@
       "tb"
     ],
     "data": [
-      "model/pair_table_w16.txt",
+      "model/pair_table_w12.txt",
       "tests/cases/events.hex",
-      "tests/cases/peaks.hex",
+      "tests/cases/peaks_w12.hex",
       "tests/cases/schedule_full.hex",
       "tests/cases/schedule_partial.hex",
       "tests/cases/schedule_idle.hex"
@@ -83,7 +83,8 @@
   "spec": "doc/specification.rst",
   "model": "model/puv_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "puv_quadrant"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,7 +1,8 @@
 // Alignment bank of one link: two macros for the bitmap beats and a filled flag per entry in
 // flops. A read looks up the flag in the cycle before E0 and enables the macros only when it is
-// set, reading beat 0 at E0 and beat 1 at E1 into capture flops at the macro pins. The flags are
-// clocked in groups of 16 entries, and only when a commit, a read or rd_clear touches a group.
+// set, reading beat 0 at E0 and beat 1 at E1 into a capture register at the macro pins. The
+// flags are clocked in groups of 16 entries, and only when a commit, a read or rd_clear touches
+// a group.
 module align_bank (
     input  logic                     clk,
     input  logic                     rst_n,
@@ -58,7 +59,6 @@ module align_bank (
     logic         read_hit;
     logic         read_slot_0;
     logic         read_slot_1;
-    logic         filled_before;
     logic         read_enable;
     logic [8:0]   read_addr;
 
@@ -72,13 +72,11 @@ module align_bank (
             read_slot_0 <= 1'b0;
             read_slot_1 <= 1'b0;
             filled <= 1'b0;
-            filled_before <= 1'b0;
         end else begin
             read_slot_0 <= rd_start;
             read_slot_1 <= read_slot_0;
             if (rd_start) begin
                 filled <= read_hit;
-                filled_before <= filled;
             end
         end
     end
@@ -151,53 +149,17 @@ module align_bank (
     );
 
     // read capture
-    // The macro keeps its last output when it is not read, so a clear flag loads zero. The
-    // capture clocks run only when new data or that zero has to be loaded.
-    logic        capture_needed;
+    // DOUT goes straight into the capture register, because clock to DOUT leaves little of the
+    // cycle. Beat 0 moves on to a second register when beat 1 arrives, so each DOUT bit loads a
+    // single flop. The macro keeps its last output when it is not read, so the flag is applied
+    // behind the registers. The port-B reads of MBIST use the same capture register.
+    logic        bist_read_a;
+    logic        bist_read_b;
+    logic        capture_clk;
     logic        beat0_clk;
-    logic        beat1_clk;
+    logic        bist_a_clk;
+    logic [63:0] capture;
     logic [63:0] beat0;
-    logic [63:0] beat1;
-
-    assign capture_needed = filled || filled_before;
-
-    puv_clock_gate u_beat0_gate (
-        .clk         (clk),
-        .enable      (read_slot_0 && capture_needed),
-        .test_enable (scan_en),
-        .gated_clk   (beat0_clk)
-    );
-
-    puv_clock_gate u_beat1_gate (
-        .clk         (clk),
-        .enable      (read_slot_1 && capture_needed),
-        .test_enable (scan_en),
-        .gated_clk   (beat1_clk)
-    );
-
-    always_ff @(posedge beat0_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            beat0 <= '0;
-        end else begin
-            beat0 <= read_data & {64{filled}};
-        end
-    end
-
-    always_ff @(posedge beat1_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            beat1 <= '0;
-        end else begin
-            beat1 <= read_data & {64{filled}};
-        end
-    end
-
-    assign hits = {beat1, beat0};
-
-    // MBIST read capture, two edges after the BIST pins are loaded
-    logic bist_read_a;
-    logic bist_read_b;
-    logic bist_a_clk;
-    logic bist_b_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -209,6 +171,32 @@ module align_bank (
         end
     end
 
+    puv_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (((read_slot_0 || read_slot_1) && filled) || bist_read_b),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    puv_clock_gate u_beat0_gate (
+        .clk         (clk),
+        .enable      (read_slot_1 && filled),
+        .test_enable (scan_en),
+        .gated_clk   (beat0_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        capture <= read_data;
+    end
+
+    always_ff @(posedge beat0_clk) begin
+        beat0 <= capture;
+    end
+
+    assign hits = {capture, beat0} & {128{filled}};
+    assign bist_dout_b = capture;
+
+    // port-A read data, for MBIST only
     puv_clock_gate u_bist_a_gate (
         .clk         (clk),
         .enable      (bist_read_a),
@@ -216,19 +204,8 @@ module align_bank (
         .gated_clk   (bist_a_clk)
     );
 
-    puv_clock_gate u_bist_b_gate (
-        .clk         (clk),
-        .enable      (bist_read_b),
-        .test_enable (scan_en),
-        .gated_clk   (bist_b_clk)
-    );
-
     always_ff @(posedge bist_a_clk) begin
         bist_dout_a <= macro_dout_a;
-    end
-
-    always_ff @(posedge bist_b_clk) begin
-        bist_dout_b <= read_data;
     end
 
 endmodule

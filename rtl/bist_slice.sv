@@ -1,11 +1,13 @@
 // MBIST slice of one quadrant: registers the broadcast once more next to the macros, drives the
 // BIST pins of all four macros and checks their read data. A read reaches the macros at the
-// second edge after the pin register, align_bank captures its data at the next edge, and the
-// compare sets the sticky fail bit at the edge after that, so the expected data and the compare
-// flag are delayed by three stages to meet it.
+// second edge after the pin register and align_bank captures its data at the third. We compare
+// at the fourth edge and set the sticky fail bit at the fifth, so the fail bit follows the
+// top's broadcast register by six edges. The expected data is registered beside the captured
+// data, so that the compare starts from registers on both sides.
 module bist_slice (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
     input  logic                     mbist_en,
     input  logic [8:0]               mbist_addr,
     input  logic [2:0]               mbist_op,
@@ -37,15 +39,32 @@ module bist_slice (
     endfunction
 
     // BIST pins
+    // They load while hold is requested and in the cycle after it ends, which returns them to
+    // idle. Between runs the macros ignore them.
     logic hold_request;
     logic hold_seen;
+    logic pins_clk;
 
     assign hold_request = mbist_op != 3'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bist <= '0;
             hold_seen <= 1'b0;
+        end else begin
+            hold_seen <= hold_request;
+        end
+    end
+
+    puv_clock_gate u_pins_gate (
+        .clk         (clk),
+        .enable      (hold_request || hold_seen || mbist_en || bist.en || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pins_clk)
+    );
+
+    always_ff @(posedge pins_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist <= '0;
         end else begin
             bist.en <= mbist_en;
             bist.a_men <= (mbist_op == OP_WRITE_A) || (mbist_op == OP_READ_A);
@@ -56,56 +75,109 @@ module bist_slice (
             bist.b_ren <= mbist_op == OP_READ_B;
             bist.addr <= mbist_addr;
             bist.din <= background(mbist_bg) ^ {32{mbist_data}};
-            hold_seen <= hold_request;
         end
     end
 
-    // compare pipeline, stage 3 lines up with the captured read data
-    logic [2:0] compare_stage;
-    logic [2:0] port_a_stage;
-    logic [2:0] data_stage;
-    logic [2:0][2:0] background_stage;
+    // compare tokens
+    // Stage k is loaded at edge k after the pin register: 1 with the BIST pins, 3 with the
+    // captured read data, 4 with the mismatch bits.
+    logic       compare_request;
+    logic [4:1] compare_stage;
+
+    assign compare_request = mbist_cmp && ((mbist_op == OP_READ_A) || (mbist_op == OP_READ_B));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             compare_stage <= '0;
-            port_a_stage <= '0;
-            data_stage <= '0;
-            background_stage <= '0;
         end else begin
-            compare_stage <= {compare_stage[1:0], mbist_cmp && ((mbist_op == OP_READ_A) || (mbist_op == OP_READ_B))};
-            port_a_stage <= {port_a_stage[1:0], mbist_op == OP_READ_A};
-            data_stage <= {data_stage[1:0], mbist_data};
-            background_stage <= {background_stage[1:0], mbist_bg};
+            compare_stage <= {compare_stage[3:1], compare_request};
         end
     end
 
-    // compare and sticky fail bits
-    logic [31:0]  expected;
+    // expected data, stages 1 to 3
+    logic       stage1_clk;
+    logic       stage2_clk;
+    logic       stage3_clk;
+    logic       port_a_stage1;
+    logic       port_a_stage2;
+    logic       port_a_stage3;
+    logic       data_stage1;
+    logic       data_stage2;
+    logic [2:0] background_stage1;
+    logic [2:0] background_stage2;
+    logic [31:0] expected;
+
+    puv_clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (compare_request),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clk)
+    );
+
+    puv_clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      (compare_stage[1]),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_clk)
+    );
+
+    puv_clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      (compare_stage[2]),
+        .test_enable (scan_en),
+        .gated_clk   (stage3_clk)
+    );
+
+    always_ff @(posedge stage1_clk) begin
+        port_a_stage1 <= mbist_op == OP_READ_A;
+        data_stage1 <= mbist_data;
+        background_stage1 <= mbist_bg;
+    end
+
+    always_ff @(posedge stage2_clk) begin
+        port_a_stage2 <= port_a_stage1;
+        data_stage2 <= data_stage1;
+        background_stage2 <= background_stage1;
+    end
+
+    always_ff @(posedge stage3_clk) begin
+        port_a_stage3 <= port_a_stage2;
+        expected <= background(background_stage2) ^ {32{data_stage2}};
+    end
+
+    // compare, stage 4
+    logic         mismatch_clk;
     logic [127:0] dout_a;
     logic [127:0] dout_b;
     logic [3:0]   mismatch;
 
-    assign expected = background(background_stage[2]) ^ {32{data_stage[2]}};
     assign dout_a = {dout_a_link_b, dout_a_link_a};
     assign dout_b = {dout_b_link_b, dout_b_link_a};
 
-    always_comb begin
+    puv_clock_gate u_mismatch_gate (
+        .clk         (clk),
+        .enable      (compare_stage[3]),
+        .test_enable (scan_en),
+        .gated_clk   (mismatch_clk)
+    );
+
+    always_ff @(posedge mismatch_clk) begin
         for (int macro = 0; macro < 4; macro++) begin
-            if (port_a_stage[2]) begin
-                mismatch[macro] = (dout_a[macro * 32 +: 32] != expected);
+            if (port_a_stage3) begin
+                mismatch[macro] <= (dout_a[macro * 32 +: 32] != expected);
             end else begin
-                mismatch[macro] = (dout_b[macro * 32 +: 32] != expected);
+                mismatch[macro] <= (dout_b[macro * 32 +: 32] != expected);
             end
         end
     end
 
+    // sticky fail bits, stage 5
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fail <= '0;
         end else if (hold_request && !hold_seen) begin
             fail <= '0;
-        end else if (compare_stage[2]) begin
+        end else if (compare_stage[4]) begin
             fail <= fail | mismatch;
         end
     end

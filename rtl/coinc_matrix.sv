@@ -3,10 +3,10 @@
 // Every pair gate ANDs one A hit with one B hit, and every z bin counts the pair gates that the
 // pair table assigns to it. The first stage counts each bin's pairs in the even and the odd
 // offset columns apart, at most 19 each for any legal window, and the second adds the two and
-// saturates at 31. Pass 1 and pass 2 share the matrix in different phases of the slot, and the
-// pass-2 token selects the input.
+// saturates at 31. Pass 1 and pass 2 share the matrix in different phases of the slot, and
+// the pass-2 token selects the input.
 module coinc_matrix #(
-    parameter int PAIR_WINDOW = 16
+    parameter int PAIR_WINDOW = 12
 ) (
     input  logic         clk,
     input  logic         rst_n,

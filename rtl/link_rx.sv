@@ -6,6 +6,7 @@
 module link_rx (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        beat_valid,
     input  logic [63:0] beat_data,
     input  logic [11:0] cfg_offset,
@@ -93,11 +94,25 @@ module link_rx (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // framing registers, clocked on beats
+    // Gates of registers with a reset stay open while it is asserted, since a reset that is
+    // already low at power-up has no edge of its own to load them.
+    logic beat_clk;
+
+    puv_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (beat_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             chain <= 2'd0;
             beats_left <= 2'd0;
             expected_id <= '0;
+            hdr_id <= '0;
+            hdr_filled <= 1'b0;
         end else begin
             chain <= chain_next;
             if (header_beat) begin
@@ -107,25 +122,21 @@ module link_rx (
             end
             if (header_beat && good_header) begin
                 expected_id <= (beat_id == LAST_ID) ? 12'd0 : beat_id + 12'd1;
+                hdr_id <= adjusted_id;
+                hdr_filled <= beat_filled;
             end
         end
     end
 
-    // header registers, also the status outputs
+    // header events, also the status outputs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hdr_valid <= 1'b0;
-            hdr_id <= '0;
             hdr_extended <= 1'b0;
-            hdr_filled <= 1'b0;
             err[1:0] <= 2'b00;
         end else begin
             hdr_valid <= extended && chain[1];
             hdr_extended <= extended;
-            if (header_beat && good_header) begin
-                hdr_id <= adjusted_id;
-                hdr_filled <= beat_filled;
-            end
             err[0] <= broken && (chain != 2'd0);
             err[1] <= restarted && (chain != 2'd0);
         end
@@ -158,14 +169,13 @@ module link_rx (
     // offset, and one that the read has reached, since a link that stops for an orbit must not
     // commit it against the next orbit's reads.
     logic pending_reached;
+    logic pending_clk;
 
     assign pending_reached = (pending_difference == 14'sd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= 1'b0;
-            pending_id <= '0;
-            pending_filled <= 1'b0;
         end else begin
             if (hold || clear || restarted || broken) begin
                 pending_valid <= 1'b0;
@@ -174,10 +184,23 @@ module link_rx (
             end else if (pending_reached) begin
                 pending_valid <= 1'b0;
             end
-            if (header_accepted) begin
-                pending_id <= hdr_id;
-                pending_filled <= hdr_filled;
-            end
+        end
+    end
+
+    puv_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (header_accepted || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_id <= '0;
+            pending_filled <= 1'b0;
+        end else if (header_accepted) begin
+            pending_id <= hdr_id;
+            pending_filled <= hdr_filled;
         end
     end
 
@@ -196,13 +219,28 @@ module link_rx (
     end
 
     // flag commit
+    logic commit_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             commit_en <= 1'b0;
+        end else begin
+            commit_en <= commit_now;
+        end
+    end
+
+    puv_clock_gate u_commit_gate (
+        .clk         (clk),
+        .enable      (commit_now || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (commit_clk)
+    );
+
+    always_ff @(posedge commit_clk or negedge rst_n) begin
+        if (!rst_n) begin
             commit_entry <= '0;
             commit_filled <= 1'b0;
         end else begin
-            commit_en <= commit_now;
             commit_entry <= pending_id[7:0];
             commit_filled <= pending_filled;
         end

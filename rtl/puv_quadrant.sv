@@ -6,7 +6,7 @@
 // flag moves through every stage ungated, and each data register group is clock gated by the
 // token of the stage that loads it.
 module puv_quadrant #(
-    parameter int PAIR_WINDOW = 16
+    parameter int PAIR_WINDOW = 12
 ) (
     // clock and reset
     input  logic         core_clk,
@@ -66,8 +66,6 @@ module puv_quadrant #(
     logic         link_b_valid_q;
     logic [63:0]  link_a_data_q;
     logic [63:0]  link_b_data_q;
-    logic         link_a_clk;
-    logic         link_b_clk;
     logic         rd_start_q;
     logic [11:0]  rd_xing_q;
     logic         rd_clear_q;
@@ -160,26 +158,10 @@ module puv_quadrant #(
     end
 
     // link data pin registers
-    // The gates take valid straight from the pins, because a beat register has no token yet.
-    puv_clock_gate u_link_a_gate (
-        .clk         (core_clk),
-        .enable      (link_a_valid),
-        .test_enable (scan_en),
-        .gated_clk   (link_a_clk)
-    );
-
-    puv_clock_gate u_link_b_gate (
-        .clk         (core_clk),
-        .enable      (link_b_valid),
-        .test_enable (scan_en),
-        .gated_clk   (link_b_clk)
-    );
-
-    always_ff @(posedge link_a_clk) begin
+    // These load in every cycle, so that nothing but the register itself sits on the pin. The
+    // receivers gate their own registers on the registered valid.
+    always_ff @(posedge core_clk) begin
         link_a_data_q <= link_a_data;
-    end
-
-    always_ff @(posedge link_b_clk) begin
         link_b_data_q <= link_b_data;
     end
 
@@ -205,6 +187,7 @@ module puv_quadrant #(
     link_rx u_link_a (
         .clk           (core_clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .beat_valid    (link_a_valid_q),
         .beat_data     (link_a_data_q),
         .cfg_offset    (cfg_offset_a_q),
@@ -225,6 +208,7 @@ module puv_quadrant #(
     link_rx u_link_b (
         .clk           (core_clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .beat_valid    (link_b_valid_q),
         .beat_data     (link_b_data_q),
         .cfg_offset    (cfg_offset_b_q),
@@ -289,6 +273,7 @@ module puv_quadrant #(
     bist_slice u_bist (
         .clk           (core_clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .mbist_en      (mbist_en_q),
         .mbist_addr    (mbist_addr_q),
         .mbist_op      (mbist_op_q),
@@ -366,20 +351,20 @@ module puv_quadrant #(
     coinc_matrix #(
         .PAIR_WINDOW (PAIR_WINDOW)
     ) u_matrix (
-        .clk          (core_clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .pass1_valid  (token_valid[2]),
-        .pass1_filled (token_filled[2]),
-        .pass1_hits_a (bank_a_hits),
-        .pass1_hits_b (bank_b_hits),
-        .pass2_valid  (token_valid[10]),
-        .pass2_filled (token_filled[10]),
-        .pass2_hits_a (masked_a),
-        .pass2_hits_b (masked_b),
-        .count_valid  (hist_valid),
-        .count_pass   (hist_pass),
-        .count        (hist_count)
+        .clk               (core_clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .pass1_valid       (token_valid[2]),
+        .pass1_filled      (token_filled[2]),
+        .pass1_hits_a      (bank_a_hits),
+        .pass1_hits_b      (bank_b_hits),
+        .pass2_valid       (token_valid[10]),
+        .pass2_filled      (token_filled[10]),
+        .pass2_hits_a      (masked_a),
+        .pass2_hits_b      (masked_b),
+        .count_valid       (hist_valid),
+        .count_pass        (hist_pass),
+        .count             (hist_count)
     );
 
     // scan is stitched in the flow
