@@ -46,11 +46,27 @@
       "tb"
     ],
     "data": [
-      "model/pair_table_w16.txt"
+      "model/pair_table_w12.txt",
+      "tests/cases/events.hex",
+      "tests/cases/peaks_w12.hex",
+      "tests/cases/schedule_full.hex",
+      "tests/cases/schedule_partial.hex",
+      "tests/cases/schedule_idle.hex"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=link_errors",
+      "+test=reg_hazards",
+      "+test=mbist",
+      "+test=mbist_fault +fault_macro=u_quad1.u_bank_b.u_ram0 +fault_kind=stuck1_bit7 +fault_macro2=u_quad2.u_bank_a.u_ram1 +fault_kind2=short_bits4_5",
+      "+test=mbist_traffic",
+      "+test=resync",
+      "+test=sparse_quadrants"
     ],
     "instance": "dut.u_quad0"
   },
