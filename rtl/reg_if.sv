@@ -1,4 +1,4 @@
-// Register port: four-phase handshake on reg_clk, executed in the core one cycle after capture.
+// Register port: four-phase handshake on reg_clk, executed in the core after capture.
 // The reg_clk side captures the access and holds it until the synchronised core acknowledge
 // returns, then drops the request to the core at once, so that a core reset after the
 // acknowledge never repeats the access. The core side holds the configuration, the error
@@ -174,15 +174,22 @@ module reg_if (
     logic [13:0] access_word;
     logic [11:0] access_wdata;
 
-    assign take = request_seen && !core_ack && !execute;
+    logic        respond;
 
+    assign take = request_seen && !core_ack && !execute && !respond;
+
+    // A read takes two cycles: the counter, offset and header-ID banks are narrowed to one word
+    // each in the execute cycle, and the final choice is made in the respond cycle, because the
+    // banks lie far apart in the band.
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             execute <= 1'b0;
+            respond <= 1'b0;
             core_ack <= 1'b0;
         end else begin
             execute <= take;
-            if (execute) begin
+            respond <= execute;
+            if (respond) begin
                 core_ack <= 1'b1;
             end else if (!request_seen) begin
                 core_ack <= 1'b0;
@@ -391,7 +398,25 @@ module reg_if (
         assign count[c] = value;
     end
 
-    // read multiplexer
+    // read multiplexer, first the banks
+    logic        execute_clk;
+    logic [15:0] count_pick;
+    logic [11:0] offset_pick;
+    logic [12:0] last_id_pick;
+
+    puv_clock_gate u_execute_gate (
+        .clk         (core_clk),
+        .enable      (execute),
+        .test_enable (scan_en),
+        .gated_clk   (execute_clk)
+    );
+
+    always_ff @(posedge execute_clk) begin
+        count_pick <= count[{1'b0, access_word[4:0]}];
+        offset_pick <= link_offset[12*access_word[2:0] +: 12];
+        last_id_pick <= last_id[access_word[2:0]];
+    end
+
     logic [31:0] read_value;
 
     always_comb begin
@@ -408,29 +433,29 @@ module reg_if (
             WORD_MBIST_FAIL: read_value[15:0] = mbist_fail;
             default: begin
                 if (access_word[13:3] == BLOCK_OFFSET) begin
-                    read_value[11:0] = link_offset[12*access_word[2:0] +: 12];
+                    read_value[11:0] = offset_pick;
                 end
                 if (access_word[13:3] == BLOCK_LAST_ID) begin
-                    read_value = {last_id[access_word[2:0]][12], 19'd0, last_id[access_word[2:0]][11:0]};
+                    read_value = {last_id_pick[12], 19'd0, last_id_pick[11:0]};
                 end
                 if (access_word[13:5] == BLOCK_ERRORS) begin
-                    read_value[15:0] = count[{1'b0, access_word[4:0]}];
+                    read_value[15:0] = count_pick;
                 end
             end
         endcase
     end
 
     // read data hold: no reset, changed only by an executed access
-    logic execute_clk;
+    logic respond_clk;
 
-    puv_clock_gate u_execute_gate (
+    puv_clock_gate u_respond_gate (
         .clk         (core_clk),
-        .enable      (execute),
+        .enable      (respond),
         .test_enable (scan_en),
-        .gated_clk   (execute_clk)
+        .gated_clk   (respond_clk)
     );
 
-    always_ff @(posedge execute_clk) begin
+    always_ff @(posedge respond_clk) begin
         read_hold <= access_we ? 32'd0 : read_value;
     end
 
