@@ -307,3 +307,18 @@ function automatic void final_checks();
     if (unexpected_words > 0)
         $display("%0d unexpected veto words", unexpected_words);
 endfunction
+
+// both resets are asserted asynchronously, so the outputs behind them clear before the next edge
+always @(negedge core_rst_n)
+    if (started && cyc > 20) begin
+        #0.2;
+        if (veto_valid !== 1'b0 || veto_word !== '0)
+            fail($sformatf("veto port not cleared at once by core_rst_n: valid %b, word %012h", veto_valid, veto_word));
+    end
+
+always @(negedge reg_rst_n)
+    if (started && cyc > 20) begin
+        #0.2;
+        if (reg_ack !== 1'b0)
+            fail("reg_ack not cleared at once by reg_rst_n");
+    end

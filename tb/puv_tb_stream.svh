@@ -31,6 +31,7 @@ int          taken_source [LINKS];
 
 bit          stream_on;
 bit          stream_vary;
+bit          stream_silent;
 int          stream_mode;
 int          stream_next_slot;
 int          stream_xing;
@@ -78,6 +79,7 @@ function automatic void stream_init();
     link_skew = '{0, 4, 1, 8, 2, 13, 6, 29};
     stream_on = 1'b0;
     stream_vary = 1'b0;
+    stream_silent = 1'b0;
     stream_mode = MODE_FULL;
     crossings_sent = 0;
     sweep_index = 0;
@@ -230,7 +232,7 @@ function automatic void generate_slot(int now);
             default: ;
         endcase
 
-        if (kind == ACT_SKIP)
+        if (kind == ACT_SKIP || stream_silent)
             continue;
         at = now + link_skew[link];
         for (int k = 0; k < count; k++) begin

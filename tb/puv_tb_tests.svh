@@ -114,7 +114,7 @@ endtask
 task automatic run_activity(int mode);
     int  steady_from;
     real per_crossing;
-    watchdog_cycles = 3 * ACTIVITY_CROSSINGS + 2500;
+    watchdog_cycles = 3 * ACTIVITY_CROSSINGS + (mode == MODE_IDLE ? 6000 : 2500);
     bring_up(3300, mode, 32, 1, 4);
     wait_words(cfg_read_delay + 4);
     $display("FIGURE steady_from_ns %0d", longint'($realtime));
@@ -141,6 +141,22 @@ task automatic run_activity(int mode);
     end
     if (mode == MODE_IDLE && words_filled != 0)
         fail("filled words without beam");
+    check_counters();
+    if (mode == MODE_IDLE)
+        silent_links();
+endtask
+
+// A few filled crossings, then every link falls silent for more than a bank lap. The last
+// committed flag of each link must be read once and then stay clear, so that no entry is read
+// as filled again a lap later.
+task automatic silent_links();
+    stream_mode = MODE_FULL;
+    wait_crossings(4);
+    stream_silent = 1'b1;
+    wait_crossings(300);
+    stream_silent = 1'b0;
+    stream_mode = MODE_IDLE;
+    wait_words(cfg_read_delay + 300);
     check_counters();
 endtask
 
