@@ -31,8 +31,10 @@ LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.l
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) PUV_ROOT=$(PUV_ROOT)
 ORFS_Q = $(ORFS) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_quadrant/config.mk WORK_HOME=$(PUV_ROOT)/$(Q) \
 	PUV_QUADRANT_RTL="$(abspath $(QUADRANT_RTL))"
+ORFS_QB = $(ORFS_Q) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_quadrant/backend.mk
 ORFS_T = $(ORFS) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_top/config.mk WORK_HOME=$(PUV_ROOT)/$(T) \
 	PUV_TOP_RTL="$(abspath $(TOP_RTL))" PUV_QUADRANT_VIEWS=$(PUV_ROOT)/$(Q)/views
+ORFS_TB = $(ORFS_T) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_top/backend.mk PUV_QUADRANT_GDS=$(PUV_ROOT)/$(Q_RESULTS)/6_final.gds
 OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -threads $(NUM_CORES) -exit
 
 FLOORPLAN_LIB := flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/routing.tcl
@@ -41,13 +43,18 @@ T_FLOORPLAN := $(addprefix flow/puv_top/,setup.tcl floorplan.tcl pdn.tcl taps.tc
 PLACE_LIB := flow/lib/global_place.tcl flow/lib/pin_registers.tcl flow/lib/scan.tcl flow/lib/repair.tcl
 Q_FLOW_SDC := constraints/puv_quadrant/flow.sdc constraints/puv_quadrant/ports.sdc
 T_FLOW_SDC := $(addprefix constraints/puv_top/,flow.sdc crossings.sdc ports.sdc scan_pins.sdc)
+Q_CLOCK := flow/puv_quadrant/backend.mk flow/lib/early_clock.tcl flow/lib/clock_procs.tcl flow/puv_quadrant/clock.tcl
+T_CLOCK := flow/puv_top/backend.mk flow/lib/clock_procs.tcl flow/puv_top/clock.tcl
+Q_GRT := flow/lib/routing.tcl flow/puv_quadrant/route.tcl flow/lib/antennas.tcl
+T_GRT := flow/lib/routing.tcl flow/puv_top/route.tcl flow/lib/antennas.tcl
+ROUTE_LIB := flow/lib/fill.tcl
 MODES := func mbist shift flow
 
 .PHONY: all synth-quadrant floorplan-quadrant place-quadrant views-quadrant \
 	synth-top floorplan-top place-top flow-checks-quadrant flow-checks-top ci-flow \
 	floorplan-check floorplan-check-quadrant floorplan-check-top floorplan-check-fails \
 	cell-counts timing pictures FORCE
-all: place-top
+all: final-top
 
 # Content stamps: a stage reruns when the hash of its inputs changes, whatever their dates.
 # The hash file keeps its date while its content stays the same.
@@ -79,12 +86,48 @@ $(Q)/place.done: $(Q)/stamp/place.hash
 	$(ORFS_Q) do-place
 	touch $@
 
-# Each corner's view comes from a session of its own.
-$(Q)/stamp/views.hash: $(Q)/place.done FORCE
-	$(call stamp,$(Q)/stamp/place.hash flow/lib/views.tcl)
+$(Q)/stamp/cts.hash: $(Q)/place.done FORCE
+	$(call stamp,$(Q)/stamp/place.hash $(Q_CLOCK))
+
+$(Q)/cts.done: $(Q)/stamp/cts.hash
+	$(ORFS_QB) do-cts
+	touch $@
+
+$(Q)/stamp/grt.hash: $(Q)/cts.done FORCE
+	$(call stamp,$(Q)/stamp/cts.hash $(Q_GRT))
+
+$(Q)/grt.done: $(Q)/stamp/grt.hash
+	$(ORFS_QB) do-5_1_grt
+	touch $@
+
+$(Q)/stamp/route.hash: $(Q)/grt.done FORCE
+	$(call stamp,$(Q)/stamp/grt.hash $(ROUTE_LIB))
+
+$(Q)/route.done: $(Q)/stamp/route.hash
+	$(ORFS_QB) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(Q)/final.done: $(Q)/route.done
+	$(ORFS_QB) do-finish
+	$(ORFS_QB) do-gds
+	touch $@
+
+# Each corner's view comes from a session of its own, on the routed block and its parasitics.
+# VIEW_STAGE=place gives views of the placed block, so that the top can be placed early.
+VIEW_STAGE ?= final
+ifeq ($(VIEW_STAGE),place)
+VIEW_FILES := VIEW_DB=$(Q_RESULTS)/3_place.odb
+VIEW_HASH := place
+else
+VIEW_FILES := VIEW_DB=$(Q_RESULTS)/6_final.odb VIEW_SPEF=$(Q_RESULTS)/6_final.spef
+VIEW_HASH := route
+endif
+
+$(Q)/stamp/views.hash: $(Q)/$(VIEW_STAGE).done FORCE
+	$(call stamp,$(Q)/stamp/$(VIEW_HASH).hash flow/lib/views.tcl,$(VIEW_STAGE))
 
 define view
-	VIEW_CORNER=$(1) VIEW_LIBS="$(CELLS_$(1)) $(SRAM_$(1))" VIEW_DB=$(Q_RESULTS)/3_place.odb \
+	VIEW_CORNER=$(1) VIEW_LIBS="$(CELLS_$(1)) $(SRAM_$(1))" $(VIEW_FILES) \
 	  VIEW_SDC=constraints/puv_quadrant/flow.sdc VIEW_OUT=$(Q)/views/puv_quadrant_$(1) $(2) \
 	  $(OPENROAD) flow/lib/views.tcl > $(Q)/views/$(1).log 2>&1
 endef
@@ -99,6 +142,10 @@ $(Q)/views.done: $(Q)/stamp/views.hash
 synth-quadrant: $(Q)/synth.done
 floorplan-quadrant: $(Q)/floorplan.done
 place-quadrant: $(Q)/place.done
+cts-quadrant: $(Q)/cts.done
+grt-quadrant: $(Q)/grt.done
+route-quadrant: $(Q)/route.done
+final-quadrant: $(Q)/final.done
 views-quadrant: $(Q)/views.done
 
 # puv_top, on the placed quadrant's views
@@ -123,9 +170,39 @@ $(T)/place.done: $(T)/stamp/place.hash
 	$(ORFS_T) do-place
 	touch $@
 
+$(T)/stamp/cts.hash: $(T)/place.done FORCE
+	$(call stamp,$(T)/stamp/place.hash $(T_CLOCK))
+
+$(T)/cts.done: $(T)/stamp/cts.hash
+	$(ORFS_TB) do-cts
+	touch $@
+
+$(T)/stamp/grt.hash: $(T)/cts.done FORCE
+	$(call stamp,$(T)/stamp/cts.hash $(T_GRT))
+
+$(T)/grt.done: $(T)/stamp/grt.hash
+	$(ORFS_TB) do-5_1_grt
+	touch $@
+
+$(T)/stamp/route.hash: $(T)/grt.done FORCE
+	$(call stamp,$(T)/stamp/grt.hash $(ROUTE_LIB))
+
+$(T)/route.done: $(T)/stamp/route.hash
+	$(ORFS_TB) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(T)/final.done: $(T)/route.done
+	$(ORFS_TB) do-finish
+	$(ORFS_TB) do-gds
+	touch $@
+
 synth-top: $(T)/synth.done
 floorplan-top: $(T)/floorplan.done
 place-top: $(T)/place.done
+cts-top: $(T)/cts.done
+grt-top: $(T)/grt.done
+route-top: $(T)/route.done
+final-top: $(T)/final.done
 
 # Flow checks on each placed level in every mode: a constraint that matches nothing, an
 # unconstrained endpoint, an illegal macro or an unconnected supply fails the target.
@@ -187,16 +264,18 @@ timing: $(Q)/place.done $(T)/place.done
 	  REPORT_OUT=$(T)/timing_func_slow.rpt $(OPENROAD) flow/lib/report.tcl > $(T)/timing.log 2>&1
 	head -4 $(Q)/timing_func_slow.rpt $(T)/timing_func_slow.rpt
 
-# pictures of the placed levels
+# pictures of the routed levels, from their final DEF
 define picture
-	echo "read_db $(2); write_def $(BUILD)/$(1)/3_place.def" > $(BUILD)/$(1)/write_def.tcl
-	$(OPENROAD) $(BUILD)/$(1)/write_def.tcl > /dev/null
-	klayout -zz -r flow/lib/picture.py -rd layout=$(BUILD)/$(1)/3_place.def -rd lefs="$(3)" \
-	  -rd png=$(BUILD)/$(1)_placed.png -rd width=800
+	klayout -zz -r flow/lib/picture.py -rd layout=$(2) -rd lefs="$(3)" -rd macros="$(4)" \
+	  -rd png=$(BUILD)/$(1)_routed.png -rd width=800
 endef
 
-pictures: $(Q)/place.done $(T)/place.done
-	$(call picture,puv_quadrant,$(Q_RESULTS)/3_place.odb,$(LEFS) $(SRAM_DIR)/lef/$(SRAM).lef)
-	$(call picture,puv_top,$(T_RESULTS)/3_place.odb,$(LEFS) $(Q)/views/puv_quadrant.lef)
+pictures: $(Q)/final.done $(T)/final.done
+	$(call picture,puv_quadrant,$(Q_RESULTS)/6_final.def,$(LEFS) $(SRAM_DIR)/lef/$(SRAM).lef,$(SRAM))
+	$(call picture,puv_top,$(T_RESULTS)/6_final.def,$(LEFS) $(Q)/views/puv_quadrant.lef,puv_quadrant)
 
 FORCE:
+
+# continuous integration and the protocol models
+include mk/ci.mk
+include model/model.mk

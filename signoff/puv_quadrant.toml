@@ -1,6 +1,11 @@
 include = "signoff/puv_quadrant.limits.toml"
 design = "designs/puv_quadrant.json"
 
+[files]
+synth = "build/flow/puv_quadrant/results/ihp-sg13g2/puv_quadrant/base/1_2_yosys.v"
+odb = "build/flow/puv_quadrant/results/ihp-sg13g2/puv_quadrant/base/6_final.odb"
+gds = "build/flow/puv_quadrant/results/ihp-sg13g2/puv_quadrant/base/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]

@@ -90,3 +90,53 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM read registers: moved $moved to the macro pins"
+
+# Tie cells into the pin channels
+# Every net that crosses a channel's mouth takes a horizontal track there, and the mouth holds
+# fewer tracks than the SRAM pins have nets. Tie cells that drive only macro pins go next to
+# those pins.
+# Synthesis gives each tied macro pin its own tie cell. We share one tie cell among up to eight
+# neighbouring pins of a macro, the fanout limit, and put it at those pins.
+set tied {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set output [lindex [$inst getITerms] 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $output} { lappend loads $load }
+  }
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ni $masters} continue
+  set load [lindex $loads 0]
+  dict lappend tied [list [[$load getInst] getName] [[$inst getMaster] getName]] [list [[$load getBBox] xMin] $inst $load]
+}
+set kept 0
+set removed 0
+dict for {key entries} $tied {
+  lassign $key macro_name
+  set macro [$block findInst $macro_name]
+  set facing_up [expr {[$macro getOrient] eq "MX"}]
+  set y [expr {$facing_up ? [[$macro getBBox] yMax] + $halo : [[$macro getBBox] yMin] - $halo - $row_height}]
+  set entries [lsort -integer -index 0 $entries]
+  for {set start 0} {$start < [llength $entries]} {incr start 8} {
+    set group [lrange $entries $start [expr {$start + 7}]]
+    lassign [lindex $group 0] x keeper
+    set net [[lindex $group 0 2] getNet]
+    foreach entry [lrange $group 1 end] {
+      lassign $entry - inst load
+      set old [$load getNet]
+      $load disconnect
+      $load connect $net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      incr removed
+    }
+    $keeper setLocation $x $y
+    incr kept
+  }
+}
+puts "Tie cells: $kept at the macro pins, $removed merged into them"

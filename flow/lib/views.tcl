@@ -1,8 +1,9 @@
-# Timing view of a placed block at one corner, or its abstract LEF
+# Timing view of a block at one corner, and its abstract LEF
 #
 # Run once a corner: with several corners loaded, write_timing_model gives every view the slow
 # corner's clock to output. The views come from the SDC without driving cells and derates,
-# because the top adds its own.
+# because the top adds its own. VIEW_SPEF names the routed block's parasitics; without it they
+# are estimated from placement.
 
 set corner $::env(VIEW_CORNER)
 define_corners $corner
@@ -27,12 +28,22 @@ set sdc $::env(VIEW_OUT).sdc
 set file [open $sdc w]
 puts -nonewline $file [inline_sdc $::env(VIEW_SDC)]
 close $file
-read_sdc $sdc
-
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+# A placed block has no tree yet, so its views keep the ideal clock.
+if {[info exists ::env(VIEW_SPEF)]} { set ::clock_tree_built 1 }
+read_sdc $sdc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_OUT)]] $::env(VIEW_OUT).lib
+
+# The registers' mean clock arrival behind the clock pin, for the top's tree
+set file [open $::env(VIEW_OUT).latency w]
+puts $file [format "%s %.4f" $corner [mean_clock_arrival core_clk]]
+close $file
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }

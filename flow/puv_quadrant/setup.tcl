@@ -37,10 +37,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# We size for 46% of the free core area at the end, with an allowance for what comes after
-# synthesis: the netlist grew by 16% up to placement, and the tree and hold cells add more.
+# We size for 46% of the free core area after placement, with an allowance for the growth
+# from synthesis to placement (14% on the trial runs). The clock tree and hold cells add about
+# five points after that, which the final utilization figure has to answer for.
 set utilization 0.46
-set allowance 1.20
+set allowance 1.17
 set placed_area [expr {($cell_area + $scan_growth) * $allowance}]
 set rows [expr {int(ceil($column_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]

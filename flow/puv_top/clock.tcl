@@ -1,14 +1,78 @@
-# After the clock tree: port budgets against the built tree, then repair at both corners
-#
+# After the clock tree: quadrant clock pins against the top's registers, port budgets against the
+# built tree, repair at both corners
+
+source $::env(PUV_ROOT)/flow/lib/clock_procs.tcl
+
 # The flow reads the SDC before the tree, when at_mean_arrival can only name the clock. We read
 # it again now, so that every port budget counts from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(PUV_SDC)
 estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# quadrant clock pins
+# A quadrant's registers see its clock pin plus the latency that its view gives, and that sum
+# should meet the top's own registers. The tree builder balances the pins by the views' clock
+# tree paths; a pin that still comes early gets buffers in front of it.
+set file [open $::env(PUV_QUADRANT_VIEWS)/puv_quadrant_slow.latency]
+set quadrant_latency [lindex [read $file] 1]
+close $file
+proc quadrant_offsets {latency} {
+  set block [ord::get_db_block]
+  set top [expr {1e9 * [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]}]
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "puv_quadrant"} continue
+    set pin [$inst getName]/core_clk
+    dict set offsets $pin [expr {[dict get [mean_arrival [list $pin] core_clk] slow] + $latency - $top}]
+  }
+  return $offsets
+}
+dict for {pin offset} [quadrant_offsets $quadrant_latency] {
+  utl::info FLW 24 [format "Quadrant clock %s: registers %.3f ns from the top's mean at slow." $pin $offset]
+  set count [expr {int(round(-$offset / 0.12))}]
+  if {$count < 1} continue
+  set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm core_clk]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  set input $net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set input [branch_buffer sg13g2_buf_8 $input [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 4.0}] \
+      quadrant_clock_[string map {. _} [lindex [split $pin /] 0]]_$stage]
+  }
+  $iterm disconnect
+  $iterm connect $input
+}
+estimate_parasitics -placement
+set file [open $::env(REPORTS_DIR)/quadrant_clock.txt w]
+puts $file "quadrant clock pin, registers behind it against the top's mean at slow (ns), view latency $quadrant_latency"
+dict for {pin offset} [quadrant_offsets $quadrant_latency] {
+  puts $file [format "%-24s %7.3f" $pin $offset]
+  utl::info FLW 25 [format "Quadrant clock %s after tuning: %.3f ns." $pin $offset]
+}
+close $file
+
+# port registers to the mean arrival
+balance_port_registers core_clk $::env(PORT_REGISTER_SKIP) 0.12 sg13g2_buf_4
+balance_port_registers reg_clk $::env(PORT_REGISTER_SKIP) 0.12 sg13g2_buf_4
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match quadrant_clock_* [$inst getName]] || [string match port_clock_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# repair at both corners
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
 
 # supplies of the cells added since the grid
 global_connect

@@ -1,0 +1,18 @@
+# puv_top settings from the clock tree on, over the placement settings
+
+include $(PUV_ROOT)/flow/puv_top/config.mk
+
+# clock tree
+# The quadrants' views carry their clock tree paths, by which the tree builder balances their
+# clock pins against the top's registers.
+export CTS_BUF_DISTANCE = 200
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/puv_top/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/lib/antennas.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_DETAIL_ROUTE_TCL = $(PUV_ROOT)/flow/lib/fill.tcl
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+
+# layout: the routed quadrant's GDS
+export ADDITIONAL_GDS = $(PUV_QUADRANT_GDS)
