@@ -389,7 +389,7 @@ Resets
        links hunting, MBIST idle, veto word 0. The register side keeps running
      - the core leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises. A link
        beat presented in the cycle after that edge is taken; a register request that is waiting
-       is executed two cycles later, once its synchroniser has left reset and seen it
+       is executed a few cycles later, once its synchroniser has left reset and seen it
    * - ``reg_rst_n`` alone
      - the register side of the handshake to idle: ``reg_ack`` 0, ``reg_rdata`` 0, the request
        withdrawn from the core. Configuration, counters and traffic are not affected
