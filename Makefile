@@ -113,11 +113,13 @@ $(Q)/final.done: $(Q)/route.done
 	touch $@
 
 # Each corner's view comes from a session of its own, on the routed block and its parasitics.
-# VIEW_STAGE=place gives views of the placed block, so that the top can be placed early.
+# VIEW_STAGE=cts gives views of the block after its clock tree, with estimated parasitics, so
+# that the top can be placed early. A placed block's views are no use: its unbuffered clock net
+# gives them an insertion delay of about 20 ns, which the top's tree then copies.
 VIEW_STAGE ?= final
-ifeq ($(VIEW_STAGE),place)
-VIEW_FILES := VIEW_DB=$(Q_RESULTS)/3_place.odb
-VIEW_HASH := place
+ifeq ($(VIEW_STAGE),cts)
+VIEW_FILES := VIEW_DB=$(Q_RESULTS)/4_cts.odb
+VIEW_HASH := cts
 else
 VIEW_FILES := VIEW_DB=$(Q_RESULTS)/6_final.odb VIEW_SPEF=$(Q_RESULTS)/6_final.spef
 VIEW_HASH := route
@@ -277,5 +279,5 @@ pictures: $(Q)/final.done $(T)/final.done
 FORCE:
 
 # continuous integration and the protocol models
-include mk/ci.mk
+include $(sort $(wildcard mk/*.mk))
 include model/model.mk

@@ -114,10 +114,14 @@ Top-level ports
      - test mode: resets from their pins, clock gates open while ``scan_en`` is high
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 19 each
+     - 20 each
      - both
      - west
-     - chains 0 to 15 run through quadrants 0 to 3 (four each), 16 to 18 through the top
+     - chains 0 to 15 run through quadrants 0 to 3 (four each), 16 to 19 through the top
+
+The top has four chains, not the three of the first plan. After synthesis the top holds 3,727
+flops and a quadrant 3,814, so three top chains would be 1,242 long against the quadrants' 954,
+more than 10% apart. With four, the top's chains are 932 long.
 
 The links are sorted west to east in the order a0, b0, a1, b1, a2, b2, a3, b3. Port timing
 budgets: links 3.3 ns input delay, veto word 3.7 ns output delay, register port 10 ns both ways.
@@ -126,8 +130,12 @@ Quadrant ports
 --------------
 
 Every quadrant port is registered inside the quadrant next to its pin. Quadrant outputs leave
-at most 1.5 ns after the clock, and quadrant inputs need at most 1.0 ns of setup room, so the top
-has the rest of the cycle for transport and logic.
+at most 1.5 ns after the clock, and quadrant inputs need at most 1.5 ns of setup room (3.0 ns on
+the links, which come from the top's pins with 3.3 ns of outside delay), so the top has the rest
+of the cycle for transport and logic. The times count from the registers' mean clock arrival on
+either side. The plan's 1.0 ns of setup room did not close inside the quadrant once its clock
+tree was built, because the derates on a 1.9 ns tree, the scan flop's setup and the clock
+uncertainty take about 0.85 ns, and hold at the fast corner needs delay on the same paths.
 
 .. list-table::
    :header-rows: 1

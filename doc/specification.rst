@@ -431,10 +431,18 @@ a 4.5:1 outline, with 40 um channels and 20 um margins, and the top owns a band 
 edge of at least 320 um.
 
 Inside a quadrant the four macros form one column along the west side in two facing pairs: A0
-(MX) and A1 (R0) around a 60 um pin channel, then B0 (MX) and B1 (R0) around another. The
+(MX) and A1 (R0) around an 85 um pin channel, then B0 (MX) and B1 (R0) around another. The
 macros' pins lie on their bottom edge, so MX turns them up toward the channel above. Each
 channel holds that link's write path, read capture flops and hold delay cells. The column blocks
 Metal1 to Metal4, and Metal5 runs east-west over it.
+
+The plan gave the pin channels 60 um. Every net between a channel and the logic region leaves
+through the channel's east mouth on Metal3 or Metal5, and the placed quadrant has about 260 such
+nets in each channel, of which about 120 are BIST write data and read-back. A 60 um mouth holds
+about 225 tracks at the global router's layer shares, so the first global route overflowed
+there and pushed nets out over the macros (run record "First clock trees and global routes").
+An 85 um channel holds about 310. It makes the quadrant about 50 um taller and 70 um narrower
+at the same utilization, and the band stays above its 320 um floor (about 333 um).
 
 Read data goes from the macros straight into flops at their pin edge, since clock to ``DOUT`` is
 6.6 ns at the slow corner. The macro clock pins lead the channel flops by about 0.8 ns, because

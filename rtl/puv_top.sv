@@ -39,8 +39,8 @@ module puv_top (
     // scan
     input  logic         scan_en,
     input  logic         test_mode,
-    input  logic [18:0]  scan_in,
-    output logic [18:0]  scan_out
+    input  logic [19:0]  scan_in,
+    output logic [19:0]  scan_out
 );
 
     //--------------------------------------------------------------------------------------
@@ -229,7 +229,7 @@ module puv_top (
     );
 
     // the top's own chains are stitched by the flow
-    assign scan_out[18:16] = 3'd0;
+    assign scan_out[19:16] = 4'd0;
 
     //--------------------------------------------------------------------------------------
     // crossing sequencer

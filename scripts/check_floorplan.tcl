@@ -32,11 +32,10 @@ close $file
 
 # targets
 set halo 10.0
-set pin_channel 60.0
 dict set target puv_quadrant chains 4
 dict set target puv_quadrant top_layer Metal5
 dict set target puv_quadrant supply_layer TopMetal1
-dict set target puv_top chains 3
+dict set target puv_top chains 4
 dict set target puv_top top_layer TopMetal1
 dict set target puv_top supply_layer TopMetal2
 
@@ -107,7 +106,8 @@ set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 
 if {$block_name eq "puv_quadrant"} {
   # SRAM column: A0 MX, A1 R0, B0 MX, B1 R0 from south to north, pairs facing their pins
-  # into a 60 um channel, all on the west side of the core
+  # into a channel of PIN_CHANNEL, all on the west side of the core
+  set pin_channel [dict get $settings PIN_CHANNEL]
   set orientations [lmap inst $macros {$inst getOrient}]
   result orientation [expr {$orientations eq {MX R0 MX R0}}] "$orientations (A0 A1 B0 B1)"
   set boxes [lmap inst $macros {$inst getBBox}]

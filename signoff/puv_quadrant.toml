@@ -28,15 +28,27 @@ name = ["core_clk"]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["link_*", "rd_*", "cfg_*", "win_*", "mbist_en", "mbist_addr*", "mbist_op*", "mbist_data", "mbist_bg*", "mbist_cmp"]
+name = ["link_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 7.3167]
+input_ns = [0.0, 5.3167]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["link_*", "rd_*", "cfg_*", "win_*", "mbist_en", "mbist_addr*", "mbist_op*", "mbist_data", "mbist_bg*", "mbist_cmp"]
+name = ["rd_*", "cfg_*", "win_*", "mbist_en", "mbist_addr*", "mbist_op*", "mbist_data", "mbist_bg*", "mbist_cmp"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 6.8167]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["link_*"]
 modes = ["shift"]
-input_ns = [0.0, 39.0]
+input_ns = [0.0, 37.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rd_*", "cfg_*", "win_*", "mbist_en", "mbist_addr*", "mbist_op*", "mbist_data", "mbist_bg*", "mbist_cmp"]
+modes = ["shift"]
+input_ns = [0.0, 38.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

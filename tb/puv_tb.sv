@@ -80,7 +80,7 @@ module puv_tb;
     logic [31:0] reg_wdata;
     logic        reg_ack;
     logic [31:0] reg_rdata;
-    logic [18:0] scan_out;
+    logic [19:0] scan_out;
 
     puv_top dut (
         .core_clk      (core_clk),
@@ -113,7 +113,7 @@ module puv_tb;
         .reg_rdata     (reg_rdata),
         .scan_en       (1'b0),
         .test_mode     (1'b0),
-        .scan_in       (19'd0),
+        .scan_in       (20'd0),
         .scan_out      (scan_out)
     );
 

@@ -16,10 +16,17 @@ set period [get_property [get_clocks core_clk] period]
 set outside [at_mean_arrival core_clk]
 
 # Every data port is registered next to its pin, so the top gets the rest of the cycle: at
-# most 1.5 ns from clock to an output pin, and at least 1.0 ns of setup room behind an input.
-set inputs [get_ports {link_* rd_* cfg_* win_* mbist_en mbist_addr* mbist_op* mbist_data mbist_bg* mbist_cmp}]
+# most 1.5 ns from clock to an output pin, and 1.5 ns of setup room behind an input. The links
+# come from the top's pins with 3.3 ns of outside delay and a buffer or two, so they get 3.0 ns.
+# Against 1.0 ns the budget did not close: the late and early derates on the 1.9 ns tree take
+# 0.19 ns, the scan flop's setup 0.4 ns and the uncertainty 0.25 ns, and hold at the fast
+# corner needs delay on the same paths.
+set links [get_ports {link_*}]
+set inputs [get_ports {rd_* cfg_* win_* mbist_en mbist_addr* mbist_op* mbist_data mbist_bg* mbist_cmp}]
 set outputs [get_ports {hist_* stat_* mbist_fail*}]
-set_input_delay {*}$outside -max [expr {$period - 1.0}] $inputs
+set_input_delay {*}$outside -max [expr {$period - 3.0}] $links
+set_input_delay {*}$outside -min 0.0 $links
+set_input_delay {*}$outside -max [expr {$period - 1.5}] $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max [expr {$period - 1.5}] $outputs
 set_output_delay {*}$outside -min 0.0 $outputs

@@ -26,6 +26,7 @@ proc port_nets {net} {
 }
 
 set moved 0
+set edges {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
   set skipped 0
@@ -51,13 +52,43 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {$y >= [$core yMax] ? "north" : $y <= [$core yMin] ? "south" : $x <= [$core xMin] ? "west" : "east"}]
   foreach inst $registers {
+    dict lappend edges $side [list $inst $x $y]
+  }
+}
+
+# Packed against the edge, the 640 histogram registers filled the top rows and global routing
+# overflowed there. Registers on an edge are spread over as many rows as keep them at about
+# half density, each in turn one row further in.
+dict for {side entries} $edges {
+  set along [expr {$side in {north south} ? 1 : 2}]
+  set width 0
+  set positions {}
+  foreach entry $entries {
+    incr width [[[lindex $entry 0] getMaster] getWidth]
+    lappend positions [lindex $entry $along]
+  }
+  set span [expr {max(20 * $row_height, [tcl::mathfunc::max {*}$positions] - [tcl::mathfunc::min {*}$positions])}]
+  set depth [expr {max(1, int(ceil(2.0 * $width / $span)))}]
+  set index 0
+  foreach entry [lsort -integer -index $along $entries] {
+    lassign $entry inst x y
     set width [[$inst getMaster] getWidth]
+    set inward [expr {($index % $depth) * $row_height}]
+    switch $side {
+      north { set y [expr {$y - $inward}] }
+      south { set y [expr {$y + $inward}] }
+      west { set x [expr {$x + $inward}] }
+      east { set x [expr {$x - $inward}] }
+    }
     set px [expr {max([$core xMin], min([$core xMax] - $width, $x - $width / 2))}]
     set py [expr {max([$core yMin], min([$core yMax] - $row_height, $y - $row_height / 2))}]
     $inst setLocation $px $py
     incr moved
+    incr index
   }
+  puts "Port registers on the $side edge: [llength $entries] over $depth rows"
 }
 puts "Port registers: moved $moved to their pins"
 

@@ -87,6 +87,7 @@ set lockup [$db findMaster sg13g2_dllrq_1]
 set tie [$db findMaster sg13g2_tiehi]
 set buffer [$db findMaster sg13g2_buf_1]
 set start 0
+set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
   set members [lrange $sequence $start [expr {$start + $length - 1}]]
@@ -102,6 +103,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set previous [$in_port getNet]
   set previous_clock [clock_root [[lindex $members 0] findITerm CLK]]
   set previous_clock_net [[[lindex $members 0] findITerm CLK] getNet]
+  puts $order_file "chain $chain [lindex $scan_ins $chain] [lindex $scan_outs $chain] $length"
   foreach flop $members {
     set clock [clock_root [$flop findITerm CLK]]
     if {$clock ne $previous_clock} {
@@ -119,6 +121,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $cell setPlacementStatus PLACED
       }
       set previous $latch_net
+      puts $order_file "  lockup [$latch getName]"
     }
     set input [$flop findITerm SCD]
     $input disconnect
@@ -127,6 +130,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $enable disconnect
     $enable connect $scan_enable
     set previous [driven_net [$flop findITerm Q] "scan_q_[$flop getId]"]
+    puts $order_file "  flop [$flop getName]"
     set previous_clock $clock
     set previous_clock_net [[$flop findITerm CLK] getNet]
   }
@@ -148,3 +152,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $end setPlacementStatus PLACED
   puts "Scan chain $chain: [lindex $scan_ins $chain] to [lindex $scan_outs $chain], $length flops"
 }
+close $order_file

@@ -3,7 +3,7 @@
 # Run once a corner: with several corners loaded, write_timing_model gives every view the slow
 # corner's clock to output. The views come from the SDC without driving cells and derates,
 # because the top adds its own. VIEW_SPEF names the routed block's parasitics; without it they
-# are estimated from placement.
+# are estimated from placement. VIEW_DB must hold a built clock tree.
 
 set corner $::env(VIEW_CORNER)
 define_corners $corner
@@ -34,8 +34,7 @@ if {[info exists ::env(VIEW_SPEF)]} {
 } else {
   estimate_parasitics -placement
 }
-# A placed block has no tree yet, so its views keep the ideal clock.
-if {[info exists ::env(VIEW_SPEF)]} { set ::clock_tree_built 1 }
+set ::clock_tree_built 1
 read_sdc $sdc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_OUT)]] $::env(VIEW_OUT).lib

@@ -30,6 +30,9 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8316.7
 
 # floorplan
+# Each pin channel carries about 260 nets out through its east mouth on Metal3 and Metal5;
+# 85 um holds them at the routing shares, and the band above the quadrants stays over 320 um.
+export PIN_CHANNEL = 85
 export PRE_FLOORPLAN_TCL = $(PUV_ROOT)/flow/puv_quadrant/setup.tcl
 export POST_FLOORPLAN_TCL = $(PUV_ROOT)/flow/puv_quadrant/floorplan.tcl
 export MAKE_TRACKS = $(PUV_ROOT)/flow/lib/tracks.tcl

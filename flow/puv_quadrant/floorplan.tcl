@@ -9,7 +9,7 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set halo 10.0
-set channel 60.0
+set channel $::env(PIN_CHANNEL)
 
 # SRAM column
 # The macros' pins are on their south edge. A0 and B0 are mirrored so that each pair faces

@@ -18,7 +18,7 @@ set macro [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro getWidth] / double($dbu)}]
 set macro_height [expr {[$macro getHeight] / double($dbu)}]
 set halo 10.0
-set channel 60.0
+set channel $::env(PIN_CHANNEL)
 set column_height [expr {4 * $macro_height + 2 * $channel + 4 * $halo}]
 set column_area [expr {4 * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
 
