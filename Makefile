@@ -28,7 +28,10 @@ SRAM_fast := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 SRAM_typ := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) PUV_ROOT=$(PUV_ROOT)
+# The platform sets MATCH_CELL_FOOTPRINT, which keeps the resizer from upsizing a weak buffer to
+# a wider cell; a platform setting wins over a design's, so ours goes on the command line.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) PUV_ROOT=$(PUV_ROOT) \
+	MATCH_CELL_FOOTPRINT=0
 ORFS_Q = $(ORFS) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_quadrant/config.mk WORK_HOME=$(PUV_ROOT)/$(Q) \
 	PUV_QUADRANT_RTL="$(abspath $(QUADRANT_RTL))"
 ORFS_QB = $(ORFS_Q) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_quadrant/backend.mk
@@ -37,7 +40,7 @@ ORFS_T = $(ORFS) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_top/config.mk WORK_HOME=$(PU
 ORFS_TB = $(ORFS_T) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_top/backend.mk PUV_QUADRANT_GDS=$(PUV_ROOT)/$(Q_RESULTS)/6_final.gds
 OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -threads $(NUM_CORES) -exit
 
-FLOORPLAN_LIB := flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/routing.tcl
+FLOORPLAN_LIB := flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/routing.tcl flow/lib/layer_rc.tcl
 Q_FLOORPLAN := $(addprefix flow/puv_quadrant/,setup.tcl floorplan.tcl pdn.tcl)
 T_FLOORPLAN := $(addprefix flow/puv_top/,setup.tcl floorplan.tcl pdn.tcl taps.tcl)
 PLACE_LIB := flow/lib/global_place.tcl flow/lib/pin_registers.tcl flow/lib/scan.tcl flow/lib/repair.tcl
@@ -47,7 +50,7 @@ Q_CLOCK := flow/puv_quadrant/backend.mk flow/lib/early_clock.tcl flow/lib/clock_
 T_CLOCK := flow/puv_top/backend.mk flow/lib/clock_procs.tcl flow/puv_top/clock.tcl
 Q_GRT := flow/lib/routing.tcl flow/puv_quadrant/route.tcl flow/lib/antennas.tcl
 T_GRT := flow/lib/routing.tcl flow/puv_top/route.tcl flow/lib/antennas.tcl
-ROUTE_LIB := flow/lib/fill.tcl
+ROUTE_LIB :=
 MODES := func mbist shift flow
 
 .PHONY: all synth-quadrant floorplan-quadrant place-quadrant views-quadrant \

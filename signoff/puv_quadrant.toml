@@ -1,4 +1,4 @@
-include = "signoff/puv_quadrant.limits.toml"
+include = ["signoff/puv_quadrant.limits.toml", "signoff/puv_quadrant.feeds.toml"]
 design = "designs/puv_quadrant.json"
 
 [files]
@@ -72,3 +72,40 @@ driver = "sg13g2_buf_4"
 name = ["scan_out*"]
 output_pct = [0.0, 50.0]
 load_ff = 20
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after floorplanning and stitches the chains after global placement; the RTL declares the scan ports and ties the outputs low"
+
+# histogram bits that no count reaches
+[[allow]]
+what = "constant_output"
+names = [
+    "hist_count[2]", "hist_count[3]", "hist_count[4]", "hist_count[6]", "hist_count[7]",
+    "hist_count[8]", "hist_count[9]", "hist_count[11]", "hist_count[12]", "hist_count[13]",
+    "hist_count[14]", "hist_count[16]", "hist_count[17]", "hist_count[18]", "hist_count[19]",
+    "hist_count[22]", "hist_count[23]", "hist_count[24]", "hist_count[27]", "hist_count[28]",
+    "hist_count[29]", "hist_count[33]", "hist_count[34]", "hist_count[37]", "hist_count[38]",
+    "hist_count[39]", "hist_count[42]", "hist_count[43]", "hist_count[44]", "hist_count[48]",
+    "hist_count[49]", "hist_count[53]", "hist_count[54]", "hist_count[58]", "hist_count[59]",
+    "hist_count[63]", "hist_count[64]", "hist_count[68]", "hist_count[69]", "hist_count[73]",
+    "hist_count[74]", "hist_count[79]", "hist_count[83]", "hist_count[84]", "hist_count[88]",
+    "hist_count[89]", "hist_count[93]", "hist_count[94]", "hist_count[98]", "hist_count[99]",
+    "hist_count[104]", "hist_count[109]", "hist_count[114]", "hist_count[119]", "hist_count[124]",
+    "hist_count[129]", "hist_count[134]", "hist_count[139]", "hist_count[144]", "hist_count[149]",
+    "hist_count[154]", "hist_count[159]", "hist_count[164]", "hist_count[169]", "hist_count[179]",
+    "hist_count[184]", "hist_count[189]", "hist_count[194]", "hist_count[199]", "hist_count[204]",
+    "hist_count[209]", "hist_count[214]", "hist_count[219]", "hist_count[229]", "hist_count[239]",
+    "hist_count[244]", "hist_count[249]", "hist_count[504]", "hist_count[524]", "hist_count[529]",
+    "hist_count[534]", "hist_count[539]", "hist_count[544]", "hist_count[549]", "hist_count[554]",
+    "hist_count[559]", "hist_count[564]", "hist_count[569]", "hist_count[574]", "hist_count[579]",
+    "hist_count[584]", "hist_count[589]", "hist_count[594]", "hist_count[599]", "hist_count[604]",
+    "hist_count[609]", "hist_count[612]", "hist_count[613]", "hist_count[614]", "hist_count[618]",
+    "hist_count[619]", "hist_count[623]", "hist_count[624]", "hist_count[628]", "hist_count[629]",
+    "hist_count[633]", "hist_count[634]", "hist_count[638]", "hist_count[639]"
+]
+reason = "a bin's count saturates at its number of pair gates, and bins near the ends of the z range have too few pairs to set these bits, so synthesis ties them"
+

@@ -22,3 +22,7 @@ source constraints/puv_top/scan_pins.sdc
 # four core cycles here while the shift paths are repaired at the core period.
 set_multicycle_path 4 -setup -from [get_ports scan_en]
 set_multicycle_path 3 -hold -from [get_ports scan_en]
+
+# The crossing bound from core_clk to reg_clk would otherwise take scan_en's paths to the
+# reg_clk flops too, where a multicycle does not reach, and hold them to one core period.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] [expr {4 * $core_period}]

@@ -160,3 +160,48 @@ proc ::balance_port_registers {clock skip step master} {
   estimate_parasitics -placement
   utl::info FLW 23 "Port registers moved behind delay buffers: $moved on $index clock nets."
 }
+
+# Clock nets with more loads than the limit are split behind buffers of the driver's kind. The
+# tree builder bounds its leaf clusters, not the branching above them, and a gated branch's
+# root came out driving 16 leaf buffers, over Liberty's fanout limit of 8.
+proc ::split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+    }
+    if {[llength $loads] <= $limit} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf* [$master getName]]} { set master [[ord::get_db] findMaster sg13g2_buf_8] }
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set start 0} {$start < [llength $loads]} {incr start $size} {
+      set name "clock_split_$split"
+      set inst [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      set xs {}
+      set ys {}
+      foreach entry [lrange $loads $start [expr {$start + $size - 1}]] {
+        set iterm [lindex $entry 1]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $output
+      $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $inst setPlacementStatus PLACED
+      incr split
+    }
+  }
+  utl::info FLW 26 "Clock nets split to fanout $limit: $split buffers."
+}

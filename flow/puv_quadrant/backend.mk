@@ -10,9 +10,14 @@ export PRE_CTS_TCL = $(PUV_ROOT)/flow/lib/early_clock.tcl
 export EARLY_CLOCK_PORT = core_clk
 export EARLY_CLOCK_MASTERS = $(SRAM)
 
+# Repair after the tree and at global route aims 0.2 ns past zero: the routed, extracted block
+# read about 0.5 ns worse than the global route's estimate.
+export SETUP_SLACK_MARGIN = 0.2
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/puv_quadrant/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/lib/antennas.tcl
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export PRE_DETAIL_ROUTE_TCL = $(PUV_ROOT)/flow/lib/fill.tcl
+# Diodes from global route alone left 31 nets over the ratio in the routed quadrant, so the
+# router repairs the rest, and fill cells (no decap cells on this kit) go in after it.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1

@@ -128,11 +128,12 @@ foreach corner [dict keys $lead] {
 }
 close $file
 
-# port registers to the mean arrival
+# port registers to the mean arrival, and no clock net over the fanout limit
 balance_port_registers core_clk $::env(PORT_REGISTER_SKIP) 0.12 sg13g2_buf_4
+split_clock_fanout 8
 global_connect
 foreach inst [$block getInsts] {
-  if {[string match sram_clock_* [$inst getName]] || [string match port_clock_* [$inst getName]]} {
+  if {[string match sram_clock_* [$inst getName]] || [string match port_clock_* [$inst getName]] || [string match clock_split_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -36,6 +36,7 @@ export PIN_CHANNEL = 85
 export PRE_FLOORPLAN_TCL = $(PUV_ROOT)/flow/puv_quadrant/setup.tcl
 export POST_FLOORPLAN_TCL = $(PUV_ROOT)/flow/puv_quadrant/floorplan.tcl
 export MAKE_TRACKS = $(PUV_ROOT)/flow/lib/tracks.tcl
+export LAYER_PARASITICS_FILE = $(PUV_ROOT)/flow/lib/layer_rc.tcl
 export FASTROUTE_TCL = $(PUV_ROOT)/flow/lib/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -43,6 +44,9 @@ export REMOVE_ABC_BUFFERS = 1
 export PDN_TCL = $(PUV_ROOT)/flow/puv_quadrant/pdn.tcl
 
 # placement
+# Sizing is free to change a cell's width (MATCH_CELL_FOOTPRINT=0, set by the Makefile): held to
+# the same footprint, fan-out trees of sg13g2_buf_1 stayed in the window decode and the routed
+# block missed setup by 0.8 ns.
 # Scan stitching after global placement needs timing-driven placement off on this kit.
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0

@@ -10,8 +10,9 @@ export CTS_BUF_DISTANCE = 200
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/puv_top/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/lib/antennas.tcl
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export PRE_DETAIL_ROUTE_TCL = $(PUV_ROOT)/flow/lib/fill.tcl
+# Diodes from global route alone left 31 nets over the ratio in the routed quadrant, so the
+# router repairs the rest, and fill cells (no decap cells on this kit) go in after it.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # layout: the routed quadrant's GDS

@@ -54,12 +54,13 @@ dict for {pin offset} [quadrant_offsets $quadrant_latency] {
 }
 close $file
 
-# port registers to the mean arrival
+# port registers to the mean arrival, and no clock net over the fanout limit
 balance_port_registers core_clk $::env(PORT_REGISTER_SKIP) 0.12 sg13g2_buf_4
 balance_port_registers reg_clk $::env(PORT_REGISTER_SKIP) 0.12 sg13g2_buf_4
+split_clock_fanout 8
 global_connect
 foreach inst [$block getInsts] {
-  if {[string match quadrant_clock_* [$inst getName]] || [string match port_clock_* [$inst getName]]} {
+  if {[string match quadrant_clock_* [$inst getName]] || [string match port_clock_* [$inst getName]] || [string match clock_split_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -30,6 +30,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8316.7
 export PRE_FLOORPLAN_TCL = $(PUV_ROOT)/flow/puv_top/setup.tcl
 export POST_FLOORPLAN_TCL = $(PUV_ROOT)/flow/puv_top/floorplan.tcl
 export MAKE_TRACKS = $(PUV_ROOT)/flow/lib/tracks.tcl
+export LAYER_PARASITICS_FILE = $(PUV_ROOT)/flow/lib/layer_rc.tcl
 export FASTROUTE_TCL = $(PUV_ROOT)/flow/lib/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -38,10 +39,11 @@ export PDN_TCL = $(PUV_ROOT)/flow/puv_top/pdn.tcl
 export POST_PDN_TCL = $(PUV_ROOT)/flow/puv_top/taps.tcl
 
 # placement
+# Sizing is free to change a cell's width (MATCH_CELL_FOOTPRINT=0, set by the Makefile).
 # Scan stitching after global placement needs timing-driven placement off on this kit.
 # Routability-driven placement diverged here (GPL-0305 after inflating the cells by 308%), so
 # the band's congestion is judged at global route instead.
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PUV_ROOT)/flow/lib/global_place.tcl
