@@ -62,7 +62,8 @@
       "tests/cases/peaks_w12.hex",
       "tests/cases/schedule_full.hex",
       "tests/cases/schedule_partial.hex",
-      "tests/cases/schedule_idle.hex"
+      "tests/cases/schedule_idle.hex",
+      "tests/cases/probes_w12.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -74,7 +75,7 @@
       "+test=link_errors",
       "+test=reg_hazards",
       "+test=mbist",
-      "+test=mbist_fault +fault_macro=u_quad1.u_bank_b.u_ram0 +fault_kind=stuck1_bit7 +fault_macro2=u_quad2.u_bank_a.u_ram1 +fault_kind2=short_bits4_5",
+      "+test=mbist_fault +fault_macro=u_bank_b.u_ram0 +fault_kind=stuck1_bit7 +fault_macro2=u_quad2.u_bank_a.u_ram1 +fault_kind2=short_bits4_5",
       "+test=mbist_traffic",
       "+test=resync",
       "+test=sparse_quadrants"

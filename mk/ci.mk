@@ -1,4 +1,4 @@
-# Continuous integration, the README's test command: the bench and its mutants at both
+# Continuous integration, the README's test command: the bench, its mutants and coverage at both
 # levels, the quadrant's flow through placement with its checks, and the early sign-off runs.
 
 CI := build/ci
@@ -12,9 +12,9 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
-	signoff run signoff/puv_quadrant.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/puv_quadrant.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out $(CI)/function/puv_quadrant
-	signoff run signoff/puv_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/puv_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out $(CI)/function/puv_top
 
 ci-layout:

@@ -61,3 +61,24 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# code that the functional bench can't reach by design
+[[coverage.exclude]]
+module = "coinc_matrix"
+text = ["bin_count <= (total > 6'd31)"]
+reason = "At PAIR_WINDOW 12 no z bin has more than 24 pairs (specification, Plane geometry), so a count never passes 31. The saturation serves the wider windows that the parameter allows."
+
+[[coverage.exclude]]
+module = "link_rx"
+text = ["end else if (bitmap_beat) begin", "end else if (header_accepted) begin"]
+reason = "Each register is clocked through a gate enabled by that condition or by the reset, so the remaining arm runs only when scan_en opens the gate, which the functional mode never does."
+
+[[coverage.exclude]]
+module = "puv_reset_sync"
+text = ["assign rst_n = test_mode ? rst_pin_n : stage2;"]
+reason = "test_mode is high only in scan, where the resets come straight from their pins. The functional bench holds it low, as the func mode requires."
+
+[[coverage.exclude]]
+module = "mbist_ctrl"
+text = ["default: begin"]
+reason = "The state register holds one of the six named codes from reset on, and no input leads to codes 6 and 7."

@@ -14,6 +14,10 @@ localparam int ACCEPT_AHEAD = 235;
 localparam int EARLY_LIMIT = 1781;
 localparam int DRAIN = 27;
 
+// A run clears the fail bits as it starts, and no compare can set one before its first element
+// has written all 512 addresses.
+localparam int MBIST_FIRST_COMPARE = 512;
+
 // slack for pipeline depths left open to the implementation
 localparam int RX_SLACK = 3;
 localparam int LATENCY_MAX = 40;
@@ -150,6 +154,11 @@ int          change_threshold_end;
 int          change_threshold_old;
 int          change_threshold_new;
 
+// the last read delay written, with the window of its clear
+int          change_delay_start;
+int          change_delay_end;
+int          change_delay_new;
+
 // MBIST
 int          mbist_state;        // 0 idle, 1 start in flight, 2 running, 3 done
 int          mbist_start_open;
@@ -254,6 +263,8 @@ function automatic void model_reset_core(int moment);
     change_window_end = -1000;
     change_threshold_start = -1000;
     change_threshold_end = -1000;
+    change_delay_start = -1000;
+    change_delay_end = -1000;
     mbist_state = 0;
     mbist_fail_seen = 1'b0;
     for (int bit_index = 0; bit_index < 6; bit_index++) begin
@@ -379,20 +390,29 @@ function automatic void commit(int link, int moment);
     logic [2:0] possible;
     int         entry;
     bit         unsure;
+    bit         cleared;
     possible = classes_between(rx_pending_adj[link], moment - 1, moment + DEFER - 1);
     if (rx_pending_alternative[link] >= 0)
         possible = possible | classes_between(rx_pending_alternative[link], moment - 1, moment + DEFER - 1);
     if (trace && rx_pending_adj[link] == trace_xing)
         $display("trace %0d: link %0d commits crossing %0d checked at %0d, classes %03b", moment, link,
                  rx_pending_adj[link], rx_pending_edge[link], possible);
+    // a clear around the commit may drop the crossing before it is counted
+    cleared = clear_between(rx_pending_edge[link] - RX_SLACK, moment + RX_SLACK);
     if (possible[1])
-        count_error(link, LATE, moment, possible == 3'b010);
+        count_error(link, LATE, moment, possible == 3'b010 && !cleared);
     if (!possible[0])
         return;
-    unsure = rx_pending_unsure[link] || possible != 3'b001
-             || clear_between(rx_pending_edge[link] - RX_SLACK, moment + RX_SLACK)
-             || hold_at(moment) != 0;
+    unsure = rx_pending_unsure[link] || possible != 3'b001 || cleared || hold_at(moment) != 0;
     entry = rx_pending_adj[link] & 8'hFF;
+    // The clear of a new read delay comes with the first read under it, so a commit around it
+    // keeps its flag only when it is judged against the new read crossing.
+    if (unsure && change_delay_end >= rx_pending_edge[link] - RX_SLACK && change_delay_start <= moment + RX_SLACK
+        && !accepted_under_delay(rx_pending_adj[link], change_delay_new)) begin
+        flag_can0[link][entry] = 1'b1;
+        flag_time[link][entry] = moment;
+        return;
+    end
     if (unsure) begin
         flag_can0[link][entry] |= !rx_pending_filled[link];
         flag_can1[link][entry] |= rx_pending_filled[link];
@@ -401,6 +421,16 @@ function automatic void commit(int link, int moment);
         flag_can1[link][entry] = rx_pending_filled[link];
     end
     flag_time[link][entry] = moment;
+endfunction
+
+// whether some read crossing around now under this delay accepts the crossing
+function automatic bit accepted_under_delay(int adj, int delay);
+    if (!seq_locked)
+        return 1'b1;
+    for (int k = 0; k <= 3; k++)
+        if (classify(adj, wrap(seq_t - k - delay)) == 0)
+            return 1'b1;
+    return 1'b0;
 endfunction
 
 // acceptance of a header that continues its chain
@@ -760,7 +790,12 @@ function automatic void op_begin(bit write, int address, int data);
     if (!write)
         return;
     case (address)
-        REG_READ_DELAY: open_clear(op_start, -1);
+        REG_READ_DELAY: begin
+            open_clear(op_start, -1);
+            change_delay_start = op_start;
+            change_delay_end = 1 << 30;
+            change_delay_new = data & 12'hFFF;
+        end
         REG_MBIST_CONTROL: begin
             if (data[0] && mbist_state != 1 && mbist_state != 2) begin
                 mbist_state = 1;
@@ -875,13 +910,16 @@ function automatic void check_read(int address, logic [31:0] value);
                 what = $sformatf("MBIST_CONTROL in state %0d", mbist_state);
             end
             REG_MBIST_FAIL: begin
-                if (mbist_state == 3)
+                what = $sformatf("MBIST_FAIL %04h", mbist_expected_fail);
+                if (mbist_state == 2 && cyc < mbist_start_open + MBIST_FIRST_COMPARE) begin
+                    good = value == 0;
+                    what = "MBIST_FAIL 0 before the first compare of a run";
+                end else if (mbist_state == 3)
                     good = value == 32'(mbist_expected_fail);
                 else if (mbist_state == 0 && !mbist_fail_seen)
                     good = value == 0;
                 else
                     good = (value & ~32'(mbist_expected_fail)) == 0;
-                what = $sformatf("MBIST_FAIL %04h", mbist_expected_fail);
             end
             default: begin
                 good = value == 0;
@@ -972,6 +1010,7 @@ function automatic void op_end(logic [31:0] value);
         REG_READ_DELAY: begin
             cfg_read_delay = op_data & 12'hFFF;
             close_open_clear(end_edge);
+            change_delay_end = end_edge + 3 + RX_SLACK;
         end
         REG_WINDOW: begin
             change_window_start = op_start;

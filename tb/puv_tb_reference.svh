@@ -16,12 +16,16 @@ logic [11:0] schedule_partial [SCHEDULE_LENGTH];
 logic [11:0] schedule_idle [SCHEDULE_LENGTH];
 
 // the hits of every pair of one z bin, A and B, and of its first 3, 7 and 11 pairs, so that
-// the bin's count takes values with every bit set; then every pair with, for each of its B
-// hits, an A hit that pairs with it far from the bin, and the same the other way round, so
-// that the second pass sees whatever the mask leaves of the first
-localparam int SWEEPS = 6;
+// the bin's count takes values with every bit set
+localparam int SWEEPS = 4;
 logic [127:0] sweep_a [SWEEPS][BINS];
 logic [127:0] sweep_b [SWEEPS][BINS];
+
+// mask probes from model/mask_probes.py, the same hits in every quadrant: A hits in the upper
+// half of each entry, B hits in the lower, and the first all-zero entry ends the list
+localparam int MAX_PROBES = 1024;
+logic [255:0] probe_hits [MAX_PROBES];
+int           probe_count;
 
 logic [27:0] peak_cache [EVENTS][4];
 bit          peak_cached [EVENTS][4];
@@ -78,20 +82,11 @@ task automatic load_pair_table(string path);
         for (int p = 0; p < pair_count; p++)
             if (pair_z[p] == z) begin
                 for (int v = 0; v < SWEEPS; v++)
-                    if (v == 0 || v >= 4 || seen < 4 * v - 1) begin
+                    if (v == 0 || seen < 4 * v - 1) begin
                         sweep_a[v][z][pair_a[p]] = 1'b1;
                         sweep_b[v][z][pair_b[p]] = 1'b1;
                     end
                 seen++;
-            end
-        for (int p = 0; p < pair_count; p++)
-            if (pair_z[p] == z) begin
-                for (int q = 0; q < pair_count; q++) begin
-                    if (pair_b[q] == pair_b[p] && pair_a[q] == pair_b[p] + 7 && (pair_z[q] > z + 3 || pair_z[q] < z - 3))
-                        sweep_a[4][z][pair_a[q]] = 1'b1;
-                    if (pair_a[q] == pair_a[p] && pair_b[q] == pair_a[p] - 8 && (pair_z[q] > z + 3 || pair_z[q] < z - 3))
-                        sweep_b[5][z][pair_b[q]] = 1'b1;
-                end
             end
     end
 endtask
@@ -195,6 +190,14 @@ task automatic load_cases();
     $readmemh("tests/cases/schedule_full.hex", schedule_full);
     $readmemh("tests/cases/schedule_partial.hex", schedule_partial);
     $readmemh("tests/cases/schedule_idle.hex", schedule_idle);
+    for (int k = 0; k < MAX_PROBES; k++)
+        probe_hits[k] = '0;
+    $readmemh($sformatf("tests/cases/probes_w%0d.hex", PAIR_WINDOW), probe_hits);
+    probe_count = 0;
+    while (probe_count < MAX_PROBES && probe_hits[probe_count] != '0)
+        probe_count++;
+    if (probe_count == 0)
+        fail("no mask probes read");
     for (int e = 0; e < EVENTS; e++)
         for (int w = 0; w < 4; w++)
             peak_cached[e][w] = 1'b0;

@@ -7,6 +7,7 @@ localparam int MODE_FULL = 1;
 localparam int MODE_PARTIAL = 2;
 localparam int MODE_SPARSE = 3;
 localparam int MODE_SWEEP = 4;
+localparam int MODE_PROBE = 5;
 
 localparam int ACT_NONE = 0;
 localparam int ACT_DROP_BEAT = 1;
@@ -47,6 +48,7 @@ int          crossings_sent;
 int          sweep_index;
 int          sweep_bin;
 int          sweep_set;
+int          probe_index;
 
 // core reset control
 int          core_held_from;
@@ -83,6 +85,7 @@ function automatic void stream_init();
     stream_mode = MODE_FULL;
     crossings_sent = 0;
     sweep_index = 0;
+    probe_index = 0;
     release_at = -1;
     core_held_from = 1 << 30;
     random_state = 32'h2545F491;
@@ -136,7 +139,7 @@ function automatic void generate_slot(int now);
     int  mask;
     int  rotation;
     event_index = crossing_event(stream_index);
-    if (stream_mode == MODE_SWEEP)
+    if (stream_mode == MODE_SWEEP || stream_mode == MODE_PROBE)
         event_index = -1;
 
     // varied runs turn every event by its own number of bins, so that they see far more
@@ -158,6 +161,8 @@ function automatic void generate_slot(int now);
         sweep_set = (sweep_index / (4 * BINS)) % SWEEPS;
         sweep_index++;
     end
+    if (stream_mode == MODE_PROBE)
+        probe_index++;
 
     for (int link = 0; link < LINKS; link++) begin
         logic [63:0] beats [3];
@@ -169,7 +174,8 @@ function automatic void generate_slot(int now);
         int          arg;
         int          at;
 
-        filled = (event_index >= 0 || stream_mode == MODE_SWEEP) && mask[link] && !link_empty[link];
+        filled = (event_index >= 0 || stream_mode == MODE_SWEEP || stream_mode == MODE_PROBE) && mask[link]
+                 && !link_empty[link];
         kind = ACT_NONE;
         arg = 0;
         for (int k = 0; k < action_xing[link].size();) begin
@@ -197,6 +203,13 @@ function automatic void generate_slot(int now);
         count = 1;
         if (filled && stream_mode == MODE_SWEEP) begin
             {beats[2], beats[1]} = link[0] ? sweep_b[sweep_set][sweep_bin] : sweep_a[sweep_set][sweep_bin];
+            sources[1] = -1;
+            sources[2] = -1;
+            count = 3;
+        end else if (filled && stream_mode == MODE_PROBE) begin
+            logic [255:0] probe;
+            probe = probe_hits[(probe_index - 1) % probe_count];
+            {beats[2], beats[1]} = link[0] ? probe[127:0] : probe[255:128];
             sources[1] = -1;
             sources[2] = -1;
             count = 3;

@@ -404,16 +404,31 @@ task automatic run_reg_hazards();
     int          start;
     watchdog_cycles = 9000;
     stream_vary = 1'b1;
+
+    // Link 1 arrives in the third phase of the slot here, which the links of quadrant 0 lack
+    // in the other runs.
+    link_skew[1] = 5;
     bring_up(2000, MODE_FULL, 32, 1, 4);
     wait_words(40);
 
-    // read delay up, down and back with unused bits set; no word may replay old hits
+    // read delay up, down, past the orbit length and back with unused bits set; no word may
+    // replay old hits
     reg_write(REG_READ_DELAY, 40);
     wait_words(50);
     reg_write(REG_READ_DELAY, 28);
     wait_words(50);
+    reg_write(REG_READ_DELAY, ORBIT + 40);
+    reg_check(REG_READ_DELAY);
+    wait_words(45);
     reg_write(REG_READ_DELAY, 32'hFFFF_F020);
     reg_check(REG_READ_DELAY);
+    wait_words(45);
+
+    // a long step back leaves the crossings pending at the clear early under the new delay,
+    // so no flag may survive it, and the words read in its first lap stay empty
+    reg_write(REG_READ_DELAY, 300);
+    wait_words(60);
+    reg_write(REG_READ_DELAY, 32);
     wait_words(45);
 
     // window and threshold
@@ -497,7 +512,8 @@ task automatic run_reg_hazards();
     check_counters();
 endtask
 
-// MBIST through the register port, with or without faults and traffic
+// MBIST through the register port, with or without faults and traffic. A planted fault named
+// without its quadrant is planted in that macro of every quadrant.
 task automatic run_mbist(bit faults, int mode_during);
     int          start;
     bit          restarted;
@@ -543,6 +559,12 @@ task automatic run_mbist(bit faults, int mode_during);
                  mbist_done_close - start);
     reg_check(REG_MBIST_FAIL);
     reg_check(REG_MBIST_CONTROL);
+
+    // a new run clears the fail bits of the last one before its first compare
+    if (faults) begin
+        reg_write(REG_MBIST_CONTROL, 1);
+        reg_check(REG_MBIST_FAIL);
+    end
     if (!faults)
         stream_mode = MODE_FULL;
     wait_words(cfg_read_delay + 40);
@@ -553,7 +575,7 @@ endtask
 function automatic logic [15:0] fail_bit(string name);
     int quadrant;
     int macro;
-    quadrant = -1;
+    quadrant = 4;
     macro = 0;
     for (int k = 0; k + 6 < name.len(); k++) begin
         if (name.substr(k, k + 5) == "u_quad")
@@ -564,10 +586,12 @@ function automatic logic [15:0] fail_bit(string name);
     for (int k = 0; k + 5 < name.len(); k++)
         if (name.substr(k, k + 4) == "u_ram")
             macro += name[k + 5] - "0";
-    if (quadrant < 0 || quadrant > 3 || macro > 3) begin
+    if (quadrant < 0 || quadrant > 4 || macro > 3) begin
         fail($sformatf("cannot place macro %s", name));
         return '0;
     end
+    if (quadrant == 4)
+        return 16'h1111 << macro;
     return 16'(1) << (4 * quadrant + macro);
 endfunction
 
@@ -635,6 +659,10 @@ task automatic run_sparse();
     // every z bin of every quadrant at its own peak
     stream_mode = MODE_SWEEP;
     wait_crossings(4 * SWEEPS * BINS);
+
+    // every mask term once alone, and a lone pair beside each edge of every window
+    stream_mode = MODE_PROBE;
+    wait_crossings(probe_count);
     stream_mode = MODE_FULL;
     wait_words(cfg_read_delay + 10);
     check_counters();
