@@ -42,7 +42,7 @@ OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -threads $(NUM_CORES) 
 
 FLOORPLAN_LIB := flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/routing.tcl flow/lib/layer_rc.tcl
 Q_FLOORPLAN := $(addprefix flow/puv_quadrant/,setup.tcl floorplan.tcl pdn.tcl)
-T_FLOORPLAN := $(addprefix flow/puv_top/,setup.tcl floorplan.tcl pdn.tcl taps.tcl)
+T_FLOORPLAN := $(addprefix flow/puv_top/,setup.tcl floorplan.tcl pdn.tcl taps.tcl pair_guides.tcl)
 PLACE_LIB := flow/lib/global_place.tcl flow/lib/pin_registers.tcl flow/lib/scan.tcl flow/lib/repair.tcl
 Q_FLOW_SDC := constraints/puv_quadrant/flow.sdc constraints/puv_quadrant/ports.sdc
 T_FLOW_SDC := $(addprefix constraints/puv_top/,flow.sdc crossings.sdc ports.sdc scan_pins.sdc)
@@ -53,7 +53,7 @@ T_GRT := flow/lib/routing.tcl flow/puv_top/route.tcl flow/lib/antennas.tcl
 ROUTE_LIB :=
 MODES := func mbist shift flow
 
-.PHONY: all synth-quadrant floorplan-quadrant place-quadrant views-quadrant \
+.PHONY: quadrant-feeds all synth-quadrant floorplan-quadrant place-quadrant views-quadrant \
 	synth-top floorplan-top place-top flow-checks-quadrant flow-checks-top ci-flow \
 	floorplan-check floorplan-check-quadrant floorplan-check-top floorplan-check-fails \
 	cell-counts timing pictures FORCE
@@ -244,6 +244,12 @@ floorplan-check-fails: $(Q)/place.done
 	  > $(Q)/floorplan_check_fails.log 2>&1; then \
 	  echo "the floorplan check passed a mirrored SRAM"; exit 1; fi
 	grep "FAIL orientation" $(Q)/floorplan_check_fails.log
+
+# The quadrant's supply feed points for sign-off, where the top's TopMetal2 straps cross its
+# TopMetal1 pins. The output is committed; rerun after a change to either grid or outline.
+quadrant-feeds: $(T)/floorplan.done
+	FEEDS_TOP=$(T_RESULTS)/2_floorplan.odb FEEDS_OUT=signoff/puv_quadrant.feeds.toml \
+	  $(OPENROAD) scripts/quadrant_feeds.tcl
 
 # CI: the quadrant through placement, its flow checks and its floorplan check
 ci-flow: flow-checks-quadrant floorplan-check-quadrant floorplan-check-fails

@@ -66,15 +66,18 @@ it. Bench runs are named by their ``+test=`` argument. The status of every run i
        300 um.
      - serious
      - Quadrant height from the macro column, width from the cell area, band from the 4.5:1
-       outline with a floor of 320 um.
-     - floorplan check in CI, global-route overflow of the top
+       outline with a floor of 320 um. The first routes needed more: 1,000 to 1,400 nets cross
+       the band, and with the quadrant sized for 46% of its final layout the band is 445 um.
+     - floorplan check in CI, global-route overflow of the top (run records "Routing the
+       quadrant" and "Routing the top")
    * - DR-8
      - The macros need up to 1.0 ns of hold on their write and BIST inputs, so about 2,100
        endpoints miss hold with equal clock arrival.
      - serious
      - Macro clock pins lead the channel flops by about 0.8 ns, delay cells in the channels for
-       the rest.
+       the rest. The quadrant's tree gives 0.822 ns at slow and 0.376 ns at fast.
      - quadrant timing at slow and fast corners, record of the macro clock arrival in ``runs/``
+       (run record "Routing the quadrant")
    * - DR-9
      - North-south current had no measured path, and the quadrant's IR run fed its pins as ideal
        sources.
@@ -90,7 +93,8 @@ it. Bench runs are named by their ``+test=`` argument. The status of every run i
    * - DR-11
      - Four top chains would idle a quarter of every scan load.
      - minor
-     - Three top chains, 19 in all, balanced after synthesis.
+     - Chain counts set after synthesis: the top's 3,727 flops in four chains of 932, the
+       quadrants' 3,814 in four chains of 954, 20 in all (three top chains would be 1,242 long).
      - floorplan and scan check in CI, scan shift simulation
    * - DR-12
      - Crossing 11 is filled in quadrant 0 only. Quadrant 1's count registers are gated and still

@@ -441,8 +441,15 @@ through the channel's east mouth on Metal3 or Metal5, and the placed quadrant ha
 nets in each channel, of which about 120 are BIST write data and read-back. A 60 um mouth holds
 about 225 tracks at the global router's layer shares, so the first global route overflowed
 there and pushed nets out over the macros (run record "First clock trees and global routes").
-An 85 um channel holds about 310. It makes the quadrant about 50 um taller and 70 um narrower
-at the same utilization, and the band stays above its 320 um floor (about 333 um).
+An 85 um channel holds about 310, and makes the quadrant about 50 um taller.
+
+The quadrant's width comes from its cell area at 46% utilization of the final layout. The
+first routed quadrant held 528,010 um2 of cells, 1.28 times the scan netlist's area, where the
+plan's sizing had allowed 1.17, so it came out at 50.2%. The flow now allows 1.33, which gives
+a quadrant core of 1,713.12 x 1,092.42 um. With the 4.5:1 outline the die is then about
+7,074 x 1,572 um and the band about 445 um high, well above the 320 um floor. The top's first
+global routes showed that the band needs it: 1,000 to 1,400 nets crossed the band at most places
+along its length, against the plan's estimate of 900 (run record "Routing the top").
 
 Read data goes from the macros straight into flops at their pin edge, since clock to ``DOUT`` is
 6.6 ns at the slow corner. The macro clock pins lead the channel flops by about 0.8 ns, because

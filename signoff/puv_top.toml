@@ -82,3 +82,15 @@ reason = "test_mode is high only in scan, where the resets come straight from th
 module = "mbist_ctrl"
 text = ["default: begin"]
 reason = "The state register holds one of the six named codes from reset on, and no input leads to codes 6 and 7."
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after floorplanning and stitches the chains after global placement; the RTL declares the scan ports and ties the top's own outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches (sg13g2_dllrq_1) where a scan chain passes from reg_clk flops to core_clk flops"

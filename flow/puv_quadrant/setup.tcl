@@ -37,11 +37,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# We size for 46% of the free core area after placement, with an allowance for the growth
-# from synthesis to placement (14% on the trial runs). The clock tree and hold cells add about
-# five points after that, which the final utilization figure has to answer for.
+# We size for 46% of the free core area in the final layout. The allowance covers the growth
+# from the scan netlist to the routed block: buffers, the clock tree, hold and antenna cells.
+# At 1.17 the first routed quadrant came out at 50.2% (528,010 um2 of cells), and free sizing
+# adds a few per cent more, so we allow 1.33.
 set utilization 0.46
-set allowance 1.17
+set allowance 1.33
 set placed_area [expr {($cell_area + $scan_growth) * $allowance}]
 set rows [expr {int(ceil($column_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]

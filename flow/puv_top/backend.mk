@@ -7,6 +7,9 @@ include $(PUV_ROOT)/flow/puv_top/config.mk
 # clock pins against the top's registers.
 export CTS_BUF_DISTANCE = 200
 
+# Repair after the tree and at global route aims 0.2 ns past zero, as at the quadrant.
+export SETUP_SLACK_MARGIN = 0.2
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/puv_top/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/lib/antennas.tcl

@@ -30,8 +30,12 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 proc on_grid {value} { return [expr {round($value * 100) / 100.0}] }
 set pitch [on_grid [expr {$period / round($period / 60.0)}]]
 set pair 10.0
+# pdngen repeats a strap only eastward from its offset, so the offset is taken modulo the pitch;
+# counted from quadrant 0's east edge, the first pair stood east of it and the west end of the
+# band had no TopMetal1 at all.
+set first [expr {[lindex $edges 1] + ($period - $quadrant_width) / 2 + $pitch / 2 - $pair / 2 - $core_x0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -spacing 2.0 -pitch $pitch \
-  -offset [on_grid [expr {[lindex $edges 1] + ($period - $quadrant_width) / 2 + $pitch / 2 - $pair / 2 - $core_x0}]]
+  -offset [on_grid [expr {fmod($first, $pitch)}]]
 set centres [list [expr {([lindex $edges 0] + $core_x0) / 2}] [expr {($width - $core_x0 + [lindex $edges end]) / 2}]]
 foreach {east west} [lrange $edges 1 end-1] {
   lappend centres [expr {($east + $west) / 2}]

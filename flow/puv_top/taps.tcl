@@ -32,3 +32,5 @@ foreach name {VDD VSS} type {POWER GROUND} {
     }
   }
 }
+
+source $::env(PUV_ROOT)/flow/puv_top/pair_guides.tcl
