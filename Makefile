@@ -55,7 +55,7 @@ MODES := func mbist shift flow
 
 .PHONY: quadrant-feeds all synth-quadrant floorplan-quadrant place-quadrant views-quadrant \
 	synth-top floorplan-top place-top flow-checks-quadrant flow-checks-top ci-flow \
-	floorplan-check floorplan-check-quadrant floorplan-check-top floorplan-check-fails \
+	floorplan-check floorplan-check-quadrant floorplan-check-top floorplan-check-fails floorplan-check-final \
 	cell-counts timing pictures FORCE
 all: final-top
 
@@ -236,6 +236,13 @@ floorplan-check-top: $(T)/place.done
 	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(T)/floorplan_check.log
 
 floorplan-check: floorplan-check-quadrant floorplan-check-top
+
+# the same targets on the final layouts, where utilization is judged as the plan defines it
+floorplan-check-final: $(Q)/final.done $(T)/final.done
+	CHECK_STAGE=final CHECK_BLOCK=puv_quadrant CHECK_DB=$(Q_RESULTS)/6_final.odb CHECK_CONFIG=flow/puv_quadrant/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(Q)/floorplan_check_final.log
+	CHECK_STAGE=final CHECK_BLOCK=puv_top CHECK_DB=$(T_RESULTS)/6_final.odb CHECK_CONFIG=flow/puv_top/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(T)/floorplan_check_final.log
 
 # The check must catch a quadrant whose A1 SRAM is mirrored away from its pin channel.
 floorplan-check-fails: $(Q)/place.done

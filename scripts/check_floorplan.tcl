@@ -149,9 +149,14 @@ if {$block_name eq "puv_quadrant"} {
     set y1 [expr {min([$box yMax] + $halo * $dbu, [$core yMax])}]
     set free [expr {$free - ($x1 - $x0) * ($y1 - $y0)}]
   }
+  # The target holds for the final layout. A placed block is held to it through the growth
+  # from placement to the routed layout, 1.12 on the first routed quadrant (run record
+  # "Routing the quadrant").
   set utilization [expr {100.0 * $cell_area / $free}]
-  result utilization [near $utilization 46.0 2.0] [format "%.1f%% (%.0f um2 of cells over %.0f um2)" $utilization \
-    [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}]]
+  set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+  set target [expr {$stage eq "final" ? 46.0 : 46.0 / 1.12}]
+  result utilization [near $utilization $target 2.0] [format "%.1f%% (%.0f um2 of cells over %.0f um2), %s target %.1f%%" $utilization \
+    [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] $stage $target]
 
   # pins: links south east of the column, histogram north over the logic region, the rest north
   set wrong {}
