@@ -53,11 +53,11 @@ T_GRT := flow/lib/routing.tcl flow/puv_top/route.tcl flow/lib/antennas.tcl
 ROUTE_LIB :=
 MODES := func mbist shift flow
 
-.PHONY: quadrant-feeds all synth-quadrant floorplan-quadrant place-quadrant views-quadrant \
+.PHONY: eco-quadrant eco-top quadrant-feeds all synth-quadrant floorplan-quadrant place-quadrant views-quadrant \
 	synth-top floorplan-top place-top flow-checks-quadrant flow-checks-top ci-flow \
 	floorplan-check floorplan-check-quadrant floorplan-check-top floorplan-check-fails floorplan-check-final \
 	cell-counts timing pictures FORCE
-all: final-top
+all: eco-top
 
 # Content stamps: a stage reruns when the hash of its inputs changes, whatever their dates.
 # The hash file keeps its date while its content stays the same.
@@ -115,17 +115,42 @@ $(Q)/final.done: $(Q)/route.done
 	$(ORFS_QB) do-gds
 	touch $@
 
+# ECO on the routed quadrant: sign-off's extraction of the routed database, then repair of
+# timing, slew and capacitance, routing of the changed nets and fill (flow/lib/eco.tcl), then
+# the flow's report and GDS steps as the variant "eco".
+Q_ECO := $(Q)/results/ihp-sg13g2/puv_quadrant/eco
+$(Q)/stamp/eco.hash: $(Q)/final.done FORCE
+	$(call stamp,$(Q)/stamp/route.hash flow/lib/eco.tcl flow/lib/layer_rc.tcl $(Q_FLOW_SDC))
+
+$(Q)/eco.done: $(Q)/stamp/eco.hash
+	rm -rf $(Q)/eco_parasitics $(Q_ECO)
+	signoff run signoff/puv_quadrant.toml -D variant=base --only parasitics --out $(Q)/eco_parasitics
+	mkdir -p $(Q_ECO) $(Q)/logs/ihp-sg13g2/puv_quadrant/eco
+	ECO_DB=$(Q_RESULTS)/6_final.odb ECO_SDC=constraints/puv_quadrant/flow.sdc \
+	  ECO_SPEF_slow=$(Q)/eco_parasitics/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_fast=$(Q)/eco_parasitics/parasitics/fast_1p32V_m40C.spef \
+	  ECO_LIBS_slow="$(CELLS_slow) $(SRAM_slow)" ECO_LIBS_fast="$(CELLS_fast) $(SRAM_fast)" \
+	  ECO_OUT=$(Q_ECO) ECO_ROUTE_TCL=flow/puv_quadrant/route.tcl PUV_ROOT=$(PUV_ROOT) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" \
+	  $(OPENROAD) flow/lib/eco.tcl > $(Q)/logs/ihp-sg13g2/puv_quadrant/eco/6_0_eco.log 2>&1
+	cp $(Q_ECO)/6_1_fill.sdc $(Q_ECO)/5_route.sdc
+	$(ORFS_QB) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(ORFS_QB) FLOW_VARIANT=eco do-gds
+	touch $@
+
+eco-quadrant: $(Q)/eco.done
+
 # Each corner's view comes from a session of its own, on the routed block and its parasitics.
 # VIEW_STAGE=cts gives views of the block after its clock tree, with estimated parasitics, so
 # that the top can be placed early. A placed block's views are no use: its unbuffered clock net
 # gives them an insertion delay of about 20 ns, which the top's tree then copies.
-VIEW_STAGE ?= final
+VIEW_STAGE ?= eco
 ifeq ($(VIEW_STAGE),cts)
 VIEW_FILES := VIEW_DB=$(Q_RESULTS)/4_cts.odb
 VIEW_HASH := cts
 else
-VIEW_FILES := VIEW_DB=$(Q_RESULTS)/6_final.odb VIEW_SPEF=$(Q_RESULTS)/6_final.spef
-VIEW_HASH := route
+VIEW_FILES := VIEW_DB=$(Q_ECO)/6_final.odb VIEW_SPEF=$(Q_ECO)/6_final.spef
+VIEW_HASH := eco
 endif
 
 $(Q)/stamp/views.hash: $(Q)/$(VIEW_STAGE).done FORCE
@@ -201,6 +226,30 @@ $(T)/final.done: $(T)/route.done
 	$(ORFS_TB) do-gds
 	touch $@
 
+# ECO on the routed top, as on the quadrant
+T_ECO := $(T)/results/ihp-sg13g2/puv_top/eco
+$(T)/stamp/eco.hash: $(T)/final.done FORCE
+	$(call stamp,$(T)/stamp/route.hash flow/lib/eco.tcl flow/lib/layer_rc.tcl $(T_FLOW_SDC))
+
+$(T)/eco.done: $(T)/stamp/eco.hash
+	rm -rf $(T)/eco_parasitics $(T_ECO)
+	signoff run signoff/puv_top.toml -D variant=base --only parasitics --out $(T)/eco_parasitics
+	mkdir -p $(T_ECO) $(T)/logs/ihp-sg13g2/puv_top/eco
+	ECO_DB=$(T_RESULTS)/6_final.odb ECO_SDC=constraints/puv_top/flow.sdc \
+	  ECO_SPEF_slow=$(T)/eco_parasitics/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_fast=$(T)/eco_parasitics/parasitics/fast_1p32V_m40C.spef \
+	  ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" \
+	  ECO_LIBS_fast="$(CELLS_fast) $(Q)/views/puv_quadrant_fast.lib" \
+	  ECO_OUT=$(T_ECO) PUV_ROOT=$(PUV_ROOT) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" \
+	  $(OPENROAD) flow/lib/eco.tcl > $(T)/logs/ihp-sg13g2/puv_top/eco/6_0_eco.log 2>&1
+	cp $(T_ECO)/6_1_fill.sdc $(T_ECO)/5_route.sdc
+	$(ORFS_TB) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(ORFS_TB) FLOW_VARIANT=eco do-gds
+	touch $@
+
+eco-top: $(T)/eco.done
+
 synth-top: $(T)/synth.done
 floorplan-top: $(T)/floorplan.done
 place-top: $(T)/place.done
@@ -238,10 +287,10 @@ floorplan-check-top: $(T)/place.done
 floorplan-check: floorplan-check-quadrant floorplan-check-top
 
 # the same targets on the final layouts, where utilization is judged as the plan defines it
-floorplan-check-final: $(Q)/final.done $(T)/final.done
-	CHECK_STAGE=final CHECK_BLOCK=puv_quadrant CHECK_DB=$(Q_RESULTS)/6_final.odb CHECK_CONFIG=flow/puv_quadrant/config.mk \
+floorplan-check-final: $(Q)/eco.done $(T)/eco.done
+	CHECK_STAGE=final CHECK_BLOCK=puv_quadrant CHECK_DB=$(Q_ECO)/6_final.odb CHECK_CONFIG=flow/puv_quadrant/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(Q)/floorplan_check_final.log
-	CHECK_STAGE=final CHECK_BLOCK=puv_top CHECK_DB=$(T_RESULTS)/6_final.odb CHECK_CONFIG=flow/puv_top/config.mk \
+	CHECK_STAGE=final CHECK_BLOCK=puv_top CHECK_DB=$(T_ECO)/6_final.odb CHECK_CONFIG=flow/puv_top/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(T)/floorplan_check_final.log
 
 # The check must catch a quadrant whose A1 SRAM is mirrored away from its pin channel.
@@ -288,9 +337,9 @@ define picture
 	  -rd png=$(BUILD)/$(1)_routed.png -rd width=800
 endef
 
-pictures: $(Q)/final.done $(T)/final.done
-	$(call picture,puv_quadrant,$(Q_RESULTS)/6_final.def,$(LEFS) $(SRAM_DIR)/lef/$(SRAM).lef,$(SRAM))
-	$(call picture,puv_top,$(T_RESULTS)/6_final.def,$(LEFS) $(Q)/views/puv_quadrant.lef,puv_quadrant)
+pictures: $(Q)/eco.done $(T)/eco.done
+	$(call picture,puv_quadrant,$(Q_ECO)/6_final.def,$(LEFS) $(SRAM_DIR)/lef/$(SRAM).lef,$(SRAM))
+	$(call picture,puv_top,$(T_ECO)/6_final.def,$(LEFS) $(Q)/views/puv_quadrant.lef,puv_quadrant)
 
 FORCE:
 

@@ -40,7 +40,7 @@ utilization 44.7% (469,803 um2 of cells over 1,051,277 um2 of free core), channe
 orientations MX R0 MX R0, four chains of 953 and 954 flops. The clock tree and hold cells add
 about five points after this, so the final figure is still to be checked against 46 +- 2.
 
-The picture ``puv_quadrant_placed.png`` shows this placement: the macro column on the west with
+The picture of this placement (since replaced by the routed quadrant's) showed the macro column on the west with
 its two pin channels, the logic region east of it.
 
 Not run on this RTL: clock tree, global route, the top's floorplan check.

@@ -1,10 +1,15 @@
 include = ["signoff/puv_quadrant.limits.toml", "signoff/puv_quadrant.feeds.toml"]
 design = "designs/puv_quadrant.json"
 
+# The signed-off layout is the ECO stage's (variant eco); -D variant=base reads the routed
+# database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/puv_quadrant/results/ihp-sg13g2/puv_quadrant/base/1_2_yosys.v"
-odb = "build/flow/puv_quadrant/results/ihp-sg13g2/puv_quadrant/base/6_final.odb"
-gds = "build/flow/puv_quadrant/results/ihp-sg13g2/puv_quadrant/base/6_final.gds"
+odb = "build/flow/puv_quadrant/results/ihp-sg13g2/puv_quadrant/$variant/6_final.odb"
+gds = "build/flow/puv_quadrant/results/ihp-sg13g2/puv_quadrant/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,10 +1,15 @@
 include = "signoff/puv_top.limits.toml"
 design = "design.json"
 
+# The signed-off layout is the ECO stage's (variant eco); -D variant=base reads the routed
+# database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/puv_top/results/ihp-sg13g2/puv_top/base/1_2_yosys.v"
-odb = "build/flow/puv_top/results/ihp-sg13g2/puv_top/base/6_final.odb"
-gds = "build/flow/puv_top/results/ihp-sg13g2/puv_top/base/6_final.gds"
+odb = "build/flow/puv_top/results/ihp-sg13g2/puv_top/$variant/6_final.odb"
+gds = "build/flow/puv_top/results/ihp-sg13g2/puv_top/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

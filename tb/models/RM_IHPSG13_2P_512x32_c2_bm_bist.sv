@@ -58,21 +58,38 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         return result;
     endfunction
 
+    // Each level of the wanted name must appear in this instance's name, in order and on
+    // separator bounds. Levels may lie apart, since a netlist flattener can put a prefix on an
+    // escaped name (u_quad2.u_u_bank_a.u_ram1).
     function automatic bit names_this(string wanted);
         string here;
-        string target;
+        string level;
+        int    from;
         int    size;
+        bit    found;
         here = plain($sformatf("%m"));
-        target = plain(wanted);
-        size = target.len();
-        if (size == 0 || size > here.len()) return 0;
-        for (int start = 0; start + size <= here.len(); start++) begin
-            if (here.substr(start, start + size - 1) == target
-                && (start == 0 || here[start - 1] == "_")
-                && (start + size == here.len() || here[start + size] == "_"))
-                return 1;
+        from = 0;
+        level = "";
+        for (int k = 0; k <= wanted.len(); k++) begin
+            if (k < wanted.len() && wanted[k] != "." && wanted[k] != "/") begin
+                level = {level, wanted.substr(k, k)};
+                continue;
+            end
+            size = level.len();
+            if (size == 0) return 0;
+            found = 0;
+            for (int start = from; start + size <= here.len() && !found; start++) begin
+                if (here.substr(start, start + size - 1) == level
+                    && (start == 0 || here[start - 1] == "_")
+                    && (start + size == here.len() || here[start + size] == "_")) begin
+                    found = 1;
+                    from = start + size;
+                end
+            end
+            if (!found) return 0;
+            level = "";
         end
-        return 0;
+        return 1;
     endfunction
 
     task automatic plant(string macro_arg, string kind_arg);

@@ -1,0 +1,77 @@
+# Timing and electrical ECO on a routed block, against sign-off's parasitics
+#
+# openroad -exit flow/lib/eco.tcl, with ECO_DB (the routed database), ECO_SDC, ECO_SPEF_slow
+# and ECO_SPEF_fast (sign-off's extraction of that database), ECO_LIBS_slow and ECO_LIBS_fast,
+# ECO_OUT (the results folder of the ECO's flow variant) and the flow's routing settings.
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(ECO_LIBS_$corner) { read_liberty -corner $corner $lib }
+}
+read_db $::env(ECO_DB)
+source $::env(PUV_ROOT)/flow/lib/layer_rc.tcl
+
+# New and changed nets are estimated from global route. Sign-off takes the cut resistance of
+# the technology LEF, ten times the platform's figure, so the estimate does too.
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    foreach corner {slow fast} {
+      set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}] -corner $corner
+    }
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF_$corner) }
+set block [ord::get_db_block]
+utl::info FLW 40 "ECO start: setup [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] ns, hold [format %.3f [expr {1e9 * [sta::worst_slack_cmd min]}]] ns."
+
+# what each net connects, and where each cell stands, before the changes
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_state $net]
+}
+
+# repair
+source $::env(PUV_ROOT)/flow/lib/routing.tcl
+if {[info exists ::env(ECO_ROUTE_TCL)]} { source $::env(ECO_ROUTE_TCL) }
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+# Nets whose cells changed or moved lose their wires and are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr rerouted
+}
+utl::info FLW 41 "ECO: $rerouted nets to route again."
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1
+repair_antennas
+detailed_route -droute_end_iter 64 -verbose 1
+check_antennas
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+file mkdir $::env(ECO_OUT)
+write_db $::env(ECO_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
