@@ -37,7 +37,7 @@ ORFS_Q = $(ORFS) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_quadrant/config.mk WORK_HOME
 ORFS_QB = $(ORFS_Q) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_quadrant/backend.mk
 ORFS_T = $(ORFS) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_top/config.mk WORK_HOME=$(PUV_ROOT)/$(T) \
 	PUV_TOP_RTL="$(abspath $(TOP_RTL))" PUV_QUADRANT_VIEWS=$(PUV_ROOT)/$(Q)/views
-ORFS_TB = $(ORFS_T) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_top/backend.mk PUV_QUADRANT_GDS=$(PUV_ROOT)/$(Q_RESULTS)/6_final.gds
+ORFS_TB = $(ORFS_T) DESIGN_CONFIG=$(PUV_ROOT)/flow/puv_top/backend.mk PUV_QUADRANT_GDS=$(PUV_ROOT)/$(Q)/results/ihp-sg13g2/puv_quadrant/eco/6_final.gds
 OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -threads $(NUM_CORES) -exit
 
 FLOORPLAN_LIB := flow/lib/pins.tcl flow/lib/tracks.tcl flow/lib/routing.tcl flow/lib/layer_rc.tcl

@@ -18,6 +18,7 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 [[macro]]
 name = "puv_quadrant"
 lef = "build/flow/puv_quadrant/views/puv_quadrant.lef"
+gds = "build/flow/puv_quadrant/results/ihp-sg13g2/puv_quadrant/eco/6_final.gds"
 lib = { slow = "build/flow/puv_quadrant/views/puv_quadrant_slow.lib", fast = "build/flow/puv_quadrant/views/puv_quadrant_fast.lib", typical = "build/flow/puv_quadrant/views/puv_quadrant_typ.lib" }
 
 [[mode]]
@@ -99,3 +100,38 @@ reason = "the flow swaps every flop for its scan twin after floorplanning and st
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches (sg13g2_dllrq_1) where a scan chain passes from reg_clk flops to core_clk flops"
+
+# register port: the handshake and the words it holds still
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.request", "u_reg_if.core_ack"]
+reason = "reg_req's registered request crosses into core_clk and the core's acknowledge back into reg_clk, each through a two-flop synchroniser (puv_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.held_word", "u_reg_if.held_we", "u_reg_if.held_wdata"]
+to = ["u_reg_if.access_word", "u_reg_if.access_we", "u_reg_if.access_wdata"]
+reason = "the access is held in reg_clk registers from the request until the acknowledge returns, and the core takes it on the edge after its synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.read_hold"]
+to = ["u_reg_if.reg_rdata"]
+reason = "read data is held in a core register from the response until the request falls, and reg_clk takes it on the edge after its synchronised acknowledge rises"
+
+# histogram bits tied inside the quadrants
+[[crossing]]
+scheme = "static"
+from = ["u_quad*.hist_count"]
+reason = "only the histogram bits that the quadrant ties (a bin with too few pair gates to set them) have no clocked arc in the quadrant's view; they never change"
+
+# register map
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[17]", "reg_rdata[19]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[29]"]
+reason = "no register of the map has a bit in these positions, so they always read 0 (interface description, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are 32-bit words on word addresses, and no writable field is wider than 12 bits (interface description, Registers)"

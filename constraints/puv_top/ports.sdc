@@ -40,5 +40,14 @@ set half [expr {[get_property [get_clocks core_clk] period] / 2}]
 set test_inputs [get_ports {core_rst_n scan_en test_mode scan_in*}]
 set_input_delay {*}$core_outside -max $half $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
-set_output_delay {*}$core_outside -max $half [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+
+# The flow stitches the reg_clk flops last, behind their lockup latch, so the top's last chain
+# (scan_out[19]) ends on a reg_clk flop and counts from that clock.
+set core_scan_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+  scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set reg_half [expr {[get_property [get_clocks reg_clk] period] / 2}]
+set_output_delay {*}$core_outside -max $half $core_scan_outs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outs
+set_output_delay {*}$reg_outside -max $reg_half [get_ports {scan_out[19]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[19]}]

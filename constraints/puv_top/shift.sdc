@@ -14,3 +14,12 @@ set_clock_uncertainty -setup 0.75 [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 
 source constraints/puv_top/ports.sdc
+
+# With scan_en high every flop takes its scan input, so the functional paths between the two
+# clocks end on D pins that capture nothing in this mode, and the skew between the trees (about
+# 2.6 ns) would only fail their hold. The one path between the clocks that shifts, from
+# core_clk's lockup latch into the first reg_clk flop's scan input, keeps its checks.
+set core_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock core_clk] -filter "lib_pin_name == D"]
+set reg_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock reg_clk] -filter "lib_pin_name == D"]
+set_false_path -from [get_clocks reg_clk] -to $core_data_pins
+set_false_path -from [get_clocks core_clk] -to $reg_data_pins

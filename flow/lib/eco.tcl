@@ -44,11 +44,41 @@ foreach net [$block getNets] {
 # repair
 source $::env(PUV_ROOT)/flow/lib/routing.tcl
 if {[info exists ::env(ECO_ROUTE_TCL)]} { source $::env(ECO_ROUTE_TCL) }
+# Port nets stay as they are, so that every port keeps its buffer: in the first round hold
+# repair put delay cells between scan_in pins and their buffers.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  [$bterm getNet] setDoNotTouch 1
+}
+
+# The first ECO round read +0.055 ns in its own estimate and -0.284 ns at sign-off, so setup
+# is repaired with 0.35 ns of margin, slew and capacitance with 20%.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.04 -skip_buffer_removal
+
+# Hold repair leaves a few endpoints (RSZ-0064); each gets a delay cell in front of it.
+set added 0
+set failed 0
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max 0.03] {
+  set pin [$path pin]
+  if {[string first "/" [get_full_name $pin]] < 0} continue
+  if {[catch {insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added} message]} {
+    utl::warn FLW 44 "ECO: no delay cell in front of [get_full_name $pin]: $message"
+    incr failed
+    continue
+  }
+  incr added
+}
+utl::info FLW 43 "ECO: $added hold delay cells in front of endpoints, $failed refused."
+
+# Antenna repair may put diodes on port nets.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 0 }
+}
 detailed_placement
 check_placement -verbose
 
@@ -64,9 +94,15 @@ foreach net [$block getNets] {
 utl::info FLW 41 "ECO: $rerouted nets to route again."
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
-repair_antennas
-detailed_route -droute_end_iter 64 -verbose 1
-check_antennas
+
+# Rerouted long nets can break the antenna rule again, so diodes and routing repeat.
+set round 0
+while {[check_antennas] && $round < 4} {
+  repair_antennas
+  detailed_route -droute_end_iter 64 -verbose 1
+  incr round
+}
+if {[check_antennas]} { utl::warn FLW 42 "ECO: antenna violations remain after $round rounds." }
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
