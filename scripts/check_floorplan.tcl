@@ -154,9 +154,9 @@ if {$block_name eq "puv_quadrant"} {
   # "Routing the quadrant").
   set utilization [expr {100.0 * $cell_area / $free}]
   set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
-  set target [expr {$stage eq "final" ? 46.0 : 46.0 / 1.12}]
-  result utilization [near $utilization $target 2.0] [format "%.1f%% (%.0f um2 of cells over %.0f um2), %s target %.1f%%" $utilization \
-    [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] $stage $target]
+  set planned [expr {$stage eq "final" ? 46.0 : 46.0 / 1.12}]
+  result utilization [near $utilization $planned 2.0] [format "%.1f%% (%.0f um2 of cells over %.0f um2), %s target %.1f%%" $utilization \
+    [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] $stage $planned]
 
   # pins: links south east of the column, histogram north over the logic region, the rest north
   set wrong {}
