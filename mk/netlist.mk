@@ -23,9 +23,10 @@ NETLIST_STAGES := 6_final 5_route 5_1_grt 4_cts 3_place
 newest = $(if $(1),$(firstword $(shell ls -t $(1))))
 netlist_database = $(call newest,$(wildcard $(addprefix $(1)/,$(addsuffix .odb,$(NETLIST_STAGES)))))
 netlist_source = $(call newest,$(wildcard $(1)/6_final.v) $(call netlist_database,$(1)))
-Q_NETLIST_SOURCE := $(call netlist_source,$(Q_RESULTS))
-T_NETLIST_SOURCE := $(call netlist_source,$(T_RESULTS))
-Q_NETLIST_DATABASE := $(call netlist_database,$(Q_RESULTS))
+# The ECO stage's final netlist and database come first where they exist.
+Q_NETLIST_SOURCE := $(or $(wildcard $(Q_ECO)/6_final.v),$(call netlist_source,$(Q_RESULTS)))
+T_NETLIST_SOURCE := $(or $(wildcard $(T_ECO)/6_final.v),$(call netlist_source,$(T_RESULTS)))
+Q_NETLIST_DATABASE := $(or $(wildcard $(Q_ECO)/6_final.odb),$(call netlist_database,$(Q_RESULTS)))
 
 # Netlist for Icarus: $(1) netlist or database, $(2) patch on the database, $(3) chain listing.
 # Every flop instance is renamed to its delayed wrapper in tb/netlist/cells.v.

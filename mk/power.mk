@@ -2,7 +2,7 @@
 
 PW := build/power
 
-# The final databases by default. POWER_STAGE=place takes the placed ones, with parasitics
+# The final databases (after the ECO stage) by default. POWER_STAGE=place takes the placed ones, with parasitics
 # estimated from placement; each file can also be named on its own.
 POWER_STAGE ?= final
 ifeq ($(POWER_STAGE),place)
@@ -11,10 +11,10 @@ POWER_T_DB ?= $(T_RESULTS)/3_place.odb
 POWER_Q_SPEF ?=
 POWER_T_SPEF ?=
 else
-POWER_Q_DB ?= $(Q_RESULTS)/6_final.odb
-POWER_T_DB ?= $(T_RESULTS)/6_final.odb
-POWER_Q_SPEF ?= $(Q_RESULTS)/6_final.spef
-POWER_T_SPEF ?= $(T_RESULTS)/6_final.spef
+POWER_Q_DB ?= $(Q_ECO)/6_final.odb
+POWER_T_DB ?= $(T_ECO)/6_final.odb
+POWER_Q_SPEF ?= $(Q_ECO)/6_final.spef
+POWER_T_SPEF ?= $(T_ECO)/6_final.spef
 endif
 POWER_Q_VIEW ?= $(Q)/views/puv_quadrant_typ.lib
 

@@ -7,15 +7,14 @@ TIMING_OPENROAD := PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -th
 .PHONY: flat-timing flat-timing-placed flat-timing-fails clock-gating clock-gating-synth \
 	clock-gating-fails
 
-# inputs, the final files of both levels unless pointed elsewhere
-FLAT_TOP_NETLIST ?= $(T_RESULTS)/6_final.v
-FLAT_QUADRANT_NETLIST ?= $(Q_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(T_RESULTS)/6_final.spef
-FLAT_QUADRANT_SPEF ?= $(Q_RESULTS)/6_final.spef
-FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_SPEF)
-FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_SPEF)
-FLAT_QUADRANT_SPEF_slow ?= $(FLAT_QUADRANT_SPEF)
-FLAT_QUADRANT_SPEF_fast ?= $(FLAT_QUADRANT_SPEF)
+# inputs: each level's final netlist and its extraction at each corner, as the whole sign-off
+# run of that level wrote them (the flow's own SPEF names nets that its netlist leaves out)
+FLAT_TOP_NETLIST ?= build/signoff/puv_top/layout/final.v
+FLAT_QUADRANT_NETLIST ?= build/signoff/puv_quadrant/layout/final.v
+FLAT_TOP_SPEF_slow ?= build/signoff/puv_top/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast ?= build/signoff/puv_top/parasitics/fast_1p32V_m40C.spef
+FLAT_QUADRANT_SPEF_slow ?= build/signoff/puv_quadrant/parasitics/slow_1p08V_125C.spef
+FLAT_QUADRANT_SPEF_fast ?= build/signoff/puv_quadrant/parasitics/fast_1p32V_m40C.spef
 FLAT_SDC_DIR ?= constraints/puv_top
 FLAT_CLOCKS ?= propagated
 FLAT_OUT ?= $(TIMING_DIR)/flat

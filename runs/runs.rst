@@ -118,3 +118,73 @@ run did not reach.
      - -
      - -
      - placement_revised.rst
+   * - puv_quadrant
+     - routed and GDS, signed off partly (60 um channels)
+     - 64c45c5
+     - -1.383 (sign-off, max RC)
+     - -241.2 (endpoints)
+     - +0.006 / -
+     - 0
+     - 0 router markers, 31 antenna nets
+     - 528,010, 50.2%
+     - quadrant_routed.rst
+   * - puv_top
+     - global route, early views (327.6 um band)
+     - 64c45c5
+     - -
+     - -
+     - -
+     - 23,463 and more, stopped
+     - -
+     - -
+     - top_routed.rst
+   * - puv_top
+     - global route, early views (444.8 um band)
+     - 64c45c5
+     - -0.838 (flow estimate)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - top_routed.rst
+   * - puv_quadrant
+     - routed, GDS (85 um channels, 46% sizing)
+     - 64c45c5
+     - -0.886 (sign-off)
+     - -60.1 (endpoints)
+     - - / -0.017
+     - 0
+     - 0, DRC and LVS clean
+     - 527,510
+     - quadrant_routed.rst, signoff.rst
+   * - puv_quadrant
+     - ECO stage, GDS (variant eco)
+     - 64c45c5
+     - -0.342 (sign-off)
+     - -0.966 (endpoints)
+     - met
+     - 0
+     - 0
+     - see signoff.rst
+     - signoff.rst
+   * - puv_top
+     - routed, GDS
+     - 64c45c5
+     - -1.591 (sign-off)
+     - -76.38 (endpoints)
+     - -0.113 / -0.072
+     - 0
+     - 0 router markers
+     - -
+     - top_routed.rst
+   * - puv_top
+     - ECO stage, GDS (variant eco)
+     - 64c45c5
+     - see signoff.rst
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - signoff.rst

@@ -17,9 +17,13 @@ source constraints/puv_top/ports.sdc
 
 # With scan_en high every flop takes its scan input, so the functional paths between the two
 # clocks end on D pins that capture nothing in this mode, and the skew between the trees (about
-# 2.6 ns) would only fail their hold. The one path between the clocks that shifts, from
-# core_clk's lockup latch into the first reg_clk flop's scan input, keeps its checks.
+# 2.6 ns) would only fail their hold. They keep the crossing bound of one period and lose their
+# hold check. The one path between the clocks that shifts, from core_clk's lockup latch into
+# the first reg_clk flop's scan input, keeps both checks.
+set shift_period [get_property [get_clocks core_clk] period]
 set core_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock core_clk] -filter "lib_pin_name == D"]
 set reg_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock reg_clk] -filter "lib_pin_name == D"]
-set_false_path -from [get_clocks reg_clk] -to $core_data_pins
-set_false_path -from [get_clocks core_clk] -to $reg_data_pins
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to $core_data_pins $shift_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $reg_data_pins $shift_period
+set_false_path -hold -from [get_clocks reg_clk] -to $core_data_pins
+set_false_path -hold -from [get_clocks core_clk] -to $reg_data_pins
