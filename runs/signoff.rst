@@ -1,0 +1,113 @@
+Whole sign-off runs on the routed levels
+=======================================
+
+Both levels were routed to GDS on the RTL of commit 64c45c5 (the RTL freeze) and then taken
+through the ECO stage (``flow/lib/eco.tcl``, flow variant ``eco``), which repairs against the
+sign-off command's own extraction of the routed database. Each level then had a whole
+``signoff run`` (``-j 4 --record``), the quadrant first. The figures below are the command's
+own lines.
+
+Quadrant
+--------
+
+Before the ECO stage (flow of commit a178b0e)::
+
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.88564 ns, win_hi_q[6]$_DFF_P_/Q to
+                       u_mask.masked_b[120]$_DFF_P_/D; 177 of 8247 endpoints miss
+                       hold/func/fast_1p32V_m40C: -0.01734 ns, link_b_data[11] to
+                       link_b_data_q[11]$_DFF_P_/D; 37 of 8247 endpoints miss
+    FAIL  electrical   slew 15 pins, capacitance 18 pins over at slow
+    FAIL  gatesim      mbist_fault: register 0x0064 read 0x00004444, expected MBIST_FAIL 4644
+    PASS  drc, lvs, antenna, routing, grid, ir, power, equiv, rtl, coverage, mutants and the rest
+
+The gate-level failure was the bench's macro model: the flattened netlist names the macro
+``u_quad2.u_u_bank_a.u_ram1``, so the second fault was never planted. The model now matches a
+fault's name level by level.
+
+The first ECO round fixed setup by 62 resized cells but read -0.284 ns at sign-off against
++0.055 ns in its own estimate, and its hold repair put delay cells between three ``scan_in``
+pins and their buffers (``port_buffers`` failed). The second round keeps port nets untouched,
+repairs setup with 0.35 ns of margin and slew and capacitance with 20%, puts a delay cell in
+front of every hold endpoint that repair leaves (54), and repeats antenna repair and routing
+until clean (69, 4, 1, 0 nets). After it::
+
+    SIGNOFF FAIL puv_quadrant (not signed off): 26 passed; failed: slack, electrical
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.34183 ns, u_bist.expected[12]$_DFF_P_/Q
+                       to u_bist.mismatch[3]$_DFF_P_/D; 9 of 8247 endpoints miss
+                       output_setup/func/slow_1p08V_125C: -0.019438 ns, to stat_hdr_id[4]
+    FAIL  electrical   slew 1 pin (u_bank_b.u_ram0.u_macro/A_BIST_WEN 0.6692 ns, at most 0.5952),
+                       capacitance 2 pins (wire8503/X 379.4 fF, at most 300)
+    figures: cell_area_um2=5.3126e+05 power_mw=41.374 setup_slack_ns=-0.34183 hold_slack_ns=0.03025
+
+Hold, DRC, LVS, antennas, IR, gate-level simulation, equivalence and the RTL match all pass.
+The utilization by the plan's definition is 44.5% (531,262 um2 of cells over 1,194,825 um2,
+``CHECK_STAGE=final`` floorplan check), and the SRAM clock lead is 0.822 ns at slow and
+0.376 ns at fast after the tree.
+
+Top
+---
+
+The top was routed on views of the quadrant before its ECO stage and then taken through one ECO
+round with the views after it. Before the ECO (``-D variant=base``)::
+
+    FAIL  slack        setup/func/slow_1p08V_125C: -1.5909 ns, u_quad0/hist_valid to
+                       u_hist_sum.u_pair01.g_group[7].group_sum[77]$_DFF_P_/D; 228 endpoints miss
+                       hold/shift/slow_1p08V_125C: -2.8722 ns, u_reg_if.request to
+                       u_reg_if.u_request_sync.stage1 (the two trees are 2.6 ns apart in shift)
+    FAIL  electrical   slew 429 pins, capacitance 273 pins over at slow
+    FAIL  structure    9 constant outputs, 22 unread inputs not listed
+    FAIL  crossings    1,129 crossings with no [[crossing]] entry
+
+The register map's unread and constant bits, the register port's crossings and the quadrants'
+tied histogram bits are now listed with their reasons, ``scan_out[19]`` counts from
+``reg_clk``, and in shift the functional paths between the clocks keep a bound and lose their
+hold check. The ECO round repaired 406 cells and routed 3,924 nets again (0 router and antenna
+violations). Its own estimate still read -1.552 ns on the ``hist_valid`` path. After it::
+
+    FAIL  slack        setup/func/slow_1p08V_125C: -1.2663 ns, u_quad0/hist_valid to
+                       u_hist_sum.u_pair01.g_group[7].group_sum[77]$_DFF_P_/D; 69 endpoints miss
+                       hold/func/fast_1p32V_m40C: -0.10106 ns, u_reg_if.threshold[5] to
+                       u_reg_if.g_last_id[3].last[2]$_DFF_PN0_/SCD; 1 endpoint misses
+    FAIL  electrical   slew 91 pins (quadrant_diode_3669/A 6.201 ns), capacitance 159 pins
+                       (fanout7994/X 808.1 fF) over at slow
+    ERROR lvs          inside/puv_quadrant: nothing shows that this macro is clean
+    FAIL  exceptions   2 of 17 exceptions match no path: set_false_path at shift.sdc:24, 25
+    PASS  structure, equiv, crossings, placement, antenna, grid, coverage, parasitics, corners,
+          bench, routing, macros, power, clocks, constrained, sdc
+
+That run read the shift constraints with full false paths between the clocks, which match no
+path; the committed ``shift.sdc`` gives those paths a bound and drops only their hold check,
+and has so far been read only by the early run in CI. LVS at the top waits for the quadrant to
+pass. The checks that were still running when this record was written (DRC, gate-level
+simulation, mutants, RTL match, IR, levels) are named in the README.
+
+Own measurements on these layouts
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``make flat-timing``, sign-off's netlists and per-corner SPEF)
+     - FAIL: setup -1.309 ns at slow (across the quadrant 0 boundary), hold -0.101 ns at fast
+   * - clock-gating share (``make clock-gating``)
+     - PASS: 94.25% of 18,983 flops
+   * - power ratios (``make power-ratios``, netlist activity, extracted parasitics)
+     - FAIL: full 141.0 mW, partial 84.5 mW (59.9%), idle 39.9 mW (28.3%)
+   * - IR at 1.25 times full load (``make ir-drop``)
+     - FAIL: VDD 2.229% (top 1.942%, quadrant 0.287%), VSS 14.620% (top 14.433%, quadrant
+       0.187%) against 2%
+   * - scan shift (``make netlist-scan-quadrant netlist-scan-top``)
+     - PASS: 4 and 20 chains, every length, bit and flop in place
+   * - four-state reset (``make netlist-xcheck-*``)
+     - FAIL: ``scan_out`` unknown after reset at both levels
+   * - MBIST on the final top netlist (``make netlist-mbist-top``)
+     - PASS: done within 61,680 core cycles, ``MBIST_FAIL`` 0000
+   * - floorplan and scan targets on the final layouts
+     - PASS at both levels (quadrant utilization 44.5%, band 444.78 um, outline 4.499:1,
+       chains 953/953/954/954 and 931/932/932/932)
+
+The floorplan check first failed the final chains: the ECO's hold delay cells sit on the scan
+path, and the chain trace searched through buffers and inverters only. It now searches through
+delay cells too; the shift simulation had passed on the same netlists.

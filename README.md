@@ -7,81 +7,103 @@ masks its hits, histograms again and sets a veto when a second vertex is large e
 hardened as two levels: `puv_quadrant` (one partition with its four two-port SRAMs, placed four
 times) and `puv_top` (the quadrants and the band logic).
 
-![puv_quadrant placed](runs/puv_quadrant_placed.png)
+![puv_quadrant routed](runs/puv_quadrant_routed.png)
 
-**Status: not signed off.** The design stands at full size, placed on its floorplans at
-120.24 MHz. Clock tree and global route have run on the quadrant, which does not yet route
-(see below). No GDS exists and no whole sign-off run has been made.
+**Status: not signed off.** Both levels are routed to GDS on the frozen RTL, and each has had a
+whole sign-off run. Every miss stands in `signoff/pending` with its figure and in the list below.
+
+**RTL freeze: commit 64c45c5.** `rtl/` has not changed since. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit and in `runs/` or `doc/`.
 
 ## Targets against results
 
-Figures come from commit af160fd (RTL) and 1f9cf85 (flow) as the run records in `runs/` state.
+Layout figures come from the runs recorded in `runs/`, made with the flow of this commit and
+the RTL of commit 64c45c5; sign-off figures from the whole `signoff run` of each level, recorded
+in `runs/signoff.rst`.
 
 | target | limit | measured | where |
 |---|---|---|---|
 | bench throughput (full load) | 3.0 cycles per crossing at most | 3.000 | `signoff ... --only bench`, run `workload` |
 | bench latency, bank read to veto word | 24 cycles at most | 17 | same |
-| bench, 12 runs | BENCH PASS | 12 of 12 pass, 29 s | same, both levels |
-| mutants | 26 of 30 and 14 of 20 caught | pass at both levels, with survivors listed below | `make ci` |
-| coverage (lines and branches) | 90% | passed once (not in CI before RTL freeze) | bench author's run |
-| quadrant placed setup WNS, slow | -0.42 ns at least (milestone) | -0.066 ns | `runs/placement_revised.rst` |
-| top placed setup WNS, slow | -0.42 ns at least (milestone) | +0.024 ns | `runs/placement_revised.rst` |
+| bench, 12 runs | BENCH PASS | 12 of 12 pass, about 24 s a level | same, both levels |
+| mutants | 85% of 30 and 70% of 20 | top 27 of 30 and 17 of 20, quadrant 29 of 30 and 18 of 20 | `make ci`, `runs/bench_coverage.rst` |
+| coverage, lines and branches | 90% | 100% and 100% with five reasoned exclusions (99.7% and 98.0% at the top without) | `make ci` |
 | quadrant cells at synthesis | 17,000 planned | 21,981 without buffers and ties (24,263 all) | `runs/sizing.rst` |
-| top cells at synthesis | 12,000 planned | 25,198 without buffers and ties (32,185 all) | `runs/sizing.rst` |
-| partition utilization | 46% within 2 points | 44.7% after placement (final, after the tree, not yet measured) | `runs/placement_revised.rst` |
-| flops behind clock gates | 92% at least | 94.2% (quick synthesis, RTL commit 6da24bc) | estimate, not yet on final netlists |
-| setup and hold, every mode, slow and fast | no negative slack | not run (no routed layout) | open |
-| static IR drop at 1.25 x full load | 2% (0.6% quadrant, 1.0% top) | not run | open |
-| idle / partial power against full load | 15% / 55% at most | not run | open |
-| MBIST on the final netlist | 16 fail bits clear | RTL only (bench runs `mbist`, `mbist_fault`, `mbist_traffic`) | open |
-| DRC, LVS, antennas | clean | not run | open |
+| top cells at synthesis | 12,000 planned | 25,198 without buffers and ties | `runs/sizing.rst` |
+| quadrant setup, slow, 5% OCV | no negative slack | -0.342 ns, 9 endpoints (BIST compare) | whole sign-off run, `runs/signoff.rst` |
+| quadrant hold, slow and fast | no negative slack | +0.030 ns | same |
+| top setup, slow | no negative slack | -1.266 ns, 69 endpoints (band paths) | same |
+| top hold, slow and fast | no negative slack | -0.101 ns at fast, one scan input | same |
+| flat timing over both levels | no negative slack | setup -1.309 ns, hold -0.101 ns | `make flat-timing` |
+| quadrant DRC, LVS, antennas | clean | clean | whole sign-off run |
+| top DRC, LVS, antennas | clean | antennas clean; LVS waits for the quadrant's sign-off; DRC still running when this was written | same |
+| partition utilization (final) | 46% within 2 points | 44.5% | floorplan check on the final layout |
+| plain channels between partitions | 40 um at most | 39.84 um | same |
+| band height | 320 um at least (plan) | 444.78 um, outline 4.499:1 | same |
+| SRAM clock lead over channel flops | about 0.8 ns | 0.822 ns slow, 0.376 ns fast | `runs/quadrant_routed.rst` |
+| flops behind clock gates | 92% at least | 94.25% of 18,983 | `make clock-gating` |
+| static IR at 1.25 x full load | 2% (1.25% top, 0.75% quadrant) | VDD 2.229%, VSS 14.620% | `make ir-drop` |
+| idle / partial power against full load | 15% / 55% at most | 28.3% / 59.9% of 141.0 mW | `make power-ratios` |
+| scan shift through every chain | no broken or misordered chain | 20 chains pass | `make netlist-scan-top` |
+| no control output unknown after reset | none | `scan_out` unknown at both levels | `make netlist-xcheck-*` |
+| MBIST on the final netlist | 16 fail bits clear | pass, `MBIST_FAIL` 0000 | `make netlist-mbist-top` |
 
 ## Open
 
-- The quadrant's global route fails (GRT-0116, overflow 5,893): more nets cross each 60 um pin
-  channel's mouth than it has tracks. Next: wider pin channels or BIST read-back kept inside the
-  channel (`runs/back_end_first.rst`).
-- The top's clock-tree script gives wrong quadrant-pin offsets and has not built a usable tree.
-- No detailed route, GDS, views from a routed quadrant, whole sign-off run, flat timing, power,
-  IR, scan shift simulation, four-state netlist simulation or MBIST on the final netlist yet.
-- The cell counts are above the plan's estimates at both levels (`runs/sizing.rst`); the locked
-  planned sizes are met.
-- Surviving mutants that still need better tests: quadrant reset synchroniser stage 2 without
-  reset (seen only inside a quadrant), `mask_unit` window-edge and single pair terms,
-  `link_rx` window limits across the orbit wrap, the quadrant's window-load and hit-buffer
-  write enables stuck at 1, a BIST pin bit (`A_BIST_WEN`), `peak_find`'s result enable, and four
-  more in `bist_slice`, `link_rx` and `coinc_matrix`. None is a design change; each needs a test.
-- The bench takes about 36 s of simulation in all, close to its 40 s budget.
-- Known limit of the framing rules: a link that jumps back and resends crossings already
-  committed has the later bitmaps read (specification, Alignment bank).
+- Setup misses after the ECO stage: the quadrant's BIST compare (-0.342 ns) and the top's
+  `hist_valid` fan-out across the band into the pair sums (-1.266 ns). The ECO repairs against
+  the sign-off extraction but reroutes thousands of nets at the top, and its estimate there was
+  off by 0.3 ns. Next: a buffer tree for `hist_valid` placed along the pair adders, and a
+  third ECO round.
+- Slew and capacitance at the top (91 and 159 pins): long quadrant-output nets with diodes,
+  and ECO fan-out buffers that drive 800 fF.
+- The top was routed on views of the quadrant before its ECO stage; `make eco-top` rebuilds it
+  on the views after it, which this session did not rerun. Its whole sign-off run read the
+  shift constraints before the change that gives the clock-to-clock paths a bound.
+- Top LVS waits for the quadrant to pass sign-off.
+- Power ratios miss (idle 28.3%, partial 59.9%): the clock network above the gates runs
+  without beam. The link port registers load every cycle. Both need design changes.
+- IR at 1.25 times load: the top's VSS drop is 14.4%, VDD 1.9%; the quadrant's share holds.
+- `scan_out` is unknown after reset (chains end on data flops without reset); gating the chain
+  end with `scan_en` waits for the next full run.
+- Surviving mutants (none a design change): the quadrant's reset synchroniser stage 2 without
+  reset, `A_BIST_WEN` or `B_BIST_WEN` stuck at 1 (needs a read-path fault in the macro model),
+  and six shown equivalent (`runs/bench_coverage.rst`).
+- The cell counts are above the plan's estimates at both levels (`runs/sizing.rst`).
+- Every miss above stands in `signoff/pending` with its figure.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `puv_pair_pkg.sv` is generated by `model/pair_table.py` |
-| `tb/` | self-checking testbench `puv_tb` and the macro model used in simulation |
-| `model/` | reference model `puv_model.py`, the pair-table generator and its tables, Murphi models |
-| `tests/cases/` | generated bench data and the floorplan check's bad case |
-| `constraints/` | SDC per level and mode (`func`, `mbist`, `shift`) |
-| `flow/` | Tcl flow per level (setup, floorplan, power grid, clock, routing) on ORFS |
-| `signoff/` | sign-off configuration of each level and the specification's limits |
+| `tb/` | self-checking testbench `puv_tb`, the macro model used in simulation, and the netlist benches in `tb/netlist/` |
+| `model/` | reference model `puv_model.py`, the pair-table and mask-probe generators and their tables, Murphi models |
+| `tests/cases/` | generated bench data and the bad inputs that each own check must fail on |
+| `constraints/` | SDC per level and mode (`func`, `mbist`, `shift`, and `flow` for implementation) |
+| `flow/` | Tcl flow per level on ORFS: setup, floorplan, power grid, clock, routing, ECO |
+| `scripts/` | own measurements: floorplan and scan targets, flat timing, clock-gating share, power and IR, quadrant feed points |
+| `signoff/` | sign-off configuration of each level, the specification's limits, the pending list |
 | `doc/` | specification, interface, design review, model checking |
-| `runs/` | run table and records |
+| `runs/` | run table, run records and the layout picture |
 
 ## Tools
 
 The project needs the machine's IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout and the sign-off command
-`signoff`, which alone signs the design off. `make model` also needs Debian's `rumur`.
+(`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog,
+KLayout and the sign-off command `signoff`, which alone signs the design off. `make model` also
+needs Debian's `rumur`.
 
 ## Use
 
-    make ci                      # the test command: bench and mutants of both levels, the
-                                 # quadrant's flow through placement with its checks, early runs
-    make place-quadrant          # synthesis, floorplan, scan, power grid, placement
-    make VIEW_STAGE=place place-top
-    make floorplan-check         # floorplan and scan targets of both placed levels
+    make ci                      # the test command: bench, mutants and coverage of both levels,
+                                 # the quadrant's flow through placement with its checks, early runs
+    make eco-quadrant            # quadrant: synthesis to GDS, then the ECO stage (variant eco)
+    make eco-top                 # views of the quadrant, then the top to GDS and its ECO stage
+    make VIEW_STAGE=cts place-top   # the top early, on views of the quadrant after its tree
+    signoff run signoff/puv_quadrant.toml   # whole sign-off of a level (then puv_top.toml)
+    make flat-timing clock-gating power-ratios ir-drop netlist-checks floorplan-check-final
+                                 # own measurements on the final layouts; each has a *-fails target
     make model                   # the Murphi models (outside CI)
 
 `build/` holds every result and is never committed.
