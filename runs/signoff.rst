@@ -71,6 +71,7 @@ violations). Its own estimate still read -1.552 ns on the ``hist_valid`` path. A
     FAIL  electrical   slew 91 pins (quadrant_diode_3669/A 6.201 ns), capacitance 159 pins
                        (fanout7994/X 808.1 fF) over at slow
     ERROR lvs          inside/puv_quadrant: nothing shows that this macro is clean
+    FAIL  ir           drop/VSS: 1.884 % (at most 1), 22.6 mV at wire5498 (2543, 1130.52)
     FAIL  exceptions   2 of 17 exceptions match no path: set_false_path at shift.sdc:24, 25
     PASS  structure, equiv, crossings, placement, antenna, grid, coverage, parasitics, corners,
           bench, routing, macros, power, clocks, constrained, sdc
@@ -79,7 +80,7 @@ That run read the shift constraints with full false paths between the clocks, wh
 path; the committed ``shift.sdc`` gives those paths a bound and drops only their hold check,
 and has so far been read only by the early run in CI. LVS at the top waits for the quadrant to
 pass. The checks that were still running when this record was written (DRC, gate-level
-simulation, mutants, RTL match, IR, levels) are named in the README.
+simulation, mutants, RTL match, levels) are named in the README.
 
 Own measurements on these layouts
 ---------------------------------

@@ -36,7 +36,7 @@ in `runs/signoff.rst`.
 | top hold, slow and fast | no negative slack | -0.101 ns at fast, one scan input | same |
 | flat timing over both levels | no negative slack | setup -1.309 ns, hold -0.101 ns | `make flat-timing` |
 | quadrant DRC, LVS, antennas | clean | clean | whole sign-off run |
-| top DRC, LVS, antennas | clean | antennas clean; LVS waits for the quadrant's sign-off; DRC still running when this was written | same |
+| top DRC, LVS, antennas | clean | antennas clean; LVS waits for the quadrant's sign-off; DRC, gate-level simulation, mutants and the RTL match of the top were still running when this README was written | same |
 | partition utilization (final) | 46% within 2 points | 44.5% | floorplan check on the final layout |
 | plain channels between partitions | 40 um at most | 39.84 um | same |
 | band height | 320 um at least (plan) | 444.78 um, outline 4.499:1 | same |
@@ -63,7 +63,9 @@ in `runs/signoff.rst`.
 - Top LVS waits for the quadrant to pass sign-off.
 - Power ratios miss (idle 28.3%, partial 59.9%): the clock network above the gates runs
   without beam. The link port registers load every cycle. Both need design changes.
-- IR at 1.25 times load: the top's VSS drop is 14.4%, VDD 1.9%; the quadrant's share holds.
+- IR: the top's VSS drop is 1.884% at the workload's power in sign-off (limit 1%) and 14.4% at
+  1.25 times load in our own run; VDD passes sign-off and reads 1.9% in ours. The quadrant's
+  share holds.
 - `scan_out` is unknown after reset (chains end on data flops without reset); gating the chain
   end with `scan_en` waits for the next full run.
 - Surviving mutants (none a design change): the quadrant's reset synchroniser stage 2 without
