@@ -47,7 +47,7 @@ PLACE_LIB := flow/lib/global_place.tcl flow/lib/pin_registers.tcl flow/lib/scan.
 Q_FLOW_SDC := constraints/puv_quadrant/flow.sdc constraints/puv_quadrant/ports.sdc
 T_FLOW_SDC := $(addprefix constraints/puv_top/,flow.sdc crossings.sdc ports.sdc scan_pins.sdc)
 Q_CLOCK := flow/puv_quadrant/backend.mk flow/lib/early_clock.tcl flow/lib/clock_procs.tcl flow/puv_quadrant/clock.tcl
-T_CLOCK := flow/puv_top/backend.mk flow/lib/clock_procs.tcl flow/lib/rebuffer_chains.tcl flow/puv_top/clock.tcl
+T_CLOCK := flow/puv_top/backend.mk flow/lib/clock_procs.tcl flow/lib/rebuffer_chains.tcl flow/lib/trunk.tcl flow/puv_top/clock_pre.tcl flow/puv_top/clock.tcl
 Q_GRT := flow/lib/routing.tcl flow/puv_quadrant/route.tcl flow/lib/antennas.tcl
 T_GRT := flow/lib/routing.tcl flow/puv_top/route_layers.tcl flow/puv_top/route.tcl flow/lib/antennas.tcl
 ROUTE_LIB :=
@@ -149,12 +149,14 @@ define eco_rounds
 endef
 
 Q_ECO := $(Q)/results/ihp-sg13g2/puv_quadrant/eco
+ECO_TCL := flow/lib/eco.tcl flow/lib/port_clocks.tcl flow/lib/clock_procs.tcl flow/lib/layer_rc.tcl
 $(Q)/stamp/eco.hash: $(Q)/final.done FORCE
-	$(call stamp,$(Q)/stamp/route.hash flow/lib/eco.tcl flow/lib/layer_rc.tcl $(Q_FLOW_SDC),$(ECO_ROUNDS))
+	$(call stamp,$(Q)/stamp/route.hash $(ECO_TCL) $(Q_FLOW_SDC),$(ECO_ROUNDS))
 
 $(Q)/eco.done: $(Q)/stamp/eco.hash
 	$(call eco_rounds,$(Q),$(Q)/results/ihp-sg13g2/puv_quadrant,signoff/puv_quadrant.toml,puv_quadrant,\
 	  ECO_LIBS_slow="$(CELLS_slow) $(SRAM_slow)" ECO_LIBS_fast="$(CELLS_fast) $(SRAM_fast)" \
+	  PORT_REGISTER_SKIP="core_clk core_rst_n test_mode scan_*" \
 	  ECO_ROUTE_TCL=flow/puv_quadrant/route.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5,$(ORFS_QB),$(ECO_ROUNDS))
 	touch $@
 
@@ -249,12 +251,13 @@ $(T)/final.done: $(T)/route.done
 # ECO on the routed top, as on the quadrant
 T_ECO := $(T)/results/ihp-sg13g2/puv_top/eco
 $(T)/stamp/eco.hash: $(T)/final.done FORCE
-	$(call stamp,$(T)/stamp/route.hash flow/lib/eco.tcl flow/lib/layer_rc.tcl $(T_FLOW_SDC),$(T_ECO_ROUNDS))
+	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS))
 
 $(T)/eco.done: $(T)/stamp/eco.hash
 	$(call eco_rounds,$(T),$(T)/results/ihp-sg13g2/puv_top,signoff/puv_top.toml,puv_top,\
 	  ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" \
 	  ECO_LIBS_fast="$(CELLS_fast) $(Q)/views/puv_quadrant_fast.lib" \
+	  PORT_REGISTER_SKIP="core_clk core_rst_n reg_clk reg_rst_n test_mode scan_*" \
 	  ECO_ROUTE_TCL=flow/puv_top/route_layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1,$(ORFS_TB),$(T_ECO_ROUNDS))
 	touch $@
 

@@ -145,3 +145,15 @@ correlation: $(CORR_Q_RESULTS)/6_final.odb
 	$(CORR_ENV) CORR_DB=$(CORR_Q_RESULTS)/5_1_grt.odb CORR_RC=grt CORR_NETS=$(CORR_DIR)/nets.txt \
 	  CORR_OUT=$(CORR_DIR)/grt $(TIMING_OPENROAD) scripts/correlate.tcl > $(CORR_DIR)/grt.log 2>&1
 	python3 scripts/correlation_table.py $(CORR_DIR) signoff cts grt
+
+# The top's clock tree after its tree stage: quadrant clock pins against the top's registers,
+# the registers' spread and the clock buffers (scripts/clock_tree_report.tcl), at slow on
+# placement estimates. CLOCK_TREE_DB names another tree stage's database to compare.
+CLOCK_TREE_DB ?= $(T_RESULTS)/4_cts.odb
+.PHONY: clock-tree-report
+clock-tree-report:
+	mkdir -p $(TIMING_DIR)
+	DB=$(CLOCK_TREE_DB) SDC=$(basename $(CLOCK_TREE_DB)).sdc VIEWS=$(Q)/views \
+	  $(TIMING_OPENROAD) scripts/clock_tree_report.tcl > $(TIMING_DIR)/clock_tree.log 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/clock_tree.log; exit 1; }
+	grep -E "^(quadrant|top|clock buffers)|^(Clock|Total) " $(TIMING_DIR)/clock_tree.log

@@ -33,12 +33,15 @@ with_output_to_variable start_violators {
   report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators -no_line_splits
 }
 set start_electrical [regexp -all {\(VIOLATED\)} $start_violators]
-utl::info FLW 40 "ECO start: setup [format %.3f $start_setup] ns, hold [format %.3f $start_hold] ns, $start_electrical slew, capacitance and fanout pins over."
+source $::env(PUV_ROOT)/flow/lib/clock_procs.tcl
+source $::env(PUV_ROOT)/flow/lib/port_clocks.tcl
+set start_late_ports [trim_port_clocks 0.4 0.15 1]
+utl::info FLW 40 "ECO start: setup [format %.3f $start_setup] ns, hold [format %.3f $start_hold] ns, $start_electrical slew, capacitance and fanout pins over, $start_late_ports port registers late."
 
 # A round on a database that sign-off's extraction already shows clean changes nothing: it
 # writes ECO_OUT/clean and stops, and the previous round's layout stands.
 file mkdir $::env(ECO_OUT)
-if {$start_setup >= 0 && $start_hold >= 0 && $start_electrical == 0} {
+if {$start_setup >= 0 && $start_hold >= 0 && $start_electrical == 0 && $start_late_ports == 0} {
   set file [open $::env(ECO_OUT)/clean w]
   puts $file [format "setup %.3f hold %.3f electrical 0" $start_setup $start_hold]
   close $file
@@ -59,6 +62,25 @@ set before {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set before [$net getName] [net_state $net]
+}
+set ::masters_before {}
+foreach inst [$block getInsts] { dict set ::masters_before [$inst getName] [[$inst getMaster] getName] }
+
+# Legalising moves only the cells that this round adds or resizes: every other placed cell is
+# LOCKED around the detailed placer and PLACED again after it. Without that, each round moved
+# neighbours of its changes and routed 600 to 7,000 nets again, and made new misses.
+proc legalise_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::masters_before $name]} continue
+    if {[dict get $::masters_before $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  utl::info FLW 52 "ECO: [llength $locked] unchanged cells held while legalising."
 }
 
 # repair
@@ -147,7 +169,7 @@ proc electrical_sweep {round} {
 
 # Setup repair by sizing alone, on the extracted nets
 # Each round takes every endpoint within the margin, and on each of its paths every data-path
-# driver whose output slew is over 0.3 ns grows to the next size of its family (two sizes above
+# driver whose output slew is over 0.3 ns (0.15 ns on a path that misses) grows to the next size of its family (two sizes above
 # 0.6 ns). Sizing keeps every net, so the extraction still holds for the next round.
 proc next_size {master steps} {
   if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} { return "" }
@@ -198,6 +220,9 @@ proc size_paths {margin rounds} {
     set chosen {}
     set delays {}
     foreach end $ends {
+      # On a path that misses, drivers from 0.15 ns of slew grow: the quadrant's last two misses
+      # (-0.04 ns) had no stage over 0.3 ns.
+      set floor [expr {[get_property $end slack] < 0 ? 0.15 : 0.3}]
       # The path's pins run from the endpoint back to the startpoint's clock pin.
       foreach pin [lrange [[$end path] pins] 1 end] {
         set name [get_full_name $pin]
@@ -210,7 +235,7 @@ proc size_paths {margin rounds} {
           continue
         }
         set slew [get_property $pin slew_max]
-        if {$slew > 0.3} { dict set chosen $name [expr {$slew > 0.6 ? 2 : 1}] }
+        if {$slew > $floor} { dict set chosen $name [expr {$slew > 0.6 ? 2 : 1}] }
       }
     }
     set shortened [shorten_delays [dict keys $delays] 0.04]
@@ -257,6 +282,7 @@ detailed_placement
 # The sweep works 10% inside the limits, since rerouted nets came out up to 3% over them.
 set_max_transition 2.25 [current_design]
 set_max_capacitance 0.27 [current_design]
+trim_port_clocks 0.4 0.15
 electrical_sweep 0
 size_paths 0.1 6
 repair_timing -hold -hold_margin 0.04 -skip_buffer_removal
@@ -285,6 +311,58 @@ foreach bterm [$block getBTerms] {
 # Every signal port gets a buffer next to it. The scan ports were stitched after the flow had
 # buffered the ports, so scan_in went straight to a flop and scan_out came from the AND with
 # scan_en (port_buffers failed on 7 quadrant ports).
+# A port buffer's net can cross the die: on the top, test_mode's new buffer (a sg13g2_buf_2 at the
+# west edge) drove the logic and the four quadrants' pins over 7 mm, 7.3 ns of slew at slow. Its
+# loads are taken in groups by their distance from the buffer, 700 um a group; every group past
+# the first gets a sg13g2_buf_8 at its centre, which drives the group and the next group's
+# buffer, and the port buffer becomes a sg13g2_buf_8 too.
+set ::port_repeaters 0
+proc port_repeaters {buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$buffer getName]
+  set net [[$buffer findITerm X] getNet]
+  lassign [$buffer getLocation] bx by
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend loads [list [expr {abs($x - $bx) + abs($y - $by)}] $x $y $pin]
+  }
+  set loads [lsort -integer -index 0 $loads]
+  if {[llength $loads] == 0 || [lindex $loads end 0] < 700 * $dbu} return
+  set groups {}
+  set group {}
+  foreach load $loads {
+    if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > 700 * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  set previous ""
+  for {set index [expr {[llength $groups] - 1}]} {$index >= 1} {incr index -1} {
+    set group [lindex $groups $index]
+    set pins [lmap load $group { lindex $load 3 }]
+    if {$previous ne ""} { lappend pins [get_pins $previous/A] }
+    set cx [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name port_repeater_$::port_repeaters \
+      -net_name port_repeater_net_$::port_repeaters
+    # the new buffer drives the group's first load
+    set repeater [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    $repeater setLocation $cx $cy
+    $repeater setPlacementStatus PLACED
+    set previous [$repeater getName]
+    incr ::port_repeaters
+  }
+  replace_cell $name [lindex [get_lib_cells */sg13g2_buf_8] 0]
+}
+
 proc is_buffer {master} { return [regexp {^sg13g2_(buf|dlygate\w*)_} [$master getName]] }
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -299,10 +377,16 @@ foreach bterm [$block getBTerms] {
   if {!$logic || [$bterm getName] in {core_clk reg_clk}} continue
   insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
     -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  # the resizer makes the name unique, so the buffer is found on the port's net
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [[$iterm getInst] getMaster]]} { port_repeaters [$iterm getInst] }
+    }
+  }
   incr port_buffers
 }
-utl::info FLW 46 "ECO: $port_buffers port buffers."
-detailed_placement
+utl::info FLW 46 "ECO: $port_buffers port buffers, $::port_repeaters repeaters on their long nets."
+legalise_changed
 check_placement -verbose
 
 # Detours: on the routed quadrant, the flow's incremental global route after its timing repair
@@ -374,6 +458,57 @@ while {[check_antennas] && $round < 4} {
   incr round
 }
 if {[check_antennas]} { utl::warn FLW 42 "ECO: antenna violations remain after $round rounds." }
+
+# Diodes that the antenna loop adds come after the electrical sweep: on the quadrant's last
+# round eight of them went onto one net, which then missed the slew limit (2.761 ns against
+# 2.507) with no round left to see it. The driver of each net that gained a diode grows two
+# sizes of its family (at most 8, 16 for buffers), and those nets are routed once more.
+set diode_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $::masters_before [$inst getName]] || ![string match sg13g2_antennanp* [[$inst getMaster] getName]]} continue
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { set net [$iterm getNet] } }
+  if {$net ne "NULL"} { dict set diode_nets [$net getName] 1 }
+}
+set raised 0
+set raised_nets {}
+foreach name [dict keys $diode_nets] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+  set target [next_size [[$inst getMaster] getName] 2]
+  if {$target eq ""} continue
+  replace_cell [$inst getName] [lindex [get_lib_cells */$target] 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { dict set raised_nets [[$iterm getNet] getName] 1 }
+  }
+  incr raised
+}
+utl::info FLW 56 "ECO: [dict size $diode_nets] nets gained diodes after the sweep, $raised drivers raised."
+if {$raised > 0} {
+  set ::masters_before {}
+  foreach inst [$block getInsts] {
+    dict set ::masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  # the raised drivers themselves move if they must; everything else holds
+  foreach name [dict keys $diode_nets] {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver ne "NULL"} { dict set ::masters_before [[$driver getInst] getName] "" }
+  }
+  legalise_changed
+  foreach name [dict keys $raised_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -congestion_iterations 30 -verbose
+  detailed_route -droute_end_iter 64 -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -droute_end_iter 64 -verbose 1
+  }
+}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

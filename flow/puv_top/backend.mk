@@ -6,6 +6,9 @@ include $(PUV_ROOT)/flow/puv_top/config.mk
 # The quadrants' views carry their clock tree paths, by which the tree builder balances their
 # clock pins against the top's registers.
 export CTS_BUF_DISTANCE = 200
+# The quadrants' clock pins leave the tree before it is built and get a trunk of their own after
+# it (flow/lib/clock_procs.tcl, quadrant_trunk).
+export PRE_CTS_TCL = $(PUV_ROOT)/flow/puv_top/clock_pre.tcl
 # The trunk from core_clk to the quadrants' pins and the band's tree run in every cycle, so they
 # are built from the smallest buffers that meet the clock slew limit; with the whole library
 # the tree builder took sg13g2_buf_16 throughout.

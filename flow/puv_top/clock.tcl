@@ -3,6 +3,7 @@
 
 source $::env(PUV_ROOT)/flow/lib/clock_procs.tcl
 source $::env(PUV_ROOT)/flow/lib/rebuffer_chains.tcl
+source $::env(PUV_ROOT)/flow/lib/trunk.tcl
 
 # The flow reads the SDC before the tree, when at_mean_arrival can only name the clock. We read
 # it again now, so that every port budget counts from the registers' mean clock arrival.
@@ -32,22 +33,49 @@ proc quadrant_offsets {latency} {
   }
   return $offsets
 }
-dict for {pin offset} [quadrant_offsets $quadrant_latency] {
-  utl::info FLW 24 [format "Quadrant clock %s: registers %.3f ns from the top's mean at slow." $pin $offset]
-  set count [expr {int(round(-$offset / 0.12))}]
-  if {$count < 1} continue
-  set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm core_clk]
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  set dbu [$block getDbUnitsPerMicron]
-  set box [$iterm getBBox]
-  set input $net
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set input [branch_buffer sg13g2_buf_8 $input [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 4.0}] \
-      quadrant_clock_[string map {. _} [lindex [split $pin /] 0]]_$stage]
+# The pins come off the tree before it is built (clock_pre.tcl) and hang on a trunk of their own.
+# The top's registers then see the tree's own latency, the quadrants' registers the trunk's plus
+# their view's; the top's tree gets delay buffers at its root, shared by all its registers, until
+# the two meet, and a quadrant that still comes early gets buffers in front of its pin.
+set port_net [[$block findBTerm core_clk] getNet]
+set iterms [lmap entry $::quadrant_clock_pins { [$block findInst [lindex $entry 0]] findITerm core_clk }]
+quadrant_trunk $port_net $iterms sg13g2_buf_16 250 quadrant_trunk
+estimate_parasitics -placement
+set root_delays 0
+while {$root_delays < 40} {
+  set late -1e9
+  dict for {pin offset} [quadrant_offsets $quadrant_latency] { set late [expr {max($late, $offset)}] }
+  if {$late < 0.08} break
+  delay_loads $port_net sg13g2_buf_4 core_clk_root_delay_$root_delays * quadrant_trunk*
+  incr root_delays
+  estimate_parasitics -placement
+}
+utl::info FLW 31 "Delay at the root of the top's tree: $root_delays sg13g2_buf_4."
+# A stage of sg13g2_buf_8 is about 0.12 ns at slow; the padding repeats on the new arrivals
+# until each pin is within 0.06 ns of the mean, judged after legalising.
+for {set pass 0} {$pass < 6} {incr pass} {
+  set padded 0
+  dict for {pin offset} [quadrant_offsets $quadrant_latency] {
+    utl::info FLW 24 [format "Quadrant clock %s: registers %.3f ns from the top's mean at slow (pass %d)." $pin $offset $pass]
+    if {$offset > -0.06} continue
+    set count [expr {max(1, int(round(-$offset / 0.12)))}]
+    set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm core_clk]
+    set net [$iterm getNet]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    set input $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set input [branch_buffer sg13g2_buf_8 $input [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 4.0}] \
+        quadrant_clock_[string map {. _} [lindex [split $pin /] 0]]_${pass}_$stage]
+    }
+    $iterm disconnect
+    $iterm connect $input
+    incr padded $count
   }
-  $iterm disconnect
-  $iterm connect $input
+  if {$padded == 0} break
+  # legalised first: the stacked buffers spread out, and their wires count
+  detailed_placement
+  estimate_parasitics -placement
 }
 estimate_parasitics -placement
 set file [open $::env(REPORTS_DIR)/quadrant_clock.txt w]
@@ -64,7 +92,7 @@ balance_port_registers reg_clk $::env(PORT_REGISTER_SKIP) 0.12 sg13g2_buf_4
 split_clock_fanout 8
 global_connect
 foreach inst [$block getInsts] {
-  if {[string match quadrant_clock_* [$inst getName]] || [string match port_clock_* [$inst getName]] || [string match clock_split_* [$inst getName]]} {
+  if {[regexp {^(quadrant_clock_|quadrant_trunk_|core_clk_root_delay_|port_clock_|clock_split_)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

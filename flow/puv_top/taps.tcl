@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set width [[$block getDieArea] xMax]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set half [expr {10 * $dbu}]
+set grid [expr {max(1, round(0.005 * $dbu))}]
 foreach name {VDD VSS} type {POWER GROUND} {
   set net [$block findNet $name]
   set straps {}
@@ -35,8 +36,9 @@ foreach name {VDD VSS} type {POWER GROUND} {
   $bterm setIoType INOUT
   $bterm setSpecial
   foreach strap [list [lindex $straps 0] [lindex $straps end]] {
-    foreach fraction {0.16667 0.5 0.83333} {
-      set x [expr {round($width * $fraction)}]
+    foreach sixths {1 3 5} {
+      # on the 5 nm drawing grid: TopMetal2 pin shapes off it break topmetal2_pin_Offgrid
+      set x [expr {$grid * round($width * $sixths / (6.0 * $grid))}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer [expr {$x - $half}] [lindex $strap 0] [expr {$x + $half}] [lindex $strap 1]
       $pin setPlacementStatus FIRM
