@@ -10,7 +10,7 @@ timing in the specification.
 
 **The block is not signed off.** Every figure below names the run that produced it. The
 hand-off is built from the final layouts of release 1.0: the quadrant after its three ECO
-rounds and the top after its one ECO round (variant ``eco`` of each, flow of commit 131f400,
+rounds and the top after its one ECO round (variant ``eco`` of each, flow of commit 76d2228,
 RTL of commit 0b24219). What is open is listed at the end and in the release notes.
 
 Hand-off files
@@ -119,13 +119,13 @@ has not been measured.
      - 2%
    * - ``puv_top`` whole sign-off run of release 1.0, fed at the six taps
      - workload
-     - 0.44%
-     - 0.43%
+     - 0.438%
+     - 0.426%
      - 1.2%
    * - ``make ir-drop``, release 1.0 layouts, both levels added
      - 1.25 x full
-     - 0.642% (top 0.515%, quadrant 0.127%)
-     - 0.891% (top 0.608%, quadrant 0.283%)
+     - 0.650% (top 0.515%, quadrant 0.135%)
+     - 0.787% (top 0.499%, quadrant 0.288%)
      - 2%
 
 The earlier rows are kept for comparison. The grid and tap changes between them are in the run
@@ -162,7 +162,8 @@ power is that of the 16 macros in the same run.
      - 0.02
      - 31.0
 
-Standard-cell power at idle is 22.0% and at partial load 57.1% of full load (140.62 mW),
+Standard-cell power at idle is 22.3% and at partial load 57.3% of full load (141.32 mW,
+``make power-ratios`` on the release 1.0 layouts),
 against 15% and 55%. Most of the idle power is the clock tree above the gates, which keeps
 running without beam (run record "Idle power breakdown").
 
@@ -191,9 +192,10 @@ handshake, and is bounded to one ``core_clk`` period. In shift both clocks must 
 tester in phase. Chain 19 passes from ``core_clk`` to ``reg_clk`` flops through a lockup latch
 and is timed as one synchronous path.
 
-The block's registers see ``core_clk`` well after its pin. The mean arrival at the top's port
-registers is 6.46 ns at the slow corner, with a spread of 1.58 ns (release 1.0 top run, its
-clocks check). The timing models carry this delay in their arcs. Sign-off
+The block's registers see ``core_clk`` well after its pin. The mean arrival at the top's
+registers is 6.16 ns at the slow corner, and the port registers lie within 0.57 ns of it
+(release 1.0 top run, its clocks check). The quadrants' clock pins hang on a trunk of their
+own from the ``core_clk`` pin, padded so that their registers meet the top's mean. The timing models carry this delay in their arcs. Sign-off
 assumed 250 ps of setup uncertainty on ``core_clk`` and 750 ps on ``reg_clk``, 50 ps of hold
 uncertainty on both, and 5% early and late derates.
 
@@ -359,14 +361,16 @@ its pin group (the table above). The veto word's receiver should sit north of th
 Open items
 ----------
 
-- Neither level is signed off (``signoff/pending``, release notes). The quadrant misses setup
-  by 0.038 ns and output setup by 0.039 ns on one endpoint each, has 11 slew pins over on one
-  net, and its port skew is 0.542 ns against 0.5.
-- The top misses setup by 1.148 ns and hold by 0.834 ns at the slow corner on the register
-  port's offset registers, has 49 slew and 17 capacitance pins over, and a port skew of
-  1.578 ns. Its timing models carry these layouts as they are.
-- The top's DRC finds 32 supply-tap pin shapes off the 5 nm grid on TopMetal2; a chip grid that
-  joins the taps should not rely on their exact edges until they are redrawn. The kit's extra
-  decks (latch-up) were not completed on this GDS.
-- Idle and partial-load power miss their limits (22.0% and 57.1%).
-- Flat timing over both levels: setup -1.148 ns, hold -0.834 ns at slow (``make flat-timing``).
+- Neither level is signed off (``signoff/pending``, release notes). The quadrant's one open item
+  is its port skew, 0.521 ns against 0.5 at ``link_b_valid_q``; its timing, slew, DRC, LVS and IR
+  pass.
+- The top misses setup by 0.290 ns (10 endpoints) and hold by 0.133 ns at the slow corner (20
+  endpoints; typ and fast pass), has 29 slew and 26 capacitance pins over, a port skew of
+  0.569 ns on one register, clock slew over 150 ps at typ on 73 pins, and two open nets over
+  ``u_quad1`` (``hist_count0[438]`` of the histogram bus and the net after its buffer
+  ``wire27114``), which also
+  fail LVS. Its timing models carry these layouts as they are; with a histogram bit open, this
+  layout is not fit for silicon.
+- The top's DRC is clean on the routine decks, the supply taps' pins included. The kit's extra decks (latch-up) have not run to their end on a top GDS.
+- Idle and partial-load power miss their limits (22.3% and 57.3%).
+- Flat timing over both levels: setup -0.304 ns, hold -0.133 ns at slow (fast hold passes); across the boundaries setup -0.071 ns (u_quad0), hold -0.133 ns (u_quad0) and -0.017 ns (u_quad2); every session also fails on the two open nets, which have no parasitics (``make flat-timing``).

@@ -3,7 +3,7 @@ Varna-PUV release 1.0
 
 **Release 1.0 is not signed off.** Neither ``puv_quadrant`` nor ``puv_top`` gives ``SIGNOFF
 PASS``; what fails stands in ``signoff/pending`` and below. Release 1.0 is the commit that adds
-these notes: the RTL of commit 0b24219, the flow of commit 131f400, the layouts that ``make
+these notes: the RTL of commit 0b24219, the flow of commit 76d2228, the layouts that ``make
 eco-quadrant`` and ``make eco-top`` build from them, and the hand-off views under
 ``views/puv_top``. ``make release`` (``signoff run --release`` on both levels) fails on both (``runs/signoff.rst``,
 "Release bars").
@@ -22,7 +22,7 @@ Figures against the targets
 ---------------------------
 
 Runs: the quadrant's whole run and the top's whole run of this pass (``runs/signoff.rst``,
-"Closure pass"), and the own measurements on the same layouts by their make targets.
+"Second closure pass"), and the own measurements on the same layouts by their make targets.
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +45,11 @@ Runs: the quadrant's whole run and the top's whole run of this pass (``runs/sign
      - both whole runs
    * - quadrant setup / hold, slow, OCV
      - no negative slack
-     - -0.038 ns (one endpoint), outputs -0.039 ns / +0.019 ns
+     - +0.036 ns / +0.037 ns (pass)
      - quadrant run
    * - quadrant slew, port skew
      - Liberty limits, 0.5 ns
-     - 11 slew pins on one net; 0.542 ns
+     - pass; 0.521 ns (one register, open)
      - quadrant run
    * - quadrant DRC, LVS, IR (0.4%)
      - pass
@@ -57,19 +57,19 @@ Runs: the quadrant's whole run and the top's whole run of this pass (``runs/sign
      - quadrant run
    * - top setup / hold
      - no negative slack
-     - -1.148 ns / -0.834 ns (register port offsets)
+     - -0.290 ns (10 endpoints) / -0.133 ns at slow (20 endpoints; typ and fast pass)
      - top run
    * - top slew, capacitance, port skew
      - Liberty limits, 0.5 ns
-     - 49 and 17 pins; 1.578 ns
+     - 29 and 26 pins; 0.569 ns (one register), clock slew 321.6 ps at typ
      - top run
    * - top IR at the workload's power
      - 1.2%
-     - VDD 0.44%, VSS 0.43%
+     - VDD 0.438%, VSS 0.426%
      - top run
    * - top DRC, LVS
      - clean
-     - 32 off-grid tap pin shapes; LVS pass
+     - clean on the routine decks; LVS 2 opens (two nets of one buffer after the ECO)
      - top run
    * - top die area and outline
      - 11,125,000 um2, 4.45 to 4.55
@@ -77,15 +77,15 @@ Runs: the quadrant's whole run and the top's whole run of this pass (``runs/sign
      - top run (area), ``make floorplan-check-final`` (aspect)
    * - flat timing
      - no negative slack
-     - setup -1.148 ns, hold -0.834 ns
+     - setup -0.304 ns, hold -0.133 ns at slow; the two open nets have no parasitics
      - ``make flat-timing``
    * - power ratios
      - idle 15%, partial 55%
-     - 22.0%, 57.1% of 140.62 mW
+     - 22.3%, 57.3% of 141.32 mW
      - ``make power-ratios``
    * - IR at 1.25 times full load
      - 2% summed
-     - VDD 0.642%, VSS 0.891%
+     - VDD 0.650%, VSS 0.787%
      - ``make ir-drop``
    * - clock-gated flops
      - 92%
@@ -93,7 +93,7 @@ Runs: the quadrant's whole run and the top's whole run of this pass (``runs/sign
      - ``make clock-gating``
    * - utilization, channels
      - 46% within 2 points, 40 um
-     - 47.2%, 39.84 um
+     - 47.1%, 39.84 um
      - ``make floorplan-check-final``
    * - scan, reset, MBIST on the final netlists
      - every chain, no unknown output, 16 fail bits clear
@@ -103,18 +103,21 @@ Runs: the quadrant's whole run and the top's whole run of this pass (``runs/sign
 Open, and why
 -------------
 
-- Top timing: one ECO round left the register port's offset registers at -1.148 ns setup and
-  -0.834 ns hold; each round routes thousands of nets again for a few hundred changed cells.
-- Port skew at both levels, from the clock trees built of small buffers for idle power.
-- Quadrant: two endpoints within 0.04 ns and one net of antenna diodes over the slew limit.
+- Top timing: setup -0.290 ns starts on the tree builder's separate tree for the root's
+  ungated registers, 23 delay buffers deep; hold -0.133 ns at slow on quadrant status bits
+  into the register port's status stage; 29 slew and 26 capacitance pins on hold delay cells.
+- Top routing and LVS: two nets of one buffer that the ECO raised after its antenna loop are
+  open.
+- Port skew: the quadrant's ``link_b_valid_q`` (0.521 ns), which the ECO's trim did not find;
+  the top's one register (0.569 ns) and the shift mode (1.251 ns); the top's clock slew on the
+  root registers' tree.
 - Power ratios: the clock tree above the gates runs without beam.
-- Top DRC: the supply taps' pin shapes are off the drawing grid.
 - The top's levels check waits for a quadrant that passes; the outline-aspect goal cannot be
-  measured by sign-off (``tool:`` row); the extra DRC decks had not finished.
+  measured by sign-off (``tool:`` row); the extra DRC decks have not run to their end.
 
 Known limits
 ------------
 
-- The timing models of ``puv_top`` carry the routed top's clock insertion (6 to 8 ns at slow).
+- The timing models of ``puv_top`` carry the routed top's clock insertion (about 5 to 7 ns at slow).
 - The flow's repair at global route still makes about 30 detoured nets a level, which its ECO
   routes again (``runs/closure.rst``).

@@ -134,8 +134,8 @@ Both have a fix that this pass did not run: unchanged cells locked during legali
 and resized cells move), and the electrical sweep repeated after the antenna loop on the nets
 that got diodes.
 
-Sign-off
---------
+A fourth round by hand
+----------------------
 
 A fourth round of the same script on round 3's layout, run by hand into variant ``eco4`` (not
 a make target) and judged by ``signoff run signoff/puv_quadrant.toml -D variant=eco4 --only
@@ -218,3 +218,191 @@ quadrant's variant ``eco`` gave ``SCAN PASS puv_quadrant: 4 chains, 3877 flops, 
 cycles at 25 MHz, every length as listed, every bit intact at scan_out, every flop in place``,
 and ``XCHECK PASS`` (7 outputs known in all 409 cycles); its bad inputs (two flops swapped, a
 broken chain, a register without reset) failed as they must. The top's chains are below.
+
+Second closure pass
+===================
+
+The same RTL (commit 0b24219). The quadrant restarts from its routed database (variant
+``base``, unchanged) with a new ECO; the top is rebuilt from synthesis on the new quadrant's
+views, with a new clock structure and supply-tap pins on the drawing grid. Figures are at the
+slow corner with ``constraints/<level>/flow.sdc`` unless a line says that they are sign-off's.
+
+ECO changes
+-----------
+
+Each from the first pass's record above:
+
+- Legalising moves only what the round adds or resizes: every other placed cell is ``LOCKED``
+  around ``detailed_placement`` and ``PLACED`` again after it (``legalise_changed``).
+- Port skew: a port register clocked more than 0.4 ns after the registers' mean at slow takes
+  its clock from an earlier net of its own branch, walking back through clock buffers only,
+  never across a clock gate, to the first net at most 0.15 ns after the mean; buffers left
+  without loads are removed (``flow/lib/port_clocks.tcl``). A round that finds such a register
+  is not clean.
+- After the antenna loop, the driver of each net that gained a diode in it grows two sizes of
+  its family, and those nets are routed again (with one more antenna repair if needed).
+- A port buffer whose net reaches more than 700 um gets repeaters (``sg13g2_buf_8``), one a
+  group of loads 700 um long, chained from the far end, and the port buffer becomes a
+  ``sg13g2_buf_8``. On the first pass's top, the ECO's ``sg13g2_buf_2`` at ``test_mode``
+  drove 7 mm to the logic and the four quadrants (7.31 ns of slew, eight of its 49 slew pins).
+- On a path that misses, sizing takes drivers from 0.15 ns of slew (0.3 ns otherwise).
+
+Quadrant ECO rounds (``make eco-quadrant``, ``ECO_ROUNDS`` 3, logs
+``build/flow/puv_quadrant/logs/ihp-sg13g2/puv_quadrant/eco<N>/6_0_eco.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - start: setup / hold (ns), electrical pins
+     - sweep: drivers, resized, buffered
+     - sizing: setup after (ns)
+     - hold cells
+     - cells held while legalising
+     - nets routed again (detours)
+     - nets with new diodes, drivers raised
+   * - 1 (on ``base``)
+     - -3.119 / -0.237, 74
+     - 72, 64, 6
+     - -0.003
+     - 27
+     - 32,887
+     - 481 (30)
+     - 15, 3
+   * - 2
+     - -0.201 / -0.048, 22
+     - 34, 8, 24
+     - -0.008
+     - 4
+     - 33,119
+     - 181 (13)
+     - 2, 2
+   * - 3
+     - -0.005 / +0.030, 22
+     - 29, 18, 9
+     - -0.005
+     - 0
+     - 33,182
+     - 60 (8)
+     - 1, 1
+
+Against the first pass (990, 740 and 621 nets routed again), the rounds now route a few
+hundred nets and fewer each round, and the start figures converge (-3.119, -0.201, -0.005 ns
+against -3.119, -0.139, -0.047 ns). No port register was late at the flow's estimate in any
+round. Round 1 ended with two nets over the antenna ratio by the router's own check, round 2
+with none and round 3 with one; sign-off's antenna check judges the result below.
+
+The top's clock structure
+-------------------------
+
+The first pass's top (flow 131f400) missed setup by 1.148 ns and hold by 0.834 ns on the
+register port's offset registers, and port skew by 1.578 ns. The setup path runs from
+``u_reg_if.access_wdata[9]``, clocked at 6.02 ns, through five ``sg13g2_dlygate4sd3_1`` (8 ns of
+hold delay) to ``u_reg_if.g_offset[6].offset[9]``, clocked at 7.77 ns: 1.75 ns between two
+registers of one unit, each behind chains of 7 to 30 ``delaybuf_*`` cells. The tree builder took
+the four quadrants' clock pins as sinks with their views' insertion delay (2.0 ns at slow) and
+padded every other branch with delay buffers to meet them; the trunk to the quadrants' pins,
+built from ``sg13g2_buf_2`` and ``sg13g2_buf_4`` every 200 um across 7 mm, reached them at
+4.4 ns.
+
+The quadrants' pins now leave the tree before it is built (``flow/puv_top/clock_pre.tcl``) and
+hang on a trunk of their own after it (``flow/lib/trunk.tcl``): 23 ``sg13g2_buf_16`` every
+250 um from the ``core_clk`` port down to just above the pins' row and then west and east along
+it. The top's tree gets delay at its root, shared by all its registers, if the quadrants come
+late, and a quadrant that comes early gets ``sg13g2_buf_8`` stages in front of its pin, repeated
+and legalised until each is within 0.06 ns of the registers' mean (``flow/puv_top/clock.tcl``).
+
+Tree variants on the first pass's placed top (its ``3_place.odb``, the first pass's quadrant
+views), each through the whole tree stage, judged by ``make clock-tree-report
+CLOCK_TREE_DB=...`` (``scripts/clock_tree_report.tcl``: the flow's wire RC at slow, the
+registers as sign-off's port budgets count them, 3,755 of them). Power is the top's clock group
+from ``report_power`` on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - quadrant pins (ns)
+     - quadrant registers (ns)
+     - top registers: min / p5 / mean / p95 / max (ns)
+     - clock power (mW)
+   * - first pass: tree builder balances the pins, ``sg13g2_buf_2 sg13g2_buf_4``
+     - 4.40 to 4.53
+     - 6.40 to 6.53
+     - 5.79 / 6.30 / 6.62 / 7.64 / 8.08
+     - 7.69
+   * - A: as first pass, ``sg13g2_buf_4 buf_8 buf_16``
+     - 3.28 to 3.40
+     - 5.29 to 5.41
+     - 5.08 / 5.11 / 5.40 / 5.98 / 6.26
+     - 14.8
+   * - B: as first pass, ``sg13g2_buf_8 buf_16``, 400 um
+     - 3.02 to 3.07
+     - 5.03 to 5.07
+     - 4.71 / 4.84 / 5.10 / 5.63 / 5.88
+     - 13.8
+   * - D: own trunk, ``sg13g2_buf_4 buf_8 buf_16``
+     - 2.05 to 2.20
+     - 4.06 to 4.20
+     - 3.91 / 4.03 / 4.24 / 4.66 / 4.75
+     - 14.6
+   * - E: own trunk, tree buffer ``sg13g2_buf_16``
+     - 2.64 to 2.72
+     - 4.65 to 4.72
+     - 4.39 / 4.43 / 4.71 / 5.24 / 5.48
+     - 14.5
+   * - F: own trunk, tree buffer ``sg13g2_buf_8``
+     - 2.54 to 2.72
+     - 4.55 to 4.72
+     - 4.52 / 4.56 / 4.85 / 5.46 / 5.69
+     - 10.1
+   * - G (taken): own trunk, ``sg13g2_buf_2 sg13g2_buf_4``
+     - 3.73 to 3.81
+     - 5.74 to 5.81
+     - 5.42 / 5.57 / 5.81 / 6.30 / 6.76
+     - 8.16
+
+Variant G takes 0.8 ns off the registers' mean, halves their spread (p5 to p95 0.74 ns against
+1.35, min to max 1.34 against 2.29) and puts the quadrants' registers on the top's mean, for
+0.47 mW more clock power; the large-buffer trees (A, B, D, E) spread the registers less but
+double the clock power, which runs with or without beam and would add about five points to the
+idle ratio. In every variant the tree builder still builds a separate tree for the root's 69
+ungated registers (``core_clk_regs``) behind a chain of about 23 delay buffers, to meet the
+gated branches: at G's global route, the scan path from ``u_hist_sum.g_group[1]
+.group_total[65]`` (clock at 4.34 ns) to ``u_xing_seq.token_filled[9]`` (6.11 ns) missed hold by
+0.56 ns on the estimate, which the flow's hold repair did not mend (variant G run by hand
+into a scratch folder, on the first pass's quadrant views).
+
+The top on the new quadrant
+---------------------------
+
+``make eco-top`` on the views of the quadrant's new round 3 (``T_ECO_ROUNDS`` 1). The flow's own
+figures: the tree stage put 23 ``sg13g2_buf_16`` on the trunk and no delay at the root, and the
+padding left the quadrants' registers -0.046, +0.035, +0.008 and -0.035 ns from the top's mean;
+at global route after repair, setup +0.202 ns (against the 0.2 ns margin) and hold -0.049 ns on
+one scan input, no overflow (the first pass read -0.251 ns there); detailed route to no
+violations in 33 minutes.
+
+The ECO round on sign-off's extraction of that layout started at setup -1.270 ns, hold
+-0.991 ns and 665 slew, capacitance and fanout pins (first pass: -1.713, -1.294, 813). The
+sweep resized 1,303 drivers and buffered 673 nets (19 left), sizing took the session's setup to
++0.147 ns, three port buffers went in with four repeaters on their long nets, 38,189 unchanged
+cells were held while legalising, and 4,783 nets were routed again (23 for their detours;
+first pass 7,241). 145 nets gained diodes in the antenna loop; 35 of their drivers were raised
+and routed again.
+
+Sign-off's whole run is in ``runs/signoff.rst``. Against the first pass it reads setup -0.290
+ns on 10 endpoints (was -1.148 on 35), hold -0.133 ns at slow on 20 (was -0.834, and now
+passes at typ and fast), 29 slew and 26 capacitance pins (was 49 and 17), port skew 0.569 ns on
+one register (was 1.578 on 29), and DRC on the routine decks is clean, the supply taps' pins included. It also shows
+two new defects, both of this pass's ECO:
+
+- Two nets open, ``hist_count0[438]`` and ``net27106``: the input and output of ``wire27114``,
+  one of the 35 raised drivers. Its Metal1 pins are not reached by the routing to
+  ``quadrant_diode_400`` and ``ANTENNA_731``. The raise legalises the driver (it may move),
+  takes the wires off its nets, and routes globally and in detail again, then repairs antennas
+  once more; which of these left the nets open was not found in this pass.
+- Clock slew 321.6 ps at typ on 73 pins (at most 150): the leaves of the tree builder's separate
+  tree for the root's ungated registers (``core_clk_regs``), one of them driving 9 sinks and
+  258 fF. The same tree carries the setup path's launch register at 6.85 ns, behind about 23
+  delay buffers that balance it against the gated branches.

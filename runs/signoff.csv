@@ -3,33 +3,33 @@ puv_quadrant,bench_cycles_per_crossing,3
 puv_quadrant,bench_latency_cycles,17
 puv_quadrant,bench_steady_from_ns,3110
 puv_quadrant,bench_steady_to_ns,28058
-puv_quadrant,cell_area_um2,563752
+puv_quadrant,cell_area_um2,563046
 puv_quadrant,core_area_um2,1.87145e+06
 puv_quadrant,die_area_um2,1.91436e+06
 puv_quadrant,excepted_endpoints,0
 puv_quadrant,exceptions,3
-puv_quadrant,hold_slack_ns,0.019005
+puv_quadrant,hold_slack_ns,0.036619
 puv_quadrant,period_ns,8.3167
-puv_quadrant,power_mw,42.6712
-puv_quadrant,setup_slack_ns,-0.039234
+puv_quadrant,power_mw,42.6319
+puv_quadrant,setup_slack_ns,0.035546
 puv_quadrant,synth_cells,25047
 puv_quadrant,timed_endpoints,29374
-puv_quadrant,wire_length_um,2.7452e+06
+puv_quadrant,wire_length_um,2.72208e+06
 puv_top,bench_cycles_per_crossing,3
 puv_top,bench_latency_cycles,17
 puv_top,bench_steady_from_ns,3110
 puv_top,bench_steady_to_ns,28058
-puv_top,cell_area_um2,635646
+puv_top,cell_area_um2,636043
 puv_top,core_area_um2,1.10556e+07
 puv_top,die_area_um2,1.11241e+07
 puv_top,excepted_endpoints,436
 puv_top,exceptions,15
-puv_top,hold_slack_ns,-0.833577
+puv_top,hold_slack_ns,-0.133393
 puv_top,max_delays_ns,48.3167
 puv_top,multicycles,7
 puv_top,period_ns,8.3167
-puv_top,power_mw,198.995
-puv_top,setup_slack_ns,-1.14841
+puv_top,power_mw,199.647
+puv_top,setup_slack_ns,-0.290033
 puv_top,synth_cells,32214
 puv_top,timed_endpoints,28909
-puv_top,wire_length_um,7.34106e+06
+puv_top,wire_length_um,7.3379e+06

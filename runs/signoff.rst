@@ -285,3 +285,59 @@ layouts, signoff 1.6d; the tool's last lines::
 
 Release 1.0 is therefore not signed off. The run with the kit's extra decks had not ended
 about two and a half hours after its start.
+
+Second closure pass
+-------------------
+
+Same RTL (commit 0b24219); flow of commit 76d2228 (``runs/closure.rst``, "Second closure
+pass"), signoff 1.6d.
+
+``signoff run signoff/puv_quadrant.toml --record`` on variant ``eco`` (round 3 of the new ECO)::
+
+    OPEN  clocks       port_skew/func,mbist/slow_1p08V_125C/core_clk: 0.52098 ns (at most 0.5),
+                       link_b_valid_q$_DFF_PN0_/CLK at 2.76, mean 2.239; 1 of 792 port registers over
+    PASS  slack (63 of 63; setup +0.036 ns, hold +0.037 ns), electrical (28 of 28), drc (2,139 s),
+          lvs, ir, antenna, gatesim 24 of 24, bench 15 of 15, mutants, equiv, rtl, crossings,
+          coverage, corners, grid, macros, exceptions, constrained, sdc, routing, power, goals,
+          lock, design, size, structure, placement, parasitics
+    SIGNOFF OPEN puv_quadrant (not signed off): 28 passed; open: clocks; not applicable: frozen,
+          rebuilt, levels, faults, record
+
+An earlier whole run of the same layout, started before the pending file lost its quadrant
+slack and electrical rows, read 26 passed and FAIL on those two checks for that reason alone
+("nothing fails under the pending row"). The one miss left is the port skew: the ECO moves a
+late port register onto an earlier clock net, but its search for port registers
+(``::port_registers`` of ``flow/lib/clock_procs.tcl``) follows one buffer from the port, and
+``link_b_valid_q`` takes ``link_b_valid`` through ``input3971`` (``sg13g2_buf_2``) and
+``hold25058`` (``sg13g2_dlygate4sd3_1``), so the round never saw it. A search that follows
+buffers and delay cells finds it on this layout (one register late, in a session on the final
+database with sign-off's extraction, by hand).
+
+``signoff run signoff/puv_top.toml --record`` on variant ``eco`` (its one ECO round), with the
+pending file as it stood at the run's start (the rows for routing, parasitics and LVS were
+added during the run, and the DRC row, whose miss this layout no longer has, was removed
+after it; those four checks read FAIL here for that reason)::
+
+    OPEN  slack        setup/func,mbist/slow: -0.29003 ns, u_xing_seq.ref_select[0] to
+                       u_xing_seq.rd_xing[2]; 10 of 8533 endpoints; hold/func,mbist,shift/slow:
+                       -0.13339 ns, u_quad0/mbist_fail[1] to g_status[0].fail[1]; 20 endpoints
+    OPEN  electrical   slew 29 pins at slow (u_reg_if.g_offset[5].offset[2] D 2.947 ns),
+                       capacitance 26 pins (hold30636/X 430.3 fF)
+    OPEN  clocks       port_skew 0.56906 ns (u_mbist_ctrl.mbist_bg[1] at 5.59, mean 6.16; 1 of
+                       55), shift 1.2513 ns (at most 1.2); clock slew 321.57 ps at typ (at most
+                       150), u_xing_seq.ref_select[1] CLK, 73 of 3808 pins
+    FAIL  routing      opens: hist_count0[438] (wire27114/A does not reach quadrant_diode_400/A),
+                       net27106 (wire27114/X does not reach ANTENNA_731/A)
+    FAIL  parasitics   the same 2 of 39234 loaded nets without full parasitics, every corner
+    FAIL  lvs          2 opens: net27106 and hist_count0[438], each in 2 pieces at wire27114
+    FAIL  drc          deck pass (590 rules, 1,741 s, the kit's extra rules left out by the
+                       configuration); fails only on the stale pending row
+    OPEN  goals        outline_aspect: this run measured no figure width_um (tool: row)
+    OPEN  levels       the quadrant's own run is open
+    PASS  ir (VDD 0.438%, VSS 0.426% against 1.2%), rebuilt, gatesim 24 of 24, bench 16 of 16,
+          mutants, equiv, crossings, coverage, antenna, grid, power, sdc, constrained and the rest
+    SIGNOFF FAIL puv_top (not signed off): 22 passed; failed: routing, drc, lvs, parasitics;
+          open: slack, clocks, electrical, levels, goals
+
+``make handoff-views views-commit`` then rebuilt the top's LEF and Liberty views from this
+layout, and ``signoff run signoff/puv_top.toml --only rebuilt`` passed its four items.

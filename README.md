@@ -10,10 +10,12 @@ times) and `puv_top` (the quadrants and the band logic).
 ![puv_top routed](runs/puv_top_routed.png)
 
 **Status: not signed off. Release 1.0 is not signed off.** Neither level gives `SIGNOFF PASS`.
-Both are rebuilt from synthesis on the RTL of commit 0b24219, with the flow of commit 131f400 (its Tcl as of 700a01d)
-(this pass's records are `runs/closure.rst` and `runs/signoff.rst`). Every miss stands in
-`signoff/pending` with its figure and in the list below. The release notes are
-`doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
+The quadrant's whole run is `SIGNOFF OPEN` with one item open (port skew 0.521 ns against 0.5);
+the top's is `SIGNOFF FAIL`. Both levels are built on the RTL of commit 0b24219 with the flow
+of commit 76d2228 (this pass's records are the "Second closure pass" sections of
+`runs/closure.rst` and `runs/signoff.rst`). Every miss stands in `signoff/pending` with its
+figure and in the list below. The release notes are `doc/release_notes.rst`, and the
+integration notes `doc/integration.rst`.
 
 **RTL freeze: commit 0b24219** (the change set after the first full pass: clock gating for
 idle, registered paths across the top). `rtl/` has not changed since.
@@ -21,8 +23,9 @@ idle, registered paths across the top). `rtl/` has not changed since.
 ## Targets against results
 
 The quadrant's figures come from its whole run `signoff run signoff/puv_quadrant.toml --record`
-on the layout of its third ECO round (variant `eco`), the top's from its whole run `signoff run signoff/puv_top.toml --record` on the layout of its one ECO round (variant `eco`). Both are of
-the flow of commit 131f400 and are written to `runs/signoff.csv`. Own measurements name their
+on the layout of its third ECO round (variant `eco`), the top's from its whole run `signoff run
+signoff/puv_top.toml --record` on the layout of its one ECO round (variant `eco`). Both are of
+the flow of commit 76d2228 and are written to `runs/signoff.csv`. Own measurements name their
 make target; each was run on the same layouts.
 
 | target | limit | measured | where |
@@ -35,50 +38,54 @@ make target; each was run on the same layouts.
 | coverage, lines and branches | 90% | 100% and 100% with reasoned exclusions | `make ci` |
 | quadrant cells at synthesis | 34,000 locked (sign-off's bar 1.5 times) | 25,047 | quadrant run, `size` |
 | top cells at synthesis | 24,000 locked (sign-off's bar 1.5 times) | 32,214 (`size` passes) | top run, `size` |
-| quadrant setup, slow, 5% OCV | no negative slack | -0.038 ns (one clock-gate enable from `mbist_op`); outputs -0.039 ns (one status output) | quadrant run |
-| quadrant hold | no negative slack | +0.019 ns | same |
-| quadrant slew, capacitance | within Liberty limits | 11 slew pins on one net (2.761 ns, at most 2.507); capacitance passes | same |
-| quadrant port skew | 0.5 ns at most | 0.542 ns at `link_b_valid_q` | same, `clocks` |
-| quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 1,842 s) | same |
-| top setup, slow | no negative slack | -1.148 ns, 35 endpoints (register port offsets, `u_reg_if.g_offset[6]`) | top run |
-| top hold | no negative slack | -0.834 ns at slow, -0.221 ns at typ, -0.067 ns at fast (same registers) | same |
-| top slew, capacitance, fanout | within Liberty limits | 49 slew pins (antenna diodes beside quadrant pins, up to 7.31 ns) and 17 capacitance pins; port skew 1.578 ns (at most 0.5) | same |
-| top IR at the workload's power | 1.2% | VDD 0.44%, VSS 0.43% (pass) | same |
-| top DRC | clean | 32 supply-tap pin shapes on TopMetal2 off the 5 nm grid, otherwise clean (routine decks, 1,396 s); extra decks (latch-up) started on the final GDS, not finished | same |
-| top LVS and levels | clean | LVS pass; levels open (the quadrant inside has no passing run) | same |
+| quadrant setup and hold, slow, 5% OCV | no negative slack | setup +0.036 ns, hold +0.037 ns (pass) | quadrant run |
+| quadrant slew, capacitance | within Liberty limits | pass | same |
+| quadrant port skew | 0.5 ns at most | 0.521 ns at `link_b_valid_q` (the one open item) | same, `clocks` |
+| quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 2,139 s) | same |
+| top setup, slow | no negative slack | -0.290 ns, 10 endpoints (`u_xing_seq.ref_select` to `rd_xing`) | top run |
+| top hold | no negative slack | -0.133 ns at slow (20 endpoints, quadrant status bits into `g_status`); typ and fast pass | same |
+| top slew, capacitance | within Liberty limits | 29 slew and 26 capacitance pins (hold delay cells on the register port's offset inputs) | same |
+| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | port skew 0.569 ns (1 of 55), 1.251 ns in shift (at most 1.2); clock slew 321.6 ps on 73 pins | same, `clocks` |
+| top routing | no opens | 2 nets open after the ECO round (one raised buffer's input and output) | same, `routing` |
+| top IR at the workload's power | 1.2% | VDD 0.438%, VSS 0.426% (pass) | same |
+| top DRC | clean | clean on the routine decks (590 rules, 1,741 s); the kit's extra decks not run | same |
+| top LVS and levels | clean | LVS: 2 opens (the two open nets), the rest passes; levels open (the quadrant's run is open) | same |
 | top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,000 um2 (pass); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check, since sign-off's aspect goal ends as an error (`tool:` row) | top run, `goals`; `make floorplan-check-final` |
-| flat timing over both levels | no negative slack | setup -1.148 ns, hold -0.834 ns at slow; across the boundaries -0.361 ns setup (u_quad0) and -0.411 ns hold (u_quad3) | `make flat-timing` |
-| partition utilization (final) | 46% within 2 points | 47.2% (563,752 um2 of cells over 1,194,825 um2) | `make floorplan-check-final` |
+| flat timing over both levels | no negative slack | setup -0.304 ns, hold -0.133 ns at slow (fast hold passes); across the boundaries setup -0.071 ns (u_quad0), hold -0.133 ns (u_quad0) and -0.017 ns (u_quad2); every session also fails on the two open nets, which have no parasitics | `make flat-timing` |
+| partition utilization (final) | 46% within 2 points | 47.1% (563,046 um2 of cells over 1,194,825 um2) | `make floorplan-check-final` |
 | plain channels between partitions | 40 um at most | 39.84 um, band 444.78 um | same |
 | flops behind clock gates | 92% at least | 97.83% of 19,315 flops | `make clock-gating` |
-| static IR at 1.25 x full load, both levels | 2% | VDD 0.642% (top 0.515%, quadrant 0.127%), VSS 0.891% (top 0.608%, quadrant 0.283%) | `make ir-drop` |
-| idle / partial power against full load | 15% / 55% at most | 22.0% / 57.1% of 140.62 mW (miss) | `make power-ratios` |
+| static IR at 1.25 x full load, both levels | 2% | VDD 0.650% (top 0.515%, quadrant 0.135%), VSS 0.787% (top 0.499%, quadrant 0.288%), pass | `make ir-drop` |
+| idle / partial power against full load | 15% / 55% at most | 22.3% / 57.3% of 141.32 mW (miss) | `make power-ratios` |
 | scan shift through every chain | no broken or misordered chain | quadrant 4 chains (3,877 flops) pass; top 20 chains (19,315 flops) pass | `make netlist-checks` |
-| no control output unknown after reset | none | quadrant pass; top pass (5 outputs, 102 bits) | same |
+| no control output unknown after reset | none | quadrant pass (7 outputs); top pass (5 outputs, 102 bits) | same |
 | MBIST on the final netlist | 16 fail bits clear | pass, `MBIST_FAIL` 0000 within 61,680 core cycles; a stuck bit planted in one macro gives 0040 | `make netlist-mbist-top` |
 
 ## Open
 
-- **Top timing.** One ECO round left setup -1.148 ns and hold -0.834 ns on the register port's
-  offset registers, and 49 slew pins on the antenna diodes beside quadrant pins. The round
-  routed 7,241 nets again, and a second round did not fit the pass; rounds that move fewer
-  cells (unchanged cells locked while legalising) are the next step.
-- **Port skew at both levels** (quadrant 0.542 ns, top 1.578 ns, at most 0.5): the trees built
-  from small buffers to cut idle power spread their insertion delay once routed.
-- **Quadrant**: setup -0.038 ns and output setup -0.039 ns on one endpoint each, and 11 slew
-  pins on one net whose diodes the last ECO round added after its sweep (`runs/closure.rst`).
-  A fourth round by hand moved the misses rather than ending them.
-- **Detours**: the repair at global route makes about 30 nets that the router takes round the
-  SRAM column; the ECO routes them again, the flow does not yet avoid them.
-- **Power ratios** miss (idle 22.0%, partial 57.1%): the tree above the clock gates runs
-  without beam; three attempts at the tree are recorded in `runs/power_breakdown.rst`.
-- **Top DRC with the kit's extra decks** (latch-up) was started on the final GDS with
-  `patience = 4` and had not finished when this README was written.
-- **Top DRC**: 32 pin shapes of the supply taps lie off the 5 nm grid; the tap script needs to
-  snap them, and the top a rebuild from its floorplan.
-- **Aspect goal**: sign-off measures no width or height, so the locked outline-aspect goal ends
-  as an error (`tool:` row); our floorplan check reads 4.499:1 and stands in.
-- The top's LVS and IR pass now; its levels check waits for a quadrant that passes.
+- **Top timing.** Setup -0.290 ns on 10 endpoints and hold -0.133 ns at slow on 20. The worst
+  setup path starts on the tree builder's separate tree for the root's 69 ungated registers,
+  which it puts behind about 23 delay buffers to meet the gated branches (6.85 ns); the same
+  tree's leaves break the clock slew limit (321.6 ps at typ). Building the root's registers into
+  the gated trees' levels, or giving that tree its delay at its root, is the next step.
+- **Top routing**: two nets of one buffer that the ECO raised after its antenna loop are open
+  (and so lack parasitics); the ECO's pass that raises drivers of new diodes made them, and its
+  reroute did not join them. One more ECO round cannot start on an open net's extraction.
+- **Top electrical**: 29 slew and 26 capacitance pins on hold delay cells feeding the register
+  port's offsets.
+- **Port skew**: quadrant 0.521 ns at `link_b_valid_q`, which the ECO's trim did not see
+  because its port-register search follows one buffer and this register's input comes through
+  a hold delay cell as well; top 0.569 ns at one register (1.251 ns in shift).
+- **Detours**: the repair at global route still makes some; the ECO routes them again.
+- **Power ratios** miss (idle 22.3%, partial 57.3%): the tree above the clock gates runs
+  without beam; attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
+- **Top DRC with the kit's extra decks** (latch-up, `signoff/puv_top_extra.toml`, `patience =
+  4`) has not run to its end on any top GDS: over two and a half hours on the previous one.
+- **Aspect goal**: sign-off measures no `width_um` or `height_um`, so the locked outline-aspect
+  goal ends as an error (`tool:` row, tried again with signoff 1.6d); our floorplan check reads
+  4.499:1 and stands in.
+- **Levels at the top** wait for a quadrant whose whole run passes.
+- **Hand-off views** of `puv_top` (LEF, Liberty at three corners) are rebuilt from these layouts and committed; `signoff run signoff/puv_top.toml --only rebuilt` passes 4 of 4. They carry the open nets and misses above.
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
   port's `respond` without reset, a link-timing term and the hit buffer's write enable at the
   top (`runs/bench_coverage.rst`).
