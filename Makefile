@@ -49,7 +49,7 @@ T_FLOW_SDC := $(addprefix constraints/puv_top/,flow.sdc crossings.sdc ports.sdc 
 Q_CLOCK := flow/puv_quadrant/backend.mk flow/lib/early_clock.tcl flow/lib/clock_procs.tcl flow/puv_quadrant/clock.tcl
 T_CLOCK := flow/puv_top/backend.mk flow/lib/clock_procs.tcl flow/lib/rebuffer_chains.tcl flow/lib/trunk.tcl flow/puv_top/clock_pre.tcl flow/puv_top/clock.tcl
 Q_GRT := flow/lib/routing.tcl flow/puv_quadrant/route.tcl flow/lib/antennas.tcl
-T_GRT := flow/lib/routing.tcl flow/puv_top/route_layers.tcl flow/puv_top/route.tcl flow/lib/antennas.tcl
+T_GRT := flow/lib/routing.tcl flow/puv_top/route_layers.tcl flow/puv_top/route.tcl flow/puv_top/post_grt.tcl flow/lib/antennas.tcl
 ROUTE_LIB :=
 MODES := func mbist shift flow
 

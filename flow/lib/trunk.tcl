@@ -63,8 +63,10 @@ proc ::quadrant_trunk {port_net iterms master step name} {
   return $count
 }
 
-# Registers behind a clock net through buffers only, as pin names (name/CLK); clock gates stop
-# the walk.
+# Registers behind a clock net through buffers and clock gates, as pin names (name/CLK). The
+# walk went through buffers only at first, so a delay chain in front of a clock gate had no
+# registers and was never trimmed: routed, the 48 registers of u_veto_out's output gate sat
+# 0.52 to 0.55 ns after the mean, behind a chain of 15 delay buffers above the gate.
 proc ::branch_registers {net} {
   set found {}
   set nets [list $net]
@@ -78,7 +80,10 @@ proc ::branch_registers {net} {
         if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
           set out [[$inst findITerm X] getNet]
           if {$out ne "NULL"} { lappend next $out }
-        } elseif {[[$inst getMaster] isSequential] && ![string match sg13g2_slgcp* $master]} {
+        } elseif {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+          set out [[$inst findITerm GCLK] getNet]
+          if {$out ne "NULL"} { lappend next $out }
+        } elseif {[[$inst getMaster] isSequential]} {
           lappend found [$inst getName]/[[$iterm getMTerm] getName]
         }
       }
@@ -186,4 +191,74 @@ proc ::size_clock_slews {limit passes} {
   }
   utl::info FLW 62 "Clock buffers raised for slew over $limit ns at slow: $total."
   return $total
+}
+
+# Long leaf nets of the tree: a clock net that drives registers, whose loads span more than
+# span um (half-perimeter), gets its loads in groups of at most span / 2 um, each behind a
+# buffer of master at the group's centre. Routed, a leaf of the tree builder's separate tree for
+# the root's ungated registers ran 840 um from its sg13g2_buf_16 to u_xing_seq.ref_select, and
+# its pins saw 259.6 ps of slew at typ (sign-off's limit 150).
+proc ::split_long_clock_nets {span master} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $master]
+  set added 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] && ![string match sg13g2_*lgcp* $name]} { set leaf 1 }
+      set box [$iterm getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] $iterm]
+    }
+    if {!$leaf || [llength $loads] < 2} continue
+    set xs [lsort -real [lmap load $loads { lindex $load 0 }]]
+    set ys [lsort -real [lmap load $loads { lindex $load 1 }]]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $span} continue
+    # groups along x, each within span / 2 um of half-perimeter
+    set groups {}
+    set group {}
+    foreach load [lsort -real -index 0 $loads] {
+      set trial [concat $group [list $load]]
+      set gx [lsort -real [lmap entry $trial { lindex $entry 0 }]]
+      set gy [lsort -real [lmap entry $trial { lindex $entry 1 }]]
+      if {[llength $group] && [lindex $gx end] - [lindex $gx 0] + [lindex $gy end] - [lindex $gy 0] > $span / 2.0} {
+        lappend groups $group
+        set group [list $load]
+      } else {
+        set group $trial
+      }
+    }
+    lappend groups $group
+    incr nets
+    foreach group $groups {
+      set name "clock_leaf_$added"
+      set inst [odb::dbInst_create $block $buffer $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        set sx [expr {$sx + [lindex $load 0]}]
+        set sy [expr {$sy + [lindex $load 1]}]
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $output
+      set dbu [$block getDbUnitsPerMicron]
+      $inst setLocation [expr {round($sx / [llength $group] * $dbu)}] [expr {round($sy / [llength $group] * $dbu)}]
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+  }
+  utl::info FLW 65 "Long clock leaf nets over $span um split: $nets nets, $added $master."
+  return $added
 }

@@ -24,7 +24,7 @@ export SETUP_SLACK_MARGIN = 0.2
 export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 10
 export PRE_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/puv_top/route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/lib/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PUV_ROOT)/flow/puv_top/post_grt.tcl
 # Diodes from global route alone left 31 nets over the ratio in the routed quadrant, so the
 # router repairs the rest, and fill cells (no decap cells on this kit) go in after it.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0

@@ -14,8 +14,20 @@ set block [ord::get_db_block]
 
 # The tree builder's delay chains above the gates, rebuilt from small buffers
 rebuild_delay_chains sg13g2_buf_2 0.03
+# Fanout, long leaves and slew first, then every balancing step on the tree as it will stay.
+# Sized after the balancing (the order until flow 476f02d), the clock buffers moved the
+# registers' mean from 6.16 to 5.20 ns at slow, routed, while the quadrants' trunk, the trimmed
+# delay chains and the separate tree of the root's registers kept their delays: 49 of 55 port
+# registers ended over sign-off's 0.5 ns from the mean (0.800 ns), and the root's registers,
+# 1.45 ns after u_xing_seq's gated branch, left hold at -0.299 ns at slow.
+split_clock_fanout 8
 estimate_parasitics -placement
-trim_late_chains core_clk 0.15
+split_long_clock_nets 400 sg13g2_buf_4
+# 0.17 ns at slow, with placement's estimate, for sign-off's 150 ps at typ on the routed tree
+estimate_parasitics -placement
+size_clock_slews 0.17 3
+estimate_parasitics -placement
+trim_late_chains core_clk 0.1
 
 # quadrant clock pins
 # A quadrant's registers see its clock pin plus the latency that its view gives, and that sum
@@ -91,13 +103,27 @@ close $file
 # port registers to the mean arrival, and no clock net over the fanout limit
 balance_port_registers core_clk $::env(PORT_REGISTER_SKIP) 0.12 sg13g2_buf_4
 balance_port_registers reg_clk $::env(PORT_REGISTER_SKIP) 0.12 sg13g2_buf_4
+# the balancing's own buffers, judged by the same limits
 split_clock_fanout 8
-# 0.17 ns at slow, with placement's estimate, for sign-off's 150 ps at typ on the routed tree
 estimate_parasitics -placement
 size_clock_slews 0.17 3
+estimate_parasitics -placement
+set file [open $::env(REPORTS_DIR)/clock_balance.txt w]
+puts $file [format "core_clk registers' mean at slow after balancing: %.3f ns" \
+  [expr {1e9 * [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]}]]
+dict for {pin offset} [quadrant_offsets $quadrant_latency] { puts $file [format "%-24s %7.3f" $pin $offset] }
+set mean [expr {1e9 * [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]}]
+dict for {net_name registers} [::port_registers $::env(PORT_REGISTER_SKIP)] {
+  foreach name [dict keys $registers] {
+    set arrival [mean_arrival [list $name/CLK] core_clk]
+    if {![dict exists $arrival slow]} continue
+    puts $file [format "%-60s %7.3f" $name [expr {[dict get $arrival slow] - $mean}]]
+  }
+}
+close $file
 global_connect
 foreach inst [$block getInsts] {
-  if {[regexp {^(quadrant_clock_|quadrant_trunk_|core_clk_root_delay_|port_clock_|clock_split_)} [$inst getName]]} {
+  if {[regexp {^(quadrant_clock_|quadrant_trunk_|core_clk_root_delay_|port_clock_|clock_split_|clock_leaf_)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
