@@ -513,3 +513,105 @@ their clock gate, on a branch that neither the chain trim nor the ECO's port tri
 Which of the 49 sit on that branch, and whether the hold misses into ``u_veto_out`` come from
 it too, was not read in this pass. Sizing that branch with the rest, or padding the other port
 registers to it, is the next step.
+
+Fourth closure pass
+-------------------
+
+The top built on the passing quadrant (its layout and views from the third pass's third try,
+flow df7d1a7, copied into this build), with a reordered tree stage (commit 253782a).
+
+What the third pass's top showed, read on its sign-off extraction at slow (an own ``openroad``
+session on the run's ``layout/final.odb`` and ``parasitics/slow_1p08V_125C.spef``, tracing each
+port register's clock back to the port):
+
+- The registers' mean was 5.204 ns. The root's ungated registers (``u_veto_out.veto_valid``,
+  ``u_core_reset``, ``u_xing_seq.ref_select`` and the rest of the tree builder's separate tree)
+  sat at 5.86 to 6.00 ns: a delay chain of 23 buffers (3.4 ns) in front of a nine-level tree of
+  ``sg13g2_buf_4``. ``u_veto_out``'s 48 output registers sat at 5.72 to 5.75 ns behind a chain
+  of 15 delay buffers above their clock gate, which the chain trim never saw, since its walk
+  from a chain to its registers stopped at clock gates. The quadrants' pins came at 3.73 to
+  3.82 ns, 5.72 to 5.81 ns with the view's 1.988 ns.
+- All three had been balanced before ``size_clock_slews`` ran; the sized buffers took the rest
+  of the tree, and so the mean, about 0.96 ns earlier (6.16 ns in the second pass).
+- The hold misses (-0.299 ns at slow) are the same cause: ``u_xing_seq.id_pipe[6]`` launches at
+  5.06 ns from its gated branch, ``u_veto_out.errors_before[3]`` captures at 6.51 ns (derated)
+  on the root's tree; the 0.61 ns delay cell in front of its scan input was not enough.
+- The clock slew misses (259.6 ps at typ) are on leaves of the root's tree: the leaf net of
+  ``clkbuf_4_2__f_core_clk_regs`` runs 840 um, from x = 1,541 to 2,381 um.
+- The setup misses (-0.425 ns) start at ``u_quad0/hist_count[600]``: the quadrant's output drives
+  344 fF of wire to a ``sg13g2_buf_16`` that drives 882 fF (a ``sg13g2_nand2_1`` behind it takes
+  1.66 ns), into ``u_pair01.g_group[7].group_sum[52]``.
+
+The tree stage now runs, in this order: the delay chains rebuilt from ``sg13g2_buf_2``; the
+fanout split; ``split_long_clock_nets 400`` (a leaf net whose loads span over 400 um gets its
+loads in groups of at most 200 um, each behind a ``sg13g2_buf_4``); ``size_clock_slews``; the
+chain trim at 0.1 ns, whose walk now passes clock gates; the quadrants' trunk, root delay and
+padding; port register balancing; the fanout split and sizing again for the balancing's own
+buffers; a report of every port register against the mean (``clock_balance.txt``). After global
+route's stock repair, ``flow/puv_top/post_grt.tcl`` runs the electrical repair once more on
+global route's parasitics, since the hold delay cells of that repair had had none.
+
+The flow's own figures, from the stage logs of ``make eco-top``:
+
+- Tree stage: the fanout split added 40 buffers, ``split_long_clock_nets`` split 16 leaf nets
+  behind 38 ``sg13g2_buf_4``, and 83 clock buffers grew a size for slew (``FLW-0062``). After
+  that the chain trim shortened 13 chains by 41 buffers (``FLW-0060``): the root's 69 ungated
+  registers from 0.854 to 0.053 ns after the mean (9 buffers), a chain of 593 registers from
+  0.549 to 0.082 ns, one of 212 from 0.637 to 0.030 ns. The quadrants needed no delay at the
+  root of the top's tree and ended +0.029, -0.031, -0.035 and -0.059 ns from the top's mean; 2
+  port registers of ``reg_clk`` were moved behind delay buffers; the second sizing raised 7
+  buffers. ``clock_balance.txt``: mean 4.923 ns at slow on placement's estimate, every core_clk
+  port register 0.075 to 0.127 ns after it, the quadrants within 0.044 ns.
+- Global route: no overflow. The stock repair fixed setup with 52 buffers and 75 larger cells
+  and hold at 247 of 248 endpoints (worst left ``u_quad2/cfg_offset_a[4]``, -0.154 ns); the
+  electrical repair after it added 27 cells (``FLW-0066``, 4 slew and 12 fanout violations
+  found). On global route's parasitics the stage ends at setup -0.17 ns and hold -0.15 ns
+  (placement's estimate of the same database reads -1.09 ns, on ``u_reg_if``'s read-word pick).
+- Detailed route: no violations after the router's passes, 7,306,300 um of wire; 52 minutes at
+  8 threads.
+- ECO round on sign-off's extraction: start setup -1.615 ns, hold -0.245 ns, 807 slew,
+  capacitance and fanout pins, 4 port registers over 0.4 ns off the mean (third pass: -1.391,
+  -0.371, 797 and 48). The sweep resized 1,337 drivers and buffered 657 nets (18 left); sizing
+  took the session's setup to +0.123 ns; no hold delay cell was needed; 10 new cells got a
+  buffer for their long nets; 37,458 cells held while legalising; 5,311 nets routed again (30
+  for detours); routing gate passed.
+- The port trim moved the 4 late output registers of ``u_veto_out`` (0.40 to 0.57 ns after the
+  ECO's mean of 4.576 ns) onto the output net of their clock gate, each behind a
+  ``sg13g2_buf_8``. That net is driven by the gate itself, a ``sg13g2_slgcp_1``: its four new
+  loads made the gate slower, and the trim then found 18 more of the gate's registers 0.626 to
+  0.630 ns after the mean, with no earlier net (``FLW-0053``). The trim should not load a net
+  that a clock gate drives; that change is in ``flow/lib/port_clocks.tcl``, which the signed-off
+  quadrant's ECO also runs, and was left for a later pass.
+
+Read on the routed layout before the ECO (an own session on ``base/6_final.odb`` with the ECO's
+slow extraction): the registers' mean was 4.576 ns, 0.35 ns earlier than the tree stage's
+estimate of 4.923 ns; ``u_veto_out.veto_valid`` at 4.67 ns (+0.09); the 48 output registers
+behind ``u_veto_out``'s gate at about 4.97 ns (+0.39), their delay mostly the 15 delay buffers
+above the gate (1.5 ns); ``u_quad0``'s pin at 2.923 ns, 4.911 ns with the view's latency
+(+0.34). Where the delay is wire the routed tree came faster than estimated, and where it is
+cells it did not. The routed top's clock nets (its DEF) run 21 mm on Metal2, 30 on Metal3, 26
+on Metal4, 80 on Metal5 and 10 on TopMetal1, 1.02 ohm and 0.126 fF per um by the platform's
+layer figures, while the platform's clock wire figure, which the tree stage used, is 2.49 ohm
+and 0.145 fF per um.
+
+Sign-off's whole run of this top (``signoff run signoff/puv_top.toml --record``, flow 253782a,
+about 41 minutes beside the second top's routing): ``SIGNOFF FAIL``, 24 passed. Against the
+third pass:
+
+- LVS and levels now pass in substance: the top's ten LVS items pass (782,505 instances,
+  38,891 nets, 700 ports) and levels finds the quadrant's own run passing on the same GDS; both
+  end as FAIL only because their pending rows (written for the third pass) have nothing left
+  under them. Those rows are gone.
+- Clock slew passes (116.1 ps at typ, was 259.6 ps on 9 pins); DRC clean on the routine decks
+  (590 rules, 2,102 s); routing, IR (VDD 0.4375%, VSS 0.4259%) and power (199.3 mW, each
+  quadrant counted with the 42.62 mW of its own run; the third pass's 29.62 mW had counted the
+  quadrants as nothing, since no run of theirs had judged that GDS) pass.
+- Setup -0.104 ns (2 endpoints, ``u_pair01.g_group[2].west_valid`` to its ``group_sum[5]``; was
+  -0.425 on 5); hold -0.084 ns at slow (3 endpoints, ``u_reg_if.access_wdata[1]`` to
+  ``g_offset[1].offset[1]``), -0.025 at typ and -0.013 at fast (one scan path into
+  ``u_xing_seq.token_filled[16]``), was -0.299 / -0.134 / -0.077.
+- Port skew 0.626 ns at slow (25 of 55; ``u_veto_out.word_peaks_q[12]`` at 5.541 ns against
+  sign-off's mean of 4.915 ns): the registers that the ECO's trim left behind the loaded gate.
+  Typical and fast pass (0.354 and 0.231 ns).
+- Slew 9 pins at slow (the offsets' D pins, 3.049 ns, on the 3.9 mm write-data net) and
+  capacitance 21 pins (group-sum registers, up to 376 fF).
