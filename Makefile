@@ -47,7 +47,7 @@ PLACE_LIB := flow/lib/global_place.tcl flow/lib/pin_registers.tcl flow/lib/scan.
 Q_FLOW_SDC := constraints/puv_quadrant/flow.sdc constraints/puv_quadrant/ports.sdc
 T_FLOW_SDC := $(addprefix constraints/puv_top/,flow.sdc crossings.sdc ports.sdc scan_pins.sdc)
 Q_CLOCK := flow/puv_quadrant/backend.mk flow/lib/early_clock.tcl flow/lib/clock_procs.tcl flow/puv_quadrant/clock.tcl
-T_CLOCK := flow/puv_top/backend.mk flow/lib/clock_procs.tcl flow/lib/rebuffer_chains.tcl flow/lib/trunk.tcl flow/puv_top/clock_pre.tcl flow/puv_top/clock.tcl
+T_CLOCK := flow/puv_top/backend.mk flow/lib/clock_procs.tcl flow/lib/rebuffer_chains.tcl flow/lib/trunk.tcl flow/puv_top/clock_pre.tcl flow/puv_top/clock_rc.tcl flow/puv_top/clock.tcl
 Q_GRT := flow/lib/routing.tcl flow/puv_quadrant/route.tcl flow/lib/antennas.tcl
 T_GRT := flow/lib/routing.tcl flow/puv_top/route_layers.tcl flow/puv_top/route.tcl flow/puv_top/post_grt.tcl flow/lib/antennas.tcl
 ROUTE_LIB :=
@@ -253,17 +253,19 @@ $(T)/final.done: $(T)/route.done
 	$(ORFS_TB) do-gds
 	touch $@
 
-# ECO on the routed top, as on the quadrant
+# ECO on the routed top, as on the quadrant, with the top's own additions (repeaters on long
+# nets), which flow/lib/eco.tcl sources as ECO_ROUTE_TCL
 T_ECO := $(T)/results/ihp-sg13g2/puv_top/eco
+T_ECO_TCL := flow/puv_top/eco_hook.tcl flow/puv_top/route_layers.tcl flow/puv_top/long_nets.tcl
 $(T)/stamp/eco.hash: $(T)/final.done FORCE
-	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS))
+	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS))
 
 $(T)/eco.done: $(T)/stamp/eco.hash
 	$(call eco_rounds,$(T),$(T)/results/ihp-sg13g2/puv_top,signoff/puv_top.toml,puv_top,\
 	  ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" \
 	  ECO_LIBS_fast="$(CELLS_fast) $(Q)/views/puv_quadrant_fast.lib" \
 	  PORT_REGISTER_SKIP="core_clk core_rst_n reg_clk reg_rst_n test_mode scan_*" \
-	  ECO_ROUTE_TCL=flow/puv_top/route_layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1,$(ORFS_TB),$(T_ECO_ROUNDS))
+	  ECO_ROUTE_TCL=flow/puv_top/eco_hook.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1,$(ORFS_TB),$(T_ECO_ROUNDS))
 	touch $@
 
 eco-top: $(T)/eco.done

@@ -10,3 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 30 "Quadrant clock pins taken off the tree: [llength $::quadrant_clock_pins]."
+
+# The tree builder and every estimate of this session (clock.tcl) take the clock wire RC of the
+# routed tree.
+source $::env(PUV_ROOT)/flow/puv_top/clock_rc.tcl
