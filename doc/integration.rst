@@ -88,7 +88,7 @@ The outermost straps on the south edge are only 5 um high (VSS from 3.5 um and V
 11.5 um above the edge), so the south taps are 20 x 5 um, against 20 x 20 um on the north
 edge.
 
-Full-load power is 208.8 mW at the typical corner (below), 174 mA a rail. Spread evenly over
+Full-load power is 208.5 mW at the typical corner (below), 174 mA a rail. Spread evenly over
 six taps that is 29 mA a tap, and 36 mA at 1.25 times full load. The split between the taps
 has not been measured.
 
@@ -117,15 +117,25 @@ has not been measured.
      - 2.229% (top 1.942%)
      - 14.620% (top 14.433%)
      - 2%
-   * - ``puv_top`` whole sign-off run of release 1.0, fed at the six taps
+   * - ``puv_top`` whole sign-off run, second closure pass, fed at the six taps
      - workload
      - 0.438%
      - 0.426%
      - 1.2%
-   * - ``make ir-drop``, release 1.0 layouts, both levels added
+   * - ``make ir-drop``, second-pass layouts, both levels added
      - 1.25 x full
      - 0.650% (top 0.515%, quadrant 0.135%)
      - 0.787% (top 0.499%, quadrant 0.288%)
+     - 2%
+   * - ``puv_top`` whole sign-off run, fourth closure pass (second top), fed at the six taps
+     - workload
+     - 0.437%
+     - 0.425%
+     - 1.2%
+   * - ``make ir-drop``, fourth-pass layouts, both levels added
+     - 1.25 x full
+     - 0.639% (top 0.514%, quadrant 0.125%)
+     - 0.782% (top 0.498%, quadrant 0.284%)
      - 2%
 
 The earlier rows are kept for comparison. The grid and tap changes between them are in the run
@@ -135,8 +145,9 @@ Power
 -----
 
 Power is taken at the typical corner (1.20 V, 25 C) with the bench's activity on the final
-netlists of the release 1.0 layouts, with sign-off's extraction (``make power-ratios``). SRAM
-power is that of the 16 macros in the same run.
+netlists of the fourth closure pass's layouts (the third pass's quadrant, the second top), with
+sign-off's extraction (``make power-ratios``). SRAM power is that of the 16 macros in the
+same run.
 
 .. list-table::
    :header-rows: 1
@@ -147,23 +158,23 @@ power is that of the 16 macros in the same run.
      - SRAMs, 16 (mW)
      - total (mW)
    * - full (every crossing filled)
-     - 28.1
-     - 112.6
-     - 68.2
-     - 208.8
+     - 28.0
+     - 112.4
+     - 68.1
+     - 208.5
    * - partial (40% filled)
-     - 15.9
-     - 64.5
+     - 15.8
+     - 64.3
      - 12.0
-     - 92.4
+     - 92.1
    * - idle (empty headers, register port polled)
-     - 6.3
-     - 24.7
+     - 6.2
+     - 24.5
      - 0.02
-     - 31.0
+     - 30.8
 
-Standard-cell power at idle is 22.3% and at partial load 57.3% of full load (141.32 mW,
-``make power-ratios`` on the release 1.0 layouts),
+Standard-cell power at idle is 21.9% and at partial load 57.1% of full load (140.31 mW,
+``make power-ratios`` on the fourth pass's layouts),
 against 15% and 55%. Most of the idle power is the clock tree above the gates, which keeps
 running without beam (run record "Idle power breakdown").
 
@@ -363,14 +374,15 @@ Open items
 
 - ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` gives
   ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew 0.451 ns, clock slew
-  98.0 ps, setup +0.030 ns, hold +0.044 ns); the top figures below are of the second pass.
-- The top misses setup by 0.290 ns (10 endpoints) and hold by 0.133 ns at the slow corner (20
-  endpoints; typ and fast pass), has 29 slew and 26 capacitance pins over, a port skew of
-  0.569 ns on one register, clock slew over 150 ps at typ on 73 pins, and two open nets over
-  ``u_quad1`` (``hist_count0[438]`` of the histogram bus and the net after its buffer
-  ``wire27114``), which also
-  fail LVS. Its timing models carry these layouts as they are; with a histogram bit open, this
-  layout is not fit for silicon.
-- The top's DRC is clean on the routine decks, the supply taps' pins included. The kit's extra decks (latch-up) have not run to their end on a top GDS.
-- Idle and partial-load power miss their limits (22.3% and 57.3%).
-- Flat timing over both levels: setup -0.304 ns, hold -0.133 ns at slow (fast hold passes); across the boundaries setup -0.071 ns (u_quad0), hold -0.133 ns (u_quad0) and -0.017 ns (u_quad2); every session also fails on the two open nets, which have no parasitics (``make flat-timing``).
+  98.0 ps, setup +0.030 ns, hold +0.044 ns); the top figures below are of the fourth pass's
+  second top, whose whole run gives ``SIGNOFF OPEN`` (26 passed).
+- The top misses setup by 0.010 ns (3 endpoints in ``u_xing_seq``) and hold by 0.268 ns at the
+  slow corner (61 endpoints, quadrant outputs such as ``hist_valid`` into ``u_hist_sum``),
+  0.075 ns at typ and 0.036 ns at fast; it has 14 slew and 33 capacitance pins over and a port
+  skew of 0.608 ns on one register (``u_mbist_ctrl.mbist_bg[1]``, early). Its LVS, levels,
+  routing and DRC on the routine decks pass. Its timing models carry this layout as it is.
+- The kit's extra DRC decks (latch-up) have not run to their end on a top GDS.
+- Idle and partial-load power miss their limits (21.9% and 57.1%).
+- Flat timing over both levels: setup -0.024 ns and hold -0.175 ns at slow, hold -0.036 ns at
+  fast; across the boundaries setup passes and hold misses at ``u_quad1`` (-0.175 ns) and
+  ``u_quad2`` (-0.147 ns) (``make flat-timing``).

@@ -2,14 +2,15 @@ Varna-PUV release 1.0
 =====================
 
 **Release 1.0 is not signed off.** ``puv_quadrant`` gives ``SIGNOFF PASS`` (its whole run of
-the third closure pass, flow of commit df7d1a7, ``runs/signoff.rst``); ``puv_top`` does not:
-its whole run of the third closure pass (flow 1ec97d9, on the quadrant of that pass's second
-try) gives ``SIGNOFF FAIL``, 24 passed (``runs/signoff.rst``). What fails stands in ``signoff/pending``
-and below. Release 1.0 is the RTL of commit 0b24219, the flow of the current commit, the
-layouts that ``make eco-quadrant`` and ``make eco-top`` build from them, and the hand-off views
-under ``views/puv_top`` (of the second pass's top). ``make release`` (``signoff run --release``
-on both levels) failed on both in the second pass (``runs/signoff.rst``, "Release bars") and
-was not run again.
+the third closure pass, flow of commit df7d1a7, ``runs/signoff.rst``); ``puv_top`` does not: the
+whole run of the fourth closure pass's second top (flow 024f7cc, on that quadrant) gives
+``SIGNOFF OPEN``, 26 passed, with setup, hold, port skew, slew and capacitance misses and the
+outline-aspect goal under pending rows (``runs/signoff.rst``). What fails stands in
+``signoff/pending`` and below. Release 1.0 is the RTL of commit 0b24219, the flow of the current
+commit, the layouts that ``make eco-quadrant`` and ``make eco-top`` build from them, and the
+hand-off views under ``views/puv_top`` (rebuilt from that top; sign-off's rebuilt check passes
+on them). ``make release`` (``signoff run --release`` on both levels) failed on both in the
+second pass (``runs/signoff.rst``, "Release bars") and was not run again.
 
 What the block does
 -------------------
@@ -24,11 +25,10 @@ give the function and the pins; the integration notes give what the chip needs.
 Figures against the targets
 ---------------------------
 
-Runs: the quadrant's figures below are still those of its second-pass run unless the README
-gives newer ones (its third-pass run passes every check: setup +0.030 ns, hold +0.044 ns, port
-skew 0.451 ns, clock slew 98.0 ps, IR 0.047%, ``runs/signoff.rst``, "Third closure pass"); the
-top's whole run and the own measurements are of the second closure pass (``runs/signoff.rst``,
-"Second closure pass"), by their make targets on those layouts.
+Runs: the quadrant's sign-off figures are those of its third-pass whole run; the top's are of
+the fourth pass's second top (``runs/signoff.rst``, "Fourth closure pass"); the own
+measurements were run by their make targets on those two layouts (``runs/closure.rst``, "Own
+measurements of the fourth pass").
 
 .. list-table::
    :header-rows: 1
@@ -63,35 +63,35 @@ top's whole run and the own measurements are of the second closure pass (``runs/
      - quadrant run
    * - top setup / hold
      - no negative slack
-     - -0.290 ns (10 endpoints) / -0.133 ns at slow (20 endpoints; typ and fast pass)
-     - top run
-   * - top slew, capacitance, port skew
-     - Liberty limits, 0.5 ns
-     - 29 and 26 pins; 0.569 ns (one register), clock slew 321.6 ps at typ
-     - top run
+     - -0.010 ns (3 endpoints) / -0.268 ns at slow (61 endpoints), -0.075 ns typ, -0.036 ns fast
+     - top run, fourth pass
+   * - top slew, capacitance, port skew, clock slew
+     - Liberty limits, 0.5 ns, 150 ps at typ
+     - 14 and 33 pins; 0.608 ns (one register, early); clock slew passes
+     - top run, fourth pass
    * - top IR at the workload's power
      - 1.2%
-     - VDD 0.438%, VSS 0.426%
-     - top run
-   * - top DRC, LVS
+     - VDD 0.437%, VSS 0.425%
+     - top run, fourth pass
+   * - top DRC, LVS, levels
      - clean
-     - clean on the routine decks; LVS 2 opens (two nets of one buffer after the ECO)
-     - top run
+     - clean on the routine decks; LVS 10 of 10; levels pass
+     - top run, fourth pass
    * - top die area and outline
      - 11,125,000 um2, 4.45 to 4.55
      - 11,124,000 um2, 4.499:1
      - top run (area), ``make floorplan-check-final`` (aspect)
    * - flat timing
      - no negative slack
-     - setup -0.304 ns, hold -0.133 ns at slow; the two open nets have no parasitics
+     - setup -0.024 ns, hold -0.175 ns at slow, -0.036 ns at fast
      - ``make flat-timing``
    * - power ratios
      - idle 15%, partial 55%
-     - 22.3%, 57.3% of 141.32 mW
+     - 21.9%, 57.1% of 140.31 mW
      - ``make power-ratios``
    * - IR at 1.25 times full load
      - 2% summed
-     - VDD 0.650%, VSS 0.787%
+     - VDD 0.639%, VSS 0.782%
      - ``make ir-drop``
    * - clock-gated flops
      - 92%
@@ -109,21 +109,23 @@ top's whole run and the own measurements are of the second closure pass (``runs/
 Open, and why
 -------------
 
-- Top timing: setup -0.290 ns starts on the tree builder's separate tree for the root's
-  ungated registers, 23 delay buffers deep; hold -0.133 ns at slow on quadrant status bits
-  into the register port's status stage; 29 slew and 26 capacitance pins on hold delay cells.
-- Top routing and LVS (second pass): two nets of one buffer that the ECO raised after its
-  antenna loop were open; the flow now raises drivers only in place and stops on sign-off's
-  routing check after every ECO round.
-- Port skew: the top's one register (0.569 ns) and the shift mode (1.251 ns); the top's clock slew on the
-  root registers' tree.
+- Top hold: quadrant outputs such as ``hist_valid`` reach registers of ``u_hist_sum`` that sit at
+  the end of a ten-level tree the tree builder made for that unit's ungated registers, 0.93 ns
+  after the mean; the ECO's own session saw those paths repaired, sign-off does not.
+- Top setup: three endpoints in ``u_xing_seq`` by 0.010 ns.
+- Port skew: one register (``u_mbist_ctrl.mbist_bg[1]``) 0.608 ns before the mean, which the
+  quadrants' registers set.
+- Slew and capacitance: group-sum registers far from their adders (the ECO's sweep raises the
+  register, which does not lower the net's capacitance), and a net at a quadrant pin.
+- Flat timing misses hold (above) and setup by 0.024 ns.
 - Power ratios: the clock tree above the gates runs without beam.
-- The top's levels check: the quadrant passes, but no top has yet been built on it and run; the outline-aspect goal cannot be
-  measured by sign-off (``tool:`` row); the extra DRC decks have not run to their end.
+- The outline-aspect goal cannot be measured by sign-off (``tool:`` row); the extra DRC decks
+  have not run to their end on any top GDS.
 
 Known limits
 ------------
 
-- The timing models of ``puv_top`` carry the routed top's clock insertion (about 5 to 7 ns at slow).
-- The flow's repair at global route still makes about 30 detoured nets a level, which its ECO
-  routes again (``runs/closure.rst``).
+- The timing models of ``puv_top`` carry the routed top's clock insertion (sign-off's mean clock
+  arrival is 4.909 ns at slow in the fourth pass's second top).
+- The flow's repair at global route still makes detoured nets, which its ECO routes again (30
+  and 83 in the fourth pass's two tops, ``runs/closure.rst``).

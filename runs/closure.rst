@@ -615,3 +615,93 @@ third pass:
   Typical and fast pass (0.354 and 0.231 ns).
 - Slew 9 pins at slow (the offsets' D pins, 3.049 ns, on the 3.9 mm write-data net) and
   capacitance 21 pins (group-sum registers, up to 376 fF).
+
+The second top of this pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flow 024f7cc: the tree stage estimates clock wires at the routed figure
+(``flow/puv_top/clock_rc.tcl``, 1.02 ohm and 0.126 fF per um, the capacitance scaled by corner
+as ``flow/lib/layer_rc.tcl`` scales it), and the top's ECO first puts repeaters on long nets
+(``flow/puv_top/long_nets.tcl``, through ``flow/puv_top/eco_hook.tcl``). Run in a second
+checkout of the same commit, from the first top's placement, beside the first top's whole run.
+On the first top's ECO layout with its sign-off extraction, the repeater step finds 24 nets
+and adds 42 ``sg13g2_buf_8``, and the misses at slow go from 30 to 11 on the session's estimate.
+The trim's loading of the clock gate's output (above) was not changed, since it lives in the
+ECO file that the signed-off quadrant shares.
+
+- Tree stage: 40 fanout buffers, 16 long leaves split behind 38 buffers, 55 clock buffers
+  raised; 14 chains shortened by 37 buffers (the root's registers from 0.868 to 0.045 ns after
+  the mean); no root delay; quadrants -0.013, +0.033, -0.058 and -0.015 ns after padding; 12
+  port registers moved behind delay buffers; ``clock_balance.txt``: mean 4.239 ns, core_clk
+  port registers -0.052 to +0.170 ns from it, quadrants within 0.050 ns.
+- Global route: no overflow; the stock repair put in 103 hold buffers at global route (201
+  after the tree); the stage ends at setup +0.13 ns and hold +0.03 ns on global route's
+  parasitics (the first top: -0.17 and -0.15).
+- Detailed route: no violations, 40 minutes at 8 threads beside the first top's whole run.
+- ECO round on sign-off's extraction: start setup -2.079 ns, hold -0.226 ns, 767 slew,
+  capacitance and fanout pins, and no port register over 0.4 ns off the mean (the first top:
+  4). The repeater step put 438 ``sg13g2_buf_8`` on 340 long nets with misses; the sweep then
+  resized 1,328 drivers and buffered 687 nets (18 left); sizing took the session's setup to
+  +0.431 ns; the session's hold repair put in 55 buffers for 58 endpoints and left none; 6,083
+  nets routed again (83 for detours); routing gate passed. The final stage and the round took
+  53 minutes.
+
+Sign-off's whole run of the second top (``runs/signoff.rst``, "Fourth closure pass"):
+``SIGNOFF OPEN``, 26 passed, every miss under a pending row. Against the first top: setup
+-0.010 ns on 3 endpoints (was -0.104 on 2); port skew 0.608 ns on one register (was 0.626 on
+25), ``u_mbist_ctrl.mbist_bg[1]`` 0.61 ns before the mean, where the first top's late
+``u_veto_out`` registers now sit inside the limit; hold -0.268 ns at slow on 61 endpoints (was
+-0.084 on 3), -0.075 at typ, -0.036 at fast; 14 slew and 33 capacitance pins (was 9 and 21).
+
+What the hold misses are, read in sign-off's ``hold.rpt`` at slow: the quadrants' ``hist_valid``
+(and like outputs) reach ``u_hist_sum``'s ``east_valid`` and ``west_valid`` registers at about
+5.35 ns (pin clock 2.355 ns, the view's clock-to-output 2.751 ns), while those registers are
+clocked at 5.84 ns, at the end of a separate tree of ten ``sg13g2_buf_4`` levels that the tree
+builder made for ``u_hist_sum``'s ungated registers (``clk_regs``), 0.93 ns after sign-off's mean
+of 4.909 ns. The ECO's session (sign-off's extraction, both corners loaded) found 58 hold
+endpoints, put in 55 buffers and saw none left; sign-off did not agree, which was not read
+further. Sign-off's mean is set mostly by the quadrants' registers (their pin plus the view's
+latency), which came later than the top's own registers once routed (``u_quad0`` 0.34 ns after
+them on the first top's routed layout; not read on the second); the flow balances against the
+top's registers alone.
+
+Both tops are kept in the record; the second is this pass's result, since it is what the
+current flow builds.
+
+Own measurements of the fourth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the quadrant's final layout (third pass, unchanged) and the second top's, by their make
+targets, beside the second top's whole run:
+
+- ``make netlist-checks-quadrant``: ``SCAN PASS puv_quadrant: 4 chains, 3877 flops``, ``XCHECK
+  PASS puv_quadrant: 7 outputs (21 bits) known in all 409 cycles``; the swap, break and no-reset
+  inputs fail as they must.
+- ``make netlist-checks-top``: ``SCAN PASS puv_top: 20 chains, 19315 flops, 1972 shift cycles
+  at 25 MHz``, ``XCHECK PASS puv_top: 5 outputs (102 bits)``, ``MBIST PASS puv_top: March C-
+  done within 61680 core cycles of its start, MBIST_FAIL 0000``; with a stuck bit planted,
+  ``MBIST FAIL ... MBIST_FAIL 0040``, as it must.
+- ``make clock-gating``: ``Clock gating: PASS, 97.83% of 19315 flops behind clock gates``.
+- ``make floorplan-check-final``: utilization 47.1% (563,150 um2 of cells over 1,194,825 um2),
+  channels 39.84 um, band 444.78 um, outline 7,074.24 x 1,572.48 um (4.499:1), six taps a rail;
+  every item passes.
+- ``make flat-timing`` (FAIL)::
+
+      mode   corner paths               setup_ns  setup_tns   hold_ns   hold_tns
+      func   slow  boundary all           0.520      0.000    -0.175     -2.883
+      func   slow  design                -0.024     -0.063    -0.175     -3.396
+      func   fast  boundary all           2.327      0.000     0.027      0.000
+      func   fast  design                 2.327      0.000    -0.036     -0.081
+
+  (mbist as func; shift setup passes, hold as func.) Flat, the boundary hold at slow reads
+  -0.175 ns where sign-off, timing the quadrants by their views, reads -0.268 ns.
+- ``make power-ratios`` (FAIL): ``idle 21.9% (limit 15%), partial 57.1% (limit 55%) of full load
+  140.31 mW``; the top's cells 27.95, 15.80 and 6.21 mW, each quadrant's about 28.1, 16.1 and
+  6.13 mW at full, partial and idle load.
+- ``make ir-drop`` (PASS): at 1.25 times full load, VDD 0.639% (top 0.514%, quadrant 0.125%),
+  VSS 0.782% (top 0.498%, quadrant 0.284%) against 2.0%.
+- ``make layout-pictures``: ``runs/puv_top_routed.png`` (the second top's routing),
+  ``runs/puv_top_density.png`` and ``runs/puv_quadrant_density.png`` (cell area per bin of the
+  final layouts), ``runs/puv_top_ir.png`` and ``runs/puv_quadrant_ir.png`` (VDD drop of the
+  levels' latest whole sign-off runs: 5.24 mV, 0.437%, and 0.52 mV, 0.043%).
+  ``runs/puv_quadrant_routed.png`` is not made by that target and was not redrawn.

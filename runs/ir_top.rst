@@ -22,7 +22,9 @@ other (19.11 to 19.15 mV on VDD).
 
 .. figure:: puv_top_ir.png
 
-   VDD drop over the die in sign-off run ``puv_top_base``, each quadrant drawn at its pins' node.
+   VDD drop over the die, each quadrant drawn at its pins' node. ``make layout-pictures``
+   redraws this file from the top's latest whole sign-off run (now the fourth closure pass's
+   second top, 0.437%), so it no longer shows the 1.60% run of this record.
 
 Cause
 -----

@@ -188,3 +188,26 @@ run did not reach.
      - 0
      - -
      - signoff.rst
+   * - puv_top
+     - ECO stage, GDS (fourth closure pass, first top, flow 253782a)
+     - 0b24219
+     - -0.104 (sign-off)
+     - -0.163 (sign-off)
+     - -0.084 / -0.013 (sign-off)
+     - 0
+     - 0 (routine decks)
+     - 630,118, 75.0%
+     - closure.rst, signoff.rst
+   * - puv_top
+     - ECO stage, GDS (fourth closure pass, second top, flow 024f7cc)
+     - 0b24219
+     - -0.010 (sign-off)
+     - -0.022 (sign-off)
+     - -0.268 / -0.036 (sign-off)
+     - 0
+     - 0 (routine decks)
+     - 629,448, 75.0%
+     - closure.rst, signoff.rst
+
+The closure passes after the first full pass are recorded in ``closure.rst``, each with its
+runs and figures; the two rows above are the last pass's tops.

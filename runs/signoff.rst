@@ -442,3 +442,110 @@ inside this top, and the quadrants' power may not be counted for that reason, so
 figures are not taken as the top's. LVS ends as an error inside ``puv_quadrant`` for the same
 reason, and ``rebuilt`` because the hand-off views were not rebuilt from this top. The
 outline-aspect goal ends as the same error as before (``tool:`` row).
+
+Fourth closure pass
+-------------------
+
+The quadrant's run of the third pass stands (its layout and views were copied into this pass's
+build unchanged). Two tops were built on it (``runs/closure.rst``, "Fourth closure pass").
+
+First top (flow 253782a): ``signoff run signoff/puv_top.toml --record`` on variant ``eco``, with
+the pending file of commit 476f02d. Its lines, as printed (notes left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    OPEN  rebuilt      0 of 1 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  equiv        6 of 6 items passed, 58 s
+    PASS  crossings    8 of 8 items passed, 106 s
+    PASS  coverage     8 of 8 items passed, 149 s
+    PASS  placement    3 of 3 items passed, 216 s
+    PASS  gatesim      24 of 24 items passed, 256 s
+    PASS  antenna      1 of 1 items passed, 274 s
+    PASS  grid         7 of 7 items passed, 290 s
+    PASS  macros       7 of 7 items passed, 307 s
+    PASS  parasitics   3 of 3 items passed, 316 s
+    OPEN  electrical   16 of 28 items passed, 318 s
+    OPEN  slack        52 of 63 items passed, 323 s
+    PASS  corners      15 of 15 items passed, 339 s
+    PASS  power        4 of 4 items passed, 411 s
+    PASS  routing      6 of 6 items passed, 476 s
+    PASS  constrained  26 of 26 items passed, 538 s
+    OPEN  clocks       22 of 24 items passed, 538 s
+    PASS  exceptions   3 of 3 items passed, 539 s
+    PASS  sdc          30 of 30 items passed, 541 s
+    PASS  rtl          6 of 6 items passed, 555 s
+    PASS  ir           2 of 2 items passed, 854 s
+    PASS  mutants      2 of 2 items passed, 924 s
+    FAIL  lvs          10 of 11 items passed, 1431 s
+    PASS  drc          3 of 3 items passed, 2102 s
+    FAIL  levels       1 of 2 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL puv_top (not signed off): 24 passed; failed: lvs, levels; open: slack, clocks, electrical, rebuilt, goals; not applicable: frozen, faults, record
+
+Figures of that run: setup -0.104 ns (2 endpoints), hold -0.084 ns at slow (3), -0.025 at typ,
+-0.013 at fast; port skew 0.626 ns at slow (25 of 55 port registers, typ and fast pass); clock
+slew 116.1 ps at typ (pass); 9 slew and 21 capacitance pins at slow; DRC 0 markers on the
+routine decks (590 rules, 2,102 s); IR 0.4375% on VDD and 0.4259% on VSS; power 199.3 mW on
+the workload at typ, each quadrant counted with the 42.62 mW of its own run. LVS and levels
+fail only on their pending rows (written for the third pass's top), which had nothing left
+under them: the top's ten LVS items pass (782,505 instances, 38,891 nets, 700 ports), and levels
+reads ``build/signoff/puv_quadrant/report.json`` as PASS on the same GDS. Those rows are gone.
+
+Second top (flow 024f7cc): ``signoff run signoff/puv_top.toml --record`` on variant ``eco``, run
+in a second checkout of commit 134edff (the same files as this one for every input of the run),
+with the pending file of that commit. Its lines, as printed (notes left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  rebuilt      0 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  bench        16 of 16 items passed, 40 s
+    PASS  equiv        6 of 6 items passed, 40 s
+    PASS  crossings    8 of 8 items passed, 73 s
+    PASS  coverage     8 of 8 items passed, 117 s
+    PASS  placement    3 of 3 items passed, 124 s
+    PASS  gatesim      24 of 24 items passed, 205 s
+    PASS  antenna      1 of 1 items passed, 212 s
+    PASS  grid         7 of 7 items passed, 226 s
+    PASS  macros       7 of 7 items passed, 234 s
+    PASS  parasitics   3 of 3 items passed, 284 s
+    OPEN  electrical   16 of 28 items passed, 291 s
+    OPEN  slack        52 of 63 items passed, 302 s
+    PASS  power        4 of 4 items passed, 333 s
+    PASS  corners      15 of 15 items passed, 338 s
+    PASS  routing      6 of 6 items passed, 391 s
+    PASS  constrained  26 of 26 items passed, 449 s
+    OPEN  clocks       22 of 24 items passed, 449 s
+    PASS  exceptions   3 of 3 items passed, 450 s
+    PASS  sdc          30 of 30 items passed, 454 s
+    PASS  rtl          6 of 6 items passed, 470 s
+    PASS  ir           2 of 2 items passed, 612 s
+    PASS  mutants      2 of 2 items passed, 724 s
+    PASS  lvs          10 of 10 items passed, 1246 s
+    PASS  drc          3 of 3 items passed, 1858 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN puv_top (not signed off): 26 passed; open: slack, clocks, electrical, rebuilt, goals; not applicable: frozen, faults, record
+
+Figures of that run: setup -0.010 ns (3 endpoints, ``u_xing_seq.ref_select[0]`` to
+``rd_xing[9]``); hold -0.268 ns at slow (61 endpoints, worst ``u_quad1/hist_valid`` to
+``u_hist_sum.u_pair01.g_group[2].east_valid``), -0.075 ns at typ (11), -0.036 ns at fast (5,
+scan paths into ``u_xing_seq.token_filled``); port skew 0.608 ns at slow on one register
+(``u_mbist_ctrl.mbist_bg[1]`` at 4.301 ns against a mean of 4.909), typ and fast pass, shift
+passes; clock slew passes; 14 slew pins (2.863 ns) and 33 capacitance pins (389.9 fF) at slow;
+DRC 0 markers on the routine decks (590 rules, 1,858 s); LVS 10 of 10; levels pass; IR 0.437%
+on VDD and 0.425% on VSS; power 198.6 mW on the workload at typ (clock 9.2 mW); mutants 30 of
+30 and 17 of 20; gate-level simulation 24 of 24; bench 16 of 16. ``rebuilt`` was open because
+the views were committed after the run had started (``make handoff-views views-commit``, commit
+04fe271); ``signoff run signoff/puv_top.toml --only rebuilt --out build/signoff/top_rebuilt`` then
+passed its four items and failed only on the pending row, which is gone.
