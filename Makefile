@@ -123,9 +123,11 @@ $(Q)/final.done: $(Q)/route.done
 # sign-off's routing check (no open, no short) before the next starts or the stage ends: the
 # top's second pass ended with two open nets that only the whole run found.
 ECO_ROUNDS ?= 3
-# The top's rounds take about 35 minutes each (7,241 nets to route again in the first), and
-# the top's ECO keeps to one round until fewer nets move in each.
-T_ECO_ROUNDS ?= 1
+# The top's rounds take 35 to 50 minutes each. With one round, the second top of flow 024f7cc
+# ended at hold -0.268 ns at slow on sign-off's extraction; a second round on that layout took
+# hold to -0.013 ns and the electrical misses from 47 to 7 pins, and a third pads the registers
+# that drive the quadrants' inputs (flow/puv_top/macro_port_clocks.tcl).
+T_ECO_ROUNDS ?= 3
 define eco_rounds
 	rm -rf $(1)/eco_parasitics_* $(2)/eco $(2)/eco[0-9]
 	prev=base; \
@@ -256,15 +258,25 @@ $(T)/final.done: $(T)/route.done
 # ECO on the routed top, as on the quadrant, with the top's own additions (repeaters on long
 # nets), which flow/lib/eco.tcl sources as ECO_ROUTE_TCL
 T_ECO := $(T)/results/ihp-sg13g2/puv_top/eco
-T_ECO_TCL := flow/puv_top/eco_hook.tcl flow/puv_top/route_layers.tcl flow/puv_top/long_nets.tcl
+# The ECO's sweep limits and repair margins of the top; empty keeps flow/lib/eco.tcl's own
+# (2.25 ns, 0.27 pF, 0.1 ns of setup, 0.04 ns of hold). A fourth round with 2.40, 0.29, 0.15 and
+# 0.08 mended hold but left setup worse (runs/closure.rst, "Fifth closure pass").
+T_ECO_SWEEP_SLEW ?=
+T_ECO_SWEEP_CAP ?=
+T_ECO_SETUP_MARGIN ?=
+T_ECO_HOLD_MARGIN ?=
+T_ECO_TCL := flow/puv_top/eco_hook.tcl flow/puv_top/route_layers.tcl flow/puv_top/long_nets.tcl \
+  flow/puv_top/macro_port_clocks.tcl
 $(T)/stamp/eco.hash: $(T)/final.done FORCE
-	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS))
+	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS) $(T_ECO_SWEEP_SLEW) $(T_ECO_SWEEP_CAP) $(T_ECO_SETUP_MARGIN) $(T_ECO_HOLD_MARGIN))
 
 $(T)/eco.done: $(T)/stamp/eco.hash
 	$(call eco_rounds,$(T),$(T)/results/ihp-sg13g2/puv_top,signoff/puv_top.toml,puv_top,\
 	  ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" \
 	  ECO_LIBS_fast="$(CELLS_fast) $(Q)/views/puv_quadrant_fast.lib" \
 	  PORT_REGISTER_SKIP="core_clk core_rst_n reg_clk reg_rst_n test_mode scan_*" \
+	  ECO_SWEEP_SLEW=$(T_ECO_SWEEP_SLEW) ECO_SWEEP_CAP=$(T_ECO_SWEEP_CAP) \
+	  ECO_SETUP_MARGIN=$(T_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(T_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_TCL=flow/puv_top/eco_hook.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1,$(ORFS_TB),$(T_ECO_ROUNDS))
 	touch $@
 

@@ -705,3 +705,77 @@ targets, beside the second top's whole run:
   final layouts), ``runs/puv_top_ir.png`` and ``runs/puv_quadrant_ir.png`` (VDD drop of the
   levels' latest whole sign-off runs: 5.24 mV, 0.437%, and 0.52 mV, 0.043%).
   ``runs/puv_quadrant_routed.png`` is not made by that target and was not redrawn.
+
+Fifth closure pass
+------------------
+
+Further ECO rounds on the fourth pass's second top (flow 024f7cc, its round-1 layout
+``eco1``), each round run by hand with the Makefile's round commands (``prev=ecoN``), then read
+by ``signoff run signoff/puv_top.toml -D variant=ecoN --only parasitics,slack,clocks,electrical``.
+No whole sign-off run was made in this pass. Figures are sign-off's, at slow unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - flow of the round
+     - setup (ns, endpoints)
+     - hold (ns, endpoints)
+     - port skew (ns)
+     - slew / capacitance pins
+   * - eco1 (fourth pass, whole run)
+     - 024f7cc
+     - -0.010 (3)
+     - -0.268 (61); typ -0.075, fast -0.036
+     - 0.608
+     - 14 / 33
+   * - eco2
+     - same scripts
+     - -0.168 (11)
+     - -0.013 (2); typ and fast pass
+     - 0.614
+     - 1 / 6
+   * - eco3
+     - and ``flow/puv_top/macro_port_clocks.tcl``
+     - -0.136 (11)
+     - -0.030 (19); typ and fast pass
+     - pass
+     - 0 / 3
+   * - eco4
+     - and sweep 2.40 ns / 0.29 pF, margins 0.15 / 0.08 ns, repeaters 300 / 400 um
+     - -0.340 (12; ``core_rst_n`` to ``u_quad0/core_rst_n``)
+     - pass at slow and typ; output hold -0.007 ns at fast (3, ``veto_word``)
+     - pass
+     - 2 / 1
+
+Findings:
+
+- Sign-off's mean clock arrival is the top's own registers' (the quadrants, as macros, are left
+  out): an own session on ``eco1`` with sign-off's extraction and ``::clock_arrival::measure``
+  read 4.9086 ns, sign-off's 4.909. The fourth pass's notes, which put the mean on the
+  quadrants' registers, were wrong. The port-skew miss came instead from the register set:
+  ``u_mbist_ctrl.mbist_bg[1]`` drives quadrant pins, and the ECO's port search
+  (``flow/lib/port_clocks.tcl``) starts from the top's ports alone. The 18 ``u_mbist_ctrl``
+  registers that drive quadrant inputs sat 0.58 to 0.61 ns before the mean.
+  ``flow/puv_top/macro_port_clocks.tcl`` (top ECO hook) pads each such register more than
+  0.4 ns early; in round 3 it moved all 18 to 0.13 to 0.15 ns before the mean (90
+  ``sg13g2_buf_2``), and the clocks check passes from then on.
+- The rounds do not converge to zero: each round's sweep acts on about 1,000 to 1,500 drivers
+  (its limits 10% inside sign-off's), while 42 to 76 pins are over sign-off's limits at its
+  start, and the resized and buffered drivers and 2,200 to 3,600 rerouted nets leave new misses
+  of 0.03 to 0.34 ns on paths that the round's session had timed as passing. Round 4 with
+  tighter sweep limits and larger margins (``T_ECO_SWEEP_SLEW`` and the other new Makefile
+  variables; ``flow/lib/eco.tcl`` keeps its own values when they are empty, so the quadrant's
+  rounds are unchanged) mended hold but left setup at -0.340 ns, so those settings are not the
+  flow's.
+- Repair margins at global route: a second checkout rebuilt the same top from its tree with
+  ``CAP_MARGIN`` and ``SLEW_MARGIN`` of 20 at global route. The stage ended at -0.94 ns on its own
+  estimate (+0.13 without), detailed routing took 63 minutes (40 without), and sign-off's
+  extraction of the routed layout read setup -1.399 ns, hold -0.222 ns and 659 pins (without:
+  -2.079, -0.226 and 767). The run was stopped there; the flow keeps no margin.
+
+The layout of record for this pass is ``eco3`` (the ``eco`` link). ``make eco-top`` at this
+commit runs three rounds with the padding step in each; it was not run from the start in this
+pass (rounds 1 and 2 ran without the padding step), so its result may differ from ``eco3``.
+The extra-rules DRC (``signoff/puv_top_extra.toml --only drc``) was started on ``eco3``'s GDS
+and had not ended when this record was written.

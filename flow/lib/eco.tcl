@@ -280,12 +280,20 @@ detailed_placement
 # reported +0.16 ns and left a path that the extraction and sign-off put at -0.31 ns untouched. Sizing by script keeps the extraction, and on the
 # quadrant one round took the same database from -0.311 to +0.111 ns in its own estimate.
 # The sweep works 10% inside the limits, since rerouted nets came out up to 3% over them.
-set_max_transition 2.25 [current_design]
-set_max_capacitance 0.27 [current_design]
+# A level may set its own limits and margins (ECO_SWEEP_SLEW, ECO_SWEEP_CAP, ECO_SETUP_MARGIN,
+# ECO_HOLD_MARGIN); without them the round is the one that signed the quadrant off. On the top
+# the sweep at 10% acted on 1,307 drivers in a round that started with 42 pins over sign-off's
+# limits, and each round's resized and buffered drivers and rerouted nets left new misses of
+# 0.03 to 0.17 ns on paths that the round had not touched.
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set_max_transition [eco_setting ECO_SWEEP_SLEW 2.25] [current_design]
+set_max_capacitance [eco_setting ECO_SWEEP_CAP 0.27] [current_design]
 trim_port_clocks 0.4 0.15
 electrical_sweep 0
-size_paths 0.1 6
-repair_timing -hold -hold_margin 0.04 -skip_buffer_removal
+size_paths [eco_setting ECO_SETUP_MARGIN 0.1] 6
+repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN 0.04] -skip_buffer_removal
 
 # Hold repair leaves a few endpoints (RSZ-0064); each gets a delay cell in front of it.
 set added 0

@@ -20,6 +20,7 @@ register 0.608 ns from the mean, 14 slew and 33 capacitance pins, the outline-as
 in a run of that check alone. LVS, levels, DRC on the routine decks, routing, IR, power, bench,
 gate-level simulation, mutants and the rest pass (`runs/signoff.rst` and `runs/closure.rst`,
 "Fourth closure pass").
+A fifth pass (flow of this commit) ran three more ECO rounds on that top by hand and read each layout with `signoff run --only parasitics,slack,clocks,electrical`; its layout of record, variant `eco3`, passes the clocks check (port skew fixed by padding the registers that drive the quadrants' inputs) and slew, and misses setup by 0.136 ns (11 endpoints), hold at slow by 0.030 ns (19) and capacitance on 3 pins. No whole run was made on it, so the table below still gives the fourth pass's whole run (`runs/closure.rst`, "Fifth closure pass").
 Every open item stands in `signoff/pending` with its figure and in the list below. The release
 notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
@@ -52,7 +53,7 @@ target) were run on the same two layouts in this pass, except where a row says o
 | top setup, slow | no negative slack | -0.010 ns, 3 endpoints (`u_xing_seq.ref_select[0]` to `rd_xing[9]`); first top of the pass -0.104 ns | top run |
 | top hold | no negative slack | -0.268 ns slow (61 endpoints, quadrants' `hist_valid` into `u_hist_sum`), -0.075 ns typ, -0.036 ns fast; first top -0.084 / -0.025 / -0.013 ns | same |
 | top slew, capacitance | within Liberty limits | 14 slew pins (2.863 ns) and 33 capacitance pins (389.9 fF, group-sum registers); first top 9 and 21 | same |
-| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | port skew 0.608 ns at slow on one register (`u_mbist_ctrl.mbist_bg[1]`, early), typ and fast pass; clock slew passes; first top 0.626 ns on 25 | same, `clocks` |
+| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | port skew 0.608 ns at slow on one register (`u_mbist_ctrl.mbist_bg[1]`, early), typ and fast pass; clock slew passes; first top 0.626 ns on 25; fifth pass `eco3`: passes (`--only` run) | same, `clocks` |
 | top routing, antennas | no opens, no violations | pass | same |
 | top IR at the workload's power | 1.2% | VDD 0.437%, VSS 0.425% (pass) | same |
 | top power at the workload, typ | recorded | 198.6 mW (clock 9.2 mW), each quadrant counted with its own run's 42.62 mW | same, `power` |
