@@ -261,12 +261,15 @@ T_ECO := $(T)/results/ihp-sg13g2/puv_top/eco
 # The ECO's sweep limits and repair margins of the top; empty keeps flow/lib/eco.tcl's own
 # (2.25 ns, 0.27 pF, 0.1 ns of setup, 0.04 ns of hold). A fourth round with 2.40, 0.29, 0.15 and
 # 0.08 mended hold but left setup worse (runs/closure.rst, "Fifth closure pass").
-T_ECO_SWEEP_SLEW ?=
-T_ECO_SWEEP_CAP ?=
+# The top's sweep counts each capacitance pin against its own Liberty limit (ECO_SWEEP_PER_PIN),
+# 5% inside it, and slew 5% inside the library's 2.507 ns; drivers on missing paths that can't
+# grow get a buffer (ECO_STUCK_BUFFERS).
+T_ECO_SWEEP_SLEW ?= 2.375
+T_ECO_SWEEP_CAP ?= 0.285
 T_ECO_SETUP_MARGIN ?=
 T_ECO_HOLD_MARGIN ?=
 T_ECO_TCL := flow/puv_top/eco_hook.tcl flow/puv_top/route_layers.tcl flow/puv_top/long_nets.tcl \
-  flow/puv_top/macro_port_clocks.tcl
+  flow/puv_top/macro_port_clocks.tcl flow/puv_top/useful_skew.tcl
 $(T)/stamp/eco.hash: $(T)/final.done FORCE
 	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS) $(T_ECO_SWEEP_SLEW) $(T_ECO_SWEEP_CAP) $(T_ECO_SETUP_MARGIN) $(T_ECO_HOLD_MARGIN))
 
@@ -275,6 +278,7 @@ $(T)/eco.done: $(T)/stamp/eco.hash
 	  ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" \
 	  ECO_LIBS_fast="$(CELLS_fast) $(Q)/views/puv_quadrant_fast.lib" \
 	  PORT_REGISTER_SKIP="core_clk core_rst_n reg_clk reg_rst_n test_mode scan_*" \
+	  ECO_SWEEP_PER_PIN=1 ECO_STUCK_BUFFERS=1 \
 	  ECO_SWEEP_SLEW=$(T_ECO_SWEEP_SLEW) ECO_SWEEP_CAP=$(T_ECO_SWEEP_CAP) \
 	  ECO_SETUP_MARGIN=$(T_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(T_ECO_HOLD_MARGIN) \
 	  ECO_ROUTE_TCL=flow/puv_top/eco_hook.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1,$(ORFS_TB),$(T_ECO_ROUNDS))

@@ -99,16 +99,59 @@ foreach bterm [$block getBTerms] {
 # size (at most 8, 16 for buffers), or a buffer behind a driver that can't grow. One round: the
 # extraction no longer fits a net that a buffer has split, so a second round would buffer the
 # same nets again. Timing repair follows, since larger cells load the stages before them.
+#
+# A design-wide set_max_capacitance overrides every pin's own Liberty limit. The library's
+# default is 0.3 pF, but its larger cells allow 0.6 to 4.8 pF, so on the top's fifth pass the
+# sweep at 0.285 pF took 1,010 pins (eco3, sign-off's extraction; 3 over their own limits),
+# nearly all of them sg13g2_buf_8 and buf_16 outputs driving 0.3 to 1.0 pF, and buffered 560
+# of them. With ECO_SWEEP_PER_PIN = 1 a capacitance pin counts only when its load is over its
+# own Liberty limit scaled by ECO_SWEEP_CAP over the library's default (0.3 pF): 5% inside
+# each pin's limit at 0.285. Without it the sweep is the one that signed the quadrant off.
+set ::sweep_per_pin [expr {[info exists ::env(ECO_SWEEP_PER_PIN)] && $::env(ECO_SWEEP_PER_PIN) eq "1"}]
+set ::liberty_cap {}
+set ::liberty_default_cap 0.3
+if {$::sweep_per_pin} {
+  foreach lib $::env(ECO_LIBS_slow) {
+    set file [open $lib]
+    set cell ""
+    set pin ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]} { set ::liberty_default_cap $value }
+      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} { set pin ""; continue }
+      if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} continue
+      if {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+        dict set ::liberty_cap $cell/$pin $value
+      }
+    }
+    close $file
+  }
+}
+proc sweep_cap_limit {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set limit $::liberty_default_cap
+  if {$iterm eq "" || $iterm eq "NULL"} { return [expr {$limit * [eco_setting ECO_SWEEP_CAP 0.27] / $::liberty_default_cap}] }
+  set cell [[[$iterm getInst] getMaster] getName]
+  set port [[$iterm getMTerm] getName]
+  if {[dict exists $::liberty_cap $cell/$port]} { set limit [dict get $::liberty_cap $cell/$port] }
+  return [expr {$limit * [eco_setting ECO_SWEEP_CAP 0.27] / $::liberty_default_cap}]
+}
 proc electrical_sweep {round} {
   with_output_to_variable text {
     report_check_types -scenes slow -max_slew -max_capacitance -violators -no_line_splits
   }
   set block [ord::get_db_block]
   set drivers {}
+  set section ""
+  set skipped 0
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[regexp {^Pin\s+Limit\s+(\S+)} $line -> column]} { set section $column }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name value]} continue
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} continue
+    if {$::sweep_per_pin && $section eq "Cap" && $value <= [sweep_cap_limit $pin]} {
+      incr skipped
+      continue
+    }
     if {[get_property $pin direction] eq "output"} {
       set driver $pin
     } else {
@@ -163,6 +206,9 @@ proc electrical_sweep {round} {
       incr buffered
     }
   }
+  if {$::sweep_per_pin} {
+    utl::info FLW 73 "ECO electrical round $round: $skipped capacitance pins under their own Liberty limit scaled by the sweep's, left."
+  }
   utl::info FLW 45 "ECO electrical round $round: [dict size $drivers] drivers, $resized resized, $buffered buffered, $left left."
   return [expr {$resized + $buffered}]
 }
@@ -171,6 +217,7 @@ proc electrical_sweep {round} {
 # Each round takes every endpoint within the margin, and on each of its paths every data-path
 # driver whose output slew is over 0.3 ns (0.15 ns on a path that misses) grows to the next size of its family (two sizes above
 # 0.6 ns). Sizing keeps every net, so the extraction still holds for the next round.
+proc is_buffer {master} { return [regexp {^sg13g2_(buf|dlygate\w*)_} [$master getName]] }
 proc next_size {master steps} {
   if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} { return "" }
   if {[string match sg13g2_dlygate* $family] || [string match sg13g2_slgcp* $family]} { return "" }
@@ -246,13 +293,51 @@ proc size_paths {margin rounds} {
       set inst [$iterm getInst]
       if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
       set target [next_size [[$inst getMaster] getName] $steps]
-      if {$target eq ""} continue
+      if {$target eq ""} {
+        if {$steps == 2} { dict set ::stuck_drivers $name 1 }
+        continue
+      }
       replace_cell [$inst getName] [lindex [get_lib_cells */$target] 0]
       incr resized
     }
     utl::info FLW 47 "ECO sizing round $round: [llength $ends] endpoints within [format %.2f $margin] ns, $resized cells larger, $shortened delay cells shorter, setup [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] ns."
     if {$resized + $shortened == 0} break
   }
+  if {[info exists ::env(ECO_STUCK_BUFFERS)] && $::env(ECO_STUCK_BUFFERS) eq "1"} { buffer_stuck_drivers }
+}
+
+# A driver over 0.6 ns of slew that sizing can't grow (its family has no larger size, such as
+# sg13g2_a221oi_1) gets a sg13g2_buf_8 at its output pin, which takes over the net: on the
+# top's fifth pass (eco3) the worst setup path (-0.136 ns, u_reg_if.access_word[1] to
+# last_id_pick[8]) had an a221oi_1 at 2.06 ns of slew into 103 fF of wire, left as it was
+# round after round. Only drivers on paths that still miss after the sizing rounds, and whose
+# output isn't a register's or a clock's; the buffer's net has no extraction in this session.
+# With ECO_STUCK_BUFFERS = 1 (the top); without it sizing is the one that signed the quadrant off.
+set ::stuck_drivers {}
+proc buffer_stuck_drivers {} {
+  set buffered 0
+  foreach name [dict keys $::stuck_drivers] {
+    set pin [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [is_buffer $master]} continue
+    if {[get_property $pin slack_max] >= 0 || [get_property $pin slew_max] <= 0.6} continue
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list $x $y] \
+          -buffer_name eco_stuck_$buffered -net_name eco_stuck_net_$buffered} message]} {
+      utl::warn FLW 71 "ECO: no buffer at $name: $message"
+      continue
+    }
+    incr buffered
+  }
+  utl::info FLW 72 "ECO: [dict size $::stuck_drivers] drivers that can't grow on missing paths, $buffered buffered at their outputs."
 }
 
 # The tree's nets carry a non-default rule, which global routing gives up one net at a time
@@ -406,7 +491,6 @@ proc port_repeaters {buffer} {
   replace_cell $name [lindex [get_lib_cells */sg13g2_buf_8] 0]
 }
 
-proc is_buffer {master} { return [regexp {^sg13g2_(buf|dlygate\w*)_} [$master getName]] }
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

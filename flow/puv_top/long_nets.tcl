@@ -9,7 +9,12 @@
 # chain of repeaters along x, each step um from the last, on each side of its driver; every
 # load hangs on the last repeater before it. Nets are taken from the slew and capacitance
 # misses at slow, when a load lies over span um from the driver along x.
-proc ::repeat_long_nets {step span master} {
+#
+# With setup = 1, nets on paths that miss setup count too, slew or not: on the sixth pass's
+# round from eco3 (eco6), the ten last misses (-0.339 ns, u_xing_seq.ref_select[0] to rd_xing)
+# ran through one sg13g2_buf_16 whose net reaches a load 1,802 um away along x, 1.16 ns of
+# wire delay and no slew or capacitance miss (a buf_16 may drive 4.8 pF).
+proc ::repeat_long_nets {step span master {setup 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer [[ord::get_db] findMaster $master]
@@ -26,6 +31,23 @@ proc ::repeat_long_nets {step span master} {
     set net [$iterm getNet]
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
     dict set nets [$net getName] $net
+  }
+  if {$setup} {
+    # the worst missing path to each endpoint: with every missing path (-endpoint_path_count
+    # 20), the round after eco8 put repeaters on two more buf_16 nets of 1.8 mm and the path
+    # through them came out 0.08 ns slower (runs/closure.rst, "Sixth closure pass")
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      # the path's pins run from the endpoint back to the launching register's clock pin
+      foreach pin [lrange [[$end path] pins] 1 end] {
+        if {[regexp {/(CLK|GATE|GATE_N)$} [get_full_name $pin]]} break
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+        dict set nets [$net getName] $net
+      }
+    }
   }
   set chains 0
   set added 0
@@ -91,6 +113,6 @@ proc ::repeat_long_nets {step span master} {
       }
     }
   }
-  utl::info FLW 68 "ECO: repeaters every $step um on $chains long nets with slew or capacitance misses: $added $master."
+  utl::info FLW 68 "ECO: repeaters every $step um on $chains long nets with slew or capacitance misses[expr {$setup ? { or on paths that miss setup} : {}}]: $added $master."
   return $added
 }
