@@ -779,3 +779,86 @@ commit runs three rounds with the padding step in each; it was not run from the 
 pass (rounds 1 and 2 ran without the padding step), so its result may differ from ``eco3``.
 The extra-rules DRC (``signoff/puv_top_extra.toml --only drc``) was started on ``eco3``'s GDS
 and had not ended when this record was written.
+
+Sixth closure pass
+------------------
+
+More ECO rounds on the fifth pass's ``eco3``, each run by hand with the Makefile's round command
+(``prev=ecoN``, one round) and the flow of this record's commit as it stood at that round, then
+read by ``signoff run signoff/puv_top.toml -D variant=ecoN --only
+parasitics,slack,clocks,electrical`` (figures are sign-off's, at slow unless named; hold at typ
+and fast passes on every row).
+
+Why the rounds did not converge. A probe session on ``eco3`` with sign-off's extraction
+(``report_check_types`` after the sweep's own ``set_max_capacitance 0.285``) listed 1,010
+capacitance violators, against 3 under the library's limits. A design-wide
+``set_max_capacitance`` overrides every pin's Liberty limit: the library's default is 0.3 pF,
+but its larger cells allow 0.6 to 4.8 pF, so the sweep took nearly every ``sg13g2_buf_8`` and
+``buf_16`` that drives 0.3 to 1.0 pF, grew what could grow and put a ``buf_8`` behind the rest
+(round 3 of the fifth pass: 1,307 drivers, 727 resized, 563 buffered). The 563 new nets have
+no extraction in the round's session, so its timing after the sweep read +0.087 ns where
+sign-off then read -0.136 ns, and about 3,000 nets were routed again each round. The fix
+(``ECO_SWEEP_PER_PIN``, the top only, so that the quadrant's signed-off rounds stay as they
+were) counts a capacitance pin only when its load is over its own Liberty limit scaled by
+``ECO_SWEEP_CAP`` over the library's default (5% inside at 0.285). A round that started (as
+``eco5``) with the old sweep at 2.375 ns / 0.285 pF acted on 1,006 drivers again and was
+stopped before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - from
+     - what the round changed
+     - setup (ns, endpoints)
+     - hold at slow (ns)
+     - slew / capacitance pins, clocks
+   * - eco3 (fifth pass)
+     - eco2
+     - old sweep: 1,307 drivers; 2,998 nets routed again
+     - -0.136 (11)
+     - -0.030 (19)
+     - 0 / 3, pass
+   * - eco6
+     - eco3
+     - sweep per pin: 10 drivers (6 resized, 4 buffered); 23 cells larger; 48 hold buffers;
+       208 nets routed again
+     - -0.339 (10; ``u_xing_seq.ref_select[0]`` to ``rd_xing[9]``)
+     - pass (+0.008)
+     - 0 / 0, pass
+   * - eco7
+     - eco6
+     - repeaters on nets of missing paths (``flow/puv_top/long_nets.tcl``): 4 ``buf_8`` on 2
+       nets, 2 cells larger; 30 nets routed again
+     - -0.090 (8; same path)
+     - pass (+0.007)
+     - 0 / 0, pass
+   * - eco8
+     - eco7
+     - a ``buf_8`` behind a driver that can't grow (``sg13g2_nand3_1`` at 1.03 ns of slew,
+       ``ECO_STUCK_BUFFERS``); 2 nets routed again
+     - -0.084 (6; ``ref_select[1]`` to ``rd_xing[9]``)
+     - pass (+0.007)
+     - 0 / 0, pass
+   * - eco9
+     - eco8
+     - repeaters on every missing path to an endpoint (``-endpoint_path_count 20``): 6 ``buf_8``
+       on two more ``buf_16`` nets of 1.77 and 1.86 mm; 43 nets routed again
+     - -0.161 (10; same path, its two long nets 0.08 ns slower with the repeaters)
+     - pass (+0.007)
+     - 0 / 0, pass
+
+Findings:
+
+- With the sweep per pin a round touches tens of nets, not thousands, and its session's
+  timing stays near sign-off's; hold and the electrical checks passed from ``eco6`` on.
+- Sizing upsized ``eco_drive_0_2130337`` (``buf_8`` to ``buf_16``, 551 fF of wire) on the path
+  that ``eco6`` then missed by 0.339 ns: the resized cell's net was routed again and its wire
+  delay rose from 0.94 to 1.16 ns. Repeaters every 500 um mended that net in ``eco7`` (1.30 to
+  0.95 ns for the stage), but on the two nets of the next path they were 0.08 ns slower than
+  the single ``buf_16`` (``eco9``), so only the worst path to each endpoint gets them.
+- Every remaining miss ends at ``u_xing_seq.rd_xing``, whose clock, through ``u_slot_gate`` and
+  fifteen ``sg13g2_buf_2`` delay stages, arrives 0.75 ns before that of the ``ref_select``
+  registers that launch the paths. ``flow/puv_top/useful_skew.tcl`` gives a register that
+  captures a setup miss ``sg13g2_buf_2`` stages in front of its clock pin while its hold and the
+  paths that it launches have the room.
