@@ -10,8 +10,8 @@ timing in the specification.
 
 **The block is not signed off.** Every figure below names the run that produced it. The
 hand-off is built from the final layouts of release 1.0: the quadrant after its three ECO
-rounds and the top after its one ECO round (variant ``eco`` of each, flow of commit 76d2228,
-RTL of commit 0b24219). What is open is listed at the end and in the release notes.
+rounds (flow of commit df7d1a7) and the top's layout ``eco10`` of the sixth closure pass (flow
+of commit 31a37f7), variant ``eco`` of each, RTL of commit 0b24219. What is open is listed at the end and in the release notes.
 
 Hand-off files
 --------------
@@ -137,6 +137,16 @@ has not been measured.
      - 0.639% (top 0.514%, quadrant 0.125%)
      - 0.782% (top 0.498%, quadrant 0.284%)
      - 2%
+   * - ``puv_top`` whole sign-off run, sixth closure pass (``eco10``), fed at the six taps
+     - workload
+     - 0.437%
+     - 0.426%
+     - 1.2%
+   * - ``make ir-drop``, sixth-pass layouts, both levels added
+     - 1.25 x full
+     - 0.639% (top 0.514%, quadrant 0.125%)
+     - 0.782% (top 0.499%, quadrant 0.284%)
+     - 2%
 
 The earlier rows are kept for comparison. The grid and tap changes between them are in the run
 record "IR of the top".
@@ -145,7 +155,7 @@ Power
 -----
 
 Power is taken at the typical corner (1.20 V, 25 C) with the bench's activity on the final
-netlists of the fourth closure pass's layouts (the third pass's quadrant, the second top), with
+netlists of the sixth closure pass's layouts (the third pass's quadrant, the top's ``eco10``), with
 sign-off's extraction (``make power-ratios``). SRAM power is that of the 16 macros in the
 same run.
 
@@ -158,23 +168,23 @@ same run.
      - SRAMs, 16 (mW)
      - total (mW)
    * - full (every crossing filled)
-     - 28.0
+     - 28.5
      - 112.4
-     - 68.1
-     - 208.5
+     - 68.2
+     - 209.0
    * - partial (40% filled)
-     - 15.8
+     - 16.1
      - 64.3
      - 12.0
-     - 92.1
+     - 92.5
    * - idle (empty headers, register port polled)
-     - 6.2
+     - 6.4
      - 24.5
      - 0.02
-     - 30.8
+     - 31.0
 
-Standard-cell power at idle is 21.9% and at partial load 57.1% of full load (140.31 mW,
-``make power-ratios`` on the fourth pass's layouts),
+Standard-cell power at idle is 22.0% and at partial load 57.1% of full load (140.84 mW,
+``make power-ratios`` on the sixth pass's layouts),
 against 15% and 55%. Most of the idle power is the clock tree above the gates, which keeps
 running without beam (run record "Idle power breakdown").
 
@@ -374,15 +384,14 @@ Open items
 
 - ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` gives
   ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew 0.451 ns, clock slew
-  98.0 ps, setup +0.030 ns, hold +0.044 ns); the top figures below are of the fourth pass's
-  second top, whose whole run gives ``SIGNOFF OPEN`` (26 passed).
-- The top misses setup by 0.010 ns (3 endpoints in ``u_xing_seq``) and hold by 0.268 ns at the
-  slow corner (61 endpoints, quadrant outputs such as ``hist_valid`` into ``u_hist_sum``),
-  0.075 ns at typ and 0.036 ns at fast; it has 14 slew and 33 capacitance pins over and a port
-  skew of 0.608 ns on one register (``u_mbist_ctrl.mbist_bg[1]``, early). Its LVS, levels,
-  routing and DRC on the routine decks pass. Its timing models carry this layout as it is.
-- The kit's extra DRC decks (latch-up) have not run to their end on a top GDS.
-- Idle and partial-load power miss their limits (21.9% and 57.1%).
-- Flat timing over both levels: setup -0.024 ns and hold -0.175 ns at slow, hold -0.036 ns at
-  fast; across the boundaries setup passes and hold misses at ``u_quad1`` (-0.175 ns) and
-  ``u_quad2`` (-0.147 ns) (``make flat-timing``).
+  98.0 ps, setup +0.030 ns, hold +0.044 ns); the top figures below are of the sixth pass's
+  ``eco10``, whose whole run gives ``SIGNOFF OPEN`` (29 passed).
+- The top misses setup by 0.089 ns at slow on 3 endpoints in ``u_xing_seq`` (internal paths;
+  no port budget is involved). Hold passes at every corner, and so do slew, capacitance, port
+  skew (0.352 ns at slow) and clock slew (107.6 ps). Its LVS, levels, routing and DRC on the
+  routine decks pass. Its timing models carry this layout as it is.
+- The kit's extra DRC decks (n-well and latch-up) have not run to their end on a top GDS.
+- Idle and partial-load power miss their limits (22.0% and 57.1%).
+- Flat timing over both levels: setup -0.089 ns at slow (the same ``u_xing_seq`` paths); hold
+  passes at every corner, and across the quadrant boundaries setup and hold pass
+  (``make flat-timing``).

@@ -3,14 +3,16 @@ Varna-PUV release 1.0
 
 **Release 1.0 is not signed off.** ``puv_quadrant`` gives ``SIGNOFF PASS`` (its whole run of
 the third closure pass, flow of commit df7d1a7, ``runs/signoff.rst``); ``puv_top`` does not: the
-whole run of the fourth closure pass's second top (flow 024f7cc, on that quadrant) gives
-``SIGNOFF OPEN``, 26 passed, with setup, hold, port skew, slew and capacitance misses and the
-outline-aspect goal under pending rows (``runs/signoff.rst``). What fails stands in
-``signoff/pending`` and below. Release 1.0 is the RTL of commit 0b24219, the flow of the current
-commit, the layouts that ``make eco-quadrant`` and ``make eco-top`` build from them, and the
-hand-off views under ``views/puv_top`` (rebuilt from that top; sign-off's rebuilt check passes
-on them). ``make release`` (``signoff run --release`` on both levels) failed on both in the
-second pass (``runs/signoff.rst``, "Release bars") and was not run again.
+whole run of the sixth closure pass (commit 4146b21, flow of commit 31a37f7, layout of the ECO
+round ``eco10``, on that quadrant) gives ``SIGNOFF OPEN``, 29 passed, with a setup miss of
+0.089 ns on 3 endpoints and the outline-aspect goal under pending rows (``runs/signoff.rst``).
+What fails stands in ``signoff/pending`` and below. Release 1.0 is the RTL of commit 0b24219,
+the flow of the current commit, the quadrant's layout of the third pass, the top's layout
+``eco10`` (made by ECO rounds run by hand; ``make eco-top`` at this commit was not run from
+the start) and the hand-off views under ``views/puv_top`` (rebuilt from ``eco10``; sign-off's
+rebuilt check passes on them). ``make release`` (``signoff run --release`` on both levels)
+failed on both in the second pass (``runs/signoff.rst``, "Release bars") and was not run
+again.
 
 What the block does
 -------------------
@@ -26,9 +28,9 @@ Figures against the targets
 ---------------------------
 
 Runs: the quadrant's sign-off figures are those of its third-pass whole run; the top's are of
-the fourth pass's second top (``runs/signoff.rst``, "Fourth closure pass"); the own
-measurements were run by their make targets on those two layouts (``runs/closure.rst``, "Own
-measurements of the fourth pass").
+the sixth pass's whole run on ``eco10`` (``runs/signoff.rst``, "Sixth closure pass"); the own
+measurements were run by their make targets on those two layouts (``runs/closure.rst``, "Sixth
+closure pass").
 
 .. list-table::
    :header-rows: 1
@@ -63,31 +65,32 @@ measurements of the fourth pass").
      - quadrant run
    * - top setup / hold
      - no negative slack
-     - -0.010 ns (3 endpoints) / -0.268 ns at slow (61 endpoints), -0.075 ns typ, -0.036 ns fast
-     - top run, fourth pass
+     - -0.089 ns at slow (3 endpoints) / pass at every corner (+0.059 ns slow, +0.007 ns output
+       hold at fast)
+     - top run, sixth pass
    * - top slew, capacitance, port skew, clock slew
      - Liberty limits, 0.5 ns, 150 ps at typ
-     - 14 and 33 pins; 0.608 ns (one register, early); clock slew passes
-     - top run, fourth pass
+     - pass; 0.352 ns; 107.6 ps
+     - top run, sixth pass
    * - top IR at the workload's power
      - 1.2%
-     - VDD 0.437%, VSS 0.425%
-     - top run, fourth pass
+     - VDD 0.437%, VSS 0.426%
+     - top run, sixth pass
    * - top DRC, LVS, levels
      - clean
      - clean on the routine decks; LVS 10 of 10; levels pass
-     - top run, fourth pass
+     - top run, sixth pass
    * - top die area and outline
      - 11,125,000 um2, 4.45 to 4.55
      - 11,124,000 um2, 4.499:1
      - top run (area), ``make floorplan-check-final`` (aspect)
    * - flat timing
      - no negative slack
-     - setup -0.024 ns, hold -0.175 ns at slow, -0.036 ns at fast
+     - setup -0.089 ns at slow (the top's own paths); hold passes; quadrant boundaries pass
      - ``make flat-timing``
    * - power ratios
      - idle 15%, partial 55%
-     - 21.9%, 57.1% of 140.31 mW
+     - 22.0%, 57.1% of 140.84 mW
      - ``make power-ratios``
    * - IR at 1.25 times full load
      - 2% summed
@@ -109,23 +112,23 @@ measurements of the fourth pass").
 Open, and why
 -------------
 
-- Top hold: quadrant outputs such as ``hist_valid`` reach registers of ``u_hist_sum`` that sit at
-  the end of a ten-level tree the tree builder made for that unit's ungated registers, 0.93 ns
-  after the mean; the ECO's own session saw those paths repaired, sign-off does not.
-- Top setup: three endpoints in ``u_xing_seq`` by 0.010 ns.
-- Port skew: one register (``u_mbist_ctrl.mbist_bg[1]``) 0.608 ns before the mean, which the
-  quadrants' registers set.
-- Slew and capacitance: group-sum registers far from their adders (the ECO's sweep raises the
-  register, which does not lower the net's capacitance), and a net at a quadrant pin.
-- Flat timing misses hold (above) and setup by 0.024 ns.
+- Top setup: three endpoints in ``u_xing_seq`` (``rd_xing[3]``, ``[8]``, ``[11]``) by up to 0.089
+  ns, on paths that cross the band twice over two ``buf_16`` nets of about 1.8 mm, launched 0.75
+  ns after their capture clock. Useful skew at the capturing registers mended the six endpoints
+  that the round before missed; the round that would take these three was not run.
+- Flat timing misses setup by the same 0.089 ns; its hold and the quadrant boundaries pass.
 - Power ratios: the clock tree above the gates runs without beam.
 - The outline-aspect goal cannot be measured by sign-off (``tool:`` row); the extra DRC decks
-  have not run to their end on any top GDS.
+  have not run to their end on any top GDS (the n-well and latch-up decks ran for hours on the
+  fifth pass's GDS), and those that ended report four Metal4-area markers where sign-off's
+  checked copy of the GDS lacks two via instances of the quadrant (README, "Open").
+- The top's layout of record was made by ECO rounds run by hand; ``make eco-top`` at this
+  commit was not run from the start.
 
 Known limits
 ------------
 
 - The timing models of ``puv_top`` carry the routed top's clock insertion (sign-off's mean clock
-  arrival is 4.909 ns at slow in the fourth pass's second top).
+  arrival is 4.938 ns at slow on ``eco10``).
 - The flow's repair at global route still makes detoured nets, which its ECO routes again (30
   and 83 in the fourth pass's two tops, ``runs/closure.rst``).

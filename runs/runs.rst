@@ -208,6 +208,16 @@ run did not reach.
      - 0 (routine decks)
      - 629,448, 75.0%
      - closure.rst, signoff.rst
+   * - puv_top
+     - ECO rounds by hand to eco10, GDS (sixth closure pass, flow 31a37f7)
+     - 0b24219
+     - -0.089 (sign-off)
+     - -0.129 (sign-off)
+     - +0.059 / +0.040, output hold +0.007 at fast (sign-off)
+     - 0
+     - 0 (routine decks)
+     - 697,949 (standard cells, from the flow's final report); utilization not computed
+     - closure.rst, signoff.rst
 
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
-runs and figures; the two rows above are the last pass's tops.
+runs and figures; the last row is the sixth pass's layout of record.

@@ -549,3 +549,58 @@ on VDD and 0.425% on VSS; power 198.6 mW on the workload at typ (clock 9.2 mW); 
 the views were committed after the run had started (``make handoff-views views-commit``, commit
 04fe271); ``signoff run signoff/puv_top.toml --only rebuilt --out build/signoff/top_rebuilt`` then
 passed its four items and failed only on the pending row, which is gone.
+
+Sixth closure pass
+------------------
+
+``signoff run signoff/puv_top.toml --record`` on variant ``eco`` (the ECO round ``eco10``, see
+``closure.rst``, "Sixth closure pass"), run in this checkout at commit 4146b21 (the flow of
+commit 31a37f7, the hand-off views rebuilt from ``eco10`` and committed before the run). The
+quadrant is the third pass's, unchanged. Its lines, as printed (notes left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  equiv        6 of 6 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 38 s
+    PASS  bench        16 of 16 items passed, 56 s
+    PASS  crossings    8 of 8 items passed, 84 s
+    PASS  placement    3 of 3 items passed, 150 s
+    PASS  coverage     8 of 8 items passed, 152 s
+    PASS  gatesim      24 of 24 items passed, 232 s
+    PASS  antenna      1 of 1 items passed, 252 s
+    PASS  grid         7 of 7 items passed, 267 s
+    PASS  parasitics   3 of 3 items passed, 297 s
+    PASS  electrical   28 of 28 items passed, 303 s
+    OPEN  slack        61 of 63 items passed, 313 s
+    PASS  macros       7 of 7 items passed, 319 s
+    PASS  power        4 of 4 items passed, 340 s
+    PASS  corners      15 of 15 items passed, 343 s
+    PASS  clocks       24 of 24 items passed, 503 s
+    PASS  constrained  26 of 26 items passed, 503 s
+    PASS  exceptions   3 of 3 items passed, 504 s
+    PASS  sdc          30 of 30 items passed, 508 s
+    PASS  rtl          6 of 6 items passed, 540 s
+    PASS  routing      6 of 6 items passed, 565 s
+    PASS  ir           2 of 2 items passed, 691 s
+    PASS  mutants      2 of 2 items passed, 823 s
+    PASS  lvs          10 of 10 items passed, 1280 s
+    PASS  drc          3 of 3 items passed, 1846 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN puv_top (not signed off): 29 passed; open: slack, goals; not applicable: frozen, faults, record
+
+Figures of that run: setup -0.089 ns at slow in ``func`` and ``mbist`` (3 endpoints, 0.129 ns
+in all, ``u_xing_seq.ref_select[1]`` to ``rd_xing[3]``), typ +1.634 ns, fast +2.408 ns; hold
+passes at every corner (register hold +0.059 ns at slow, +0.027 ns at typ, +0.040 ns at fast;
+output hold +0.007 ns at fast on ``veto_word[45]``); port skew at slow 0.352 ns for
+``core_clk`` (``u_veto_out.word_id_q[8]``) and 0.087 ns for ``reg_clk``; clock slew 107.6 ps;
+electrical 28 of 28 (no slew, capacitance or fanout pin over); DRC 0 markers on the routine
+decks (590 rules, 1,846 s); LVS 10 of 10 (1,281 s); levels pass; IR 0.437% on VDD and 0.426%
+on VSS (at most 1.2%); power 199.5 mW on the workload at typ (clock 9.2 mW, the quadrants
+170.5 mW); mutants 30 of 30 and 17 of 20; gate-level simulation 24 of 24; bench 16 of 16; the
+rebuilt views pass (4 of 4). ``goals`` is open only on the outline-aspect item (``tool:`` row).

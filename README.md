@@ -11,16 +11,19 @@ times) and `puv_top` (the quadrants and the band logic).
 
 **Status: `puv_quadrant` is signed off; `puv_top` and release 1.0 are not.** The quadrant's
 whole run (`signoff run signoff/puv_quadrant.toml --record`, third closure pass, flow of commit
-df7d1a7) gives `SIGNOFF PASS` with 29 checks passed. The fourth closure pass built the top
-twice on that quadrant's layout and views. The second top (flow of commit 024f7cc, the current
-flow) gives `SIGNOFF OPEN` in its whole run (`--record`), 26 checks passed and every miss
-under a pending row: setup -0.010 ns on 3 endpoints, hold -0.268 ns at slow on 61, one port
-register 0.608 ns from the mean, 14 slew and 33 capacitance pins, the outline-aspect goal
-(`tool:`), and the hand-off views, which were committed after the run started and then pass
-in a run of that check alone. LVS, levels, DRC on the routine decks, routing, IR, power, bench,
-gate-level simulation, mutants and the rest pass (`runs/signoff.rst` and `runs/closure.rst`,
-"Fourth closure pass").
-A fifth pass (flow of this commit) ran three more ECO rounds on that top by hand and read each layout with `signoff run --only parasitics,slack,clocks,electrical`; its layout of record, variant `eco3`, passes the clocks check (port skew fixed by padding the registers that drive the quadrants' inputs) and slew, and misses setup by 0.136 ns (11 endpoints), hold at slow by 0.030 ns (19) and capacitance on 3 pins. No whole run was made on it, so the table below still gives the fourth pass's whole run (`runs/closure.rst`, "Fifth closure pass").
+df7d1a7) gives `SIGNOFF PASS` with 29 checks passed. The top's whole run of the sixth closure
+pass (`signoff run signoff/puv_top.toml --record` at commit 4146b21, flow of commit 31a37f7, on
+that quadrant, layout of the ECO round `eco10`) gives `SIGNOFF OPEN` with 29 checks passed and
+two open, each under a pending row: setup misses by 0.089 ns at slow on 3 endpoints (the
+`u_xing_seq` paths from `ref_select` to `rd_xing`, 0.129 ns in all), and the outline-aspect
+goal ends as an error of the tool (`tool:` row). Hold at every corner, clocks (port skew 0.352
+ns), slew and capacitance, the rebuilt hand-off views, LVS, levels, DRC on the routine decks,
+routing, IR, power, bench, gate-level simulation, mutants and the rest pass
+(`runs/signoff.rst` and `runs/closure.rst`, "Sixth closure pass"). The sixth pass found why the
+ECO rounds had not converged (a design-wide capacitance limit in the ECO's sweep took about
+1,000 large-buffer outputs a round) and fixed it; `eco10` was made by ECO rounds run by hand
+from the fourth pass's layout, and `make eco-top` at this commit, which runs three rounds from
+the routed database, was not run from the start (see Open).
 Every open item stands in `signoff/pending` with its figure and in the list below. The release
 notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
@@ -32,9 +35,9 @@ idle, registered paths across the top). `rtl/` has not changed since.
 The quadrant's figures come from its whole run `signoff run signoff/puv_quadrant.toml --record`
 of the third closure pass, on the layout of its third ECO round (variant `eco`, flow of commit
 df7d1a7). The top's sign-off figures come from the whole run `signoff run signoff/puv_top.toml
---record` of the fourth pass's second top (flow 024f7cc, layout of its one ECO round), and
-`runs/signoff.csv` holds that run's figures. The own measurements (the rows that name a make
-target) were run on the same two layouts in this pass, except where a row says otherwise.
+--record` of the sixth pass (commit 4146b21, layout `eco10`), and `runs/signoff.csv` holds that
+run's figures. The own measurements (the rows that name a make target) were run on the same
+two layouts in the sixth pass.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -50,55 +53,62 @@ target) were run on the same two layouts in this pass, except where a row says o
 | quadrant slew, capacitance | within Liberty limits | pass | same |
 | quadrant port skew, clock slew | 0.5 ns at most, 150 ps at typ | 0.451 ns at `link_b_valid_q`, 98.0 ps (pass) | same, `clocks` |
 | quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 0 of 862 rules, 2,185 s; IR 0.047%) | same |
-| top setup, slow | no negative slack | -0.010 ns, 3 endpoints (`u_xing_seq.ref_select[0]` to `rd_xing[9]`); first top of the pass -0.104 ns | top run |
-| top hold | no negative slack | -0.268 ns slow (61 endpoints, quadrants' `hist_valid` into `u_hist_sum`), -0.075 ns typ, -0.036 ns fast; first top -0.084 / -0.025 / -0.013 ns | same |
-| top slew, capacitance | within Liberty limits | 14 slew pins (2.863 ns) and 33 capacitance pins (389.9 fF, group-sum registers); first top 9 and 21 | same |
-| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | port skew 0.608 ns at slow on one register (`u_mbist_ctrl.mbist_bg[1]`, early), typ and fast pass; clock slew passes; first top 0.626 ns on 25; fifth pass `eco3`: passes (`--only` run) | same, `clocks` |
+| top setup, slow | no negative slack | -0.089 ns, 3 endpoints (`u_xing_seq.ref_select[1]` to `rd_xing[3]`, 0.129 ns in all); typ +1.634 ns, fast +2.408 ns | top run |
+| top hold | no negative slack | pass: +0.059 ns slow, +0.027 ns typ, +0.040 ns fast; output hold +0.007 ns at fast | same |
+| top slew, capacitance | within Liberty limits | pass (28 of 28 items) | same |
+| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.352 ns at slow (`u_veto_out.word_id_q[8]`), clock slew 107.6 ps | same, `clocks` |
 | top routing, antennas | no opens, no violations | pass | same |
-| top IR at the workload's power | 1.2% | VDD 0.437%, VSS 0.425% (pass) | same |
-| top power at the workload, typ | recorded | 198.6 mW (clock 9.2 mW), each quadrant counted with its own run's 42.62 mW | same, `power` |
-| top DRC | clean | clean on the routine decks (590 rules, 1,858 s); the kit's extra decks see the open list | same |
+| top IR at the workload's power | 1.2% | VDD 0.437%, VSS 0.426% (pass) | same |
+| top power at the workload, typ | recorded | 199.5 mW (clock 9.2 mW), each quadrant counted with its own run's 42.62 mW | same, `power` |
+| top DRC | clean | clean on the routine decks (590 rules, 1,846 s); the kit's extra decks: see Open | same |
 | top LVS and levels | clean | pass (the top's ten LVS items; levels finds the quadrant's run passing on the same GDS) | same |
-| top hand-off views | equal to the rebuilt ones | pass in `signoff run signoff/puv_top.toml --only rebuilt`, after `make handoff-views views-commit`; the whole run had started before the views were committed | own run of the check |
+| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco10` before the run) | same, `rebuilt` |
 | top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,000 um2 (pass); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check, since sign-off's aspect goal ends as an error (`tool:` row) | top run, `goals`; `make floorplan-check-final` |
-| flat timing over both levels | no negative slack | setup -0.024 ns, hold -0.175 ns at slow (across the boundaries: hold -0.175 ns at `u_quad1`, -0.147 ns at `u_quad2`; setup there passes), hold -0.036 ns at fast (miss) | `make flat-timing` |
+| flat timing over both levels | no negative slack | setup -0.089 ns at slow (the top's own `u_xing_seq` paths, miss); hold passes (+0.059 ns slow, +0.015 ns fast); across the boundaries setup +0.233 ns, hold +0.089 / +0.082 ns (pass) | `make flat-timing` |
 | partition utilization (final) | 46% within 2 points | 47.1% (563,150 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
 | plain channels between partitions | 40 um at most | 39.84 um, band 444.78 um (pass) | same |
 | flops behind clock gates | 92% at least | 97.83% of 19,315 flops (pass) | `make clock-gating` |
-| static IR at 1.25 x full load, both levels | 2% | VDD 0.639% (top 0.514%, quadrant 0.125%), VSS 0.782% (top 0.498%, quadrant 0.284%), pass | `make ir-drop` |
-| idle / partial power against full load | 15% / 55% at most | 21.9% / 57.1% of 140.31 mW (miss) | `make power-ratios` |
+| static IR at 1.25 x full load, both levels | 2% | VDD 0.639% (top 0.514%, quadrant 0.125%), VSS 0.782% (top 0.499%, quadrant 0.284%), pass | `make ir-drop` |
+| idle / partial power against full load | 15% / 55% at most | 22.0% / 57.1% of 140.84 mW (miss) | `make power-ratios` |
 | scan shift through every chain | no broken or misordered chain | quadrant 4 chains (3,877 flops) pass; top 20 chains (19,315 flops) pass | `make netlist-checks` |
 | no control output unknown after reset | none | quadrant pass (7 outputs, 21 bits); top pass (5 outputs, 102 bits) | same |
 | MBIST on the final netlist | 16 fail bits clear | pass, `MBIST_FAIL` 0000 within 61,680 core cycles; a stuck bit planted in one macro gives 0040 | `make netlist-mbist-top` |
 
 ## Open
 
-- **The top is not signed off.** The fourth pass rebuilt it twice on the signed-off quadrant.
-  The first (flow 253782a) reordered the tree stage (fanout, long leaves and slew before any
-  balancing; the chain trim walks through clock gates) and added an electrical repair after
-  global route's hold repair: clock slew, LVS and levels passed, setup -0.104 ns, hold -0.084
-  ns, port skew 0.626 ns, 9 slew and 21 capacitance pins. The second (flow 024f7cc) estimates
-  clock wires at the routed tree's figure in the tree stage, and puts repeaters on long nets in
-  the ECO: setup -0.010 ns, port skew 0.608 ns on one register, but hold -0.268 ns at slow on 61
-  endpoints, where quadrant outputs meet registers at the end of a ten-level tree that the tree
-  builder made for `u_hist_sum`'s ungated registers, 0.93 ns after the mean; the ECO's session
-  saw those paths repaired. 14 slew and 33 capacitance pins remain: group-sum registers far from
-  their adders, which the ECO's sweep raises, and a larger register does not lower the net's
-  capacitance. The ECO's port trim also loads a clock gate's output when it moves a late
-  register (first top); that file is shared with the signed-off quadrant and was not changed.
-- **Own measurements** were all run again on the two final layouts of this pass (the
-  quadrant's of the third pass and the fourth pass's second top; `runs/closure.rst`, "Own
-  measurements of the fourth pass"). Flat timing misses (setup -0.024 ns, hold -0.175 ns at
-  slow, -0.036 ns at fast) and so do the power ratios; the rest pass.
+- **The top's setup misses by 0.089 ns** at slow on 3 endpoints (`u_xing_seq.ref_select[1]`
+  to `rd_xing[3]`, `rd_xing[8]` and `rd_xing[11]`): paths that cross the band twice on two
+  `buf_16` nets of about 1.8 mm each, launched 0.75 ns after their capture clock. The sixth pass
+  fixed the ECO's churn (its sweep now counts each capacitance pin against its own Liberty
+  limit) and took the top from -0.136 ns setup, -0.030 ns hold and 3 capacitance pins (fifth
+  pass, `eco3`) through five more rounds to `eco10`, where hold and the electrical checks pass.
+  Repeaters mended one long net and slowed two others; useful skew (later clocks at the
+  capturing registers, `flow/puv_top/useful_skew.tcl`) mended the six endpoints that `eco8`
+  missed, and the next round, which would take the last three the same way, was not run.
+  Attempts and figures: `runs/closure.rst`, "Sixth closure pass".
+- **`eco10` is not what `make eco-top` builds.** It was made by ECO rounds run by hand, each
+  from the one before, from the fourth pass's layout; `make eco-top` at this commit runs three
+  rounds of this commit's ECO from the routed database, and was not run from the start in this
+  pass. The build folder's stamps were brought to this commit by hand so that the own
+  measurements and the hand-off read `eco10`.
+- **Own measurements** were all run again on the final layouts of this pass (the quadrant's of
+  the third pass and `eco10`; `runs/closure.rst`, "Sixth closure pass"). Flat timing misses
+  setup by the top's own 0.089 ns (hold passes everywhere, the quadrant boundaries pass), and
+  the power ratios miss; the rest pass.
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
-- **Top DRC with the kit's extra decks** (latch-up, `signoff/puv_top_extra.toml`, `patience =
-  4`): started on the fourth pass's first top GDS (flow 253782a) beside the other runs; it had
-  not ended when these records were written (over two hours), and has never run to its end on
-  any top GDS.
+- **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`): run
+  on the fifth pass's `eco3` GDS from the start of the sixth pass; two of its decks (the n-well
+  rules and the latch-up rules LU.c and LU.c1, flat, one thread each) had not ended after 3.5
+  hours when this record was written, and it has never run to its end on any top GDS. The
+  decks that ended report 4 markers of M4.d (Metal4 area 0.144 um2 at least), one at the same
+  place in each quadrant (quadrant coordinates 1022.30, 2.79); in the flow's GDS and in the
+  quadrant's own run the Metal4 there merges with a Via3/Via4 landing to 0.146 um2, but
+  sign-off's checked copy of the top GDS lacks those two via instances and reads 0.114 um2.
+  Not yet raised as a `tool:` row: the run has not ended.
 - **Aspect goal**: sign-off measures no `width_um` or `height_um`, so the locked outline-aspect
-  goal ends as an error (`tool:` row, tried again with signoff 1.6d); our floorplan check stands
-  in.
+  goal ends as an error (`tool:` row, tried again with signoff 1.6d in this pass's whole run);
+  our floorplan check stands in.
 - **Release**: `make release` (`signoff run --release` on both levels) was not run again; the
   top does not pass.
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
@@ -135,7 +145,7 @@ here), which alone signs the design off. `make model` also needs Debian's `rumur
     make ci                      # the test command: bench, mutants and coverage of both levels,
                                  # the quadrant's flow through placement with its checks, early runs
     make eco-quadrant            # quadrant: synthesis to GDS, then three ECO rounds (variant eco)
-    make eco-top                 # views of the quadrant, then the top to GDS and its ECO round
+    make eco-top                 # views of the quadrant, then the top to GDS and three ECO rounds
     make VIEW_STAGE=cts place-top   # the top early, on views of the quadrant after its tree
     signoff run signoff/puv_quadrant.toml   # whole sign-off of a level (then puv_top.toml)
     signoff run signoff/puv_top_extra.toml  # the top with the kit's extra DRC rules (latch-up)
@@ -148,6 +158,6 @@ here), which alone signs the design off. `make model` also needs Debian's `rumur
 
 The routine top run (`signoff/puv_top.toml`) sets `extra_rules = false`: with the kit's extra
 decks its DRC passed sign-off's time limit at this die size (the latch-up deck alone ran past
-180 minutes in the first pass). `signoff/puv_top_extra.toml` runs them with `patience = 4`.
+180 minutes in the first pass, and past 3.5 hours on the fifth pass's GDS). `signoff/puv_top_extra.toml` runs them with `patience = 10`.
 
 `build/` holds every result and is never committed.
