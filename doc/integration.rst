@@ -10,8 +10,8 @@ timing in the specification.
 
 **The block is not signed off.** Every figure below names the run that produced it. The
 hand-off is built from the final layouts of release 1.0: the quadrant after its three ECO
-rounds (flow of commit df7d1a7) and the top's layout ``eco10`` of the sixth closure pass (flow
-of commit 31a37f7), variant ``eco`` of each, RTL of commit 0b24219. What is open is listed at the end and in the release notes.
+rounds (flow of commit df7d1a7) and the top's layout of the sixth closure pass (flow
+of commit 31a37f7; the ECO round ``eco11``), variant ``eco`` of each, RTL of commit 0b24219. What is open is listed at the end and in the release notes.
 
 Hand-off files
 --------------
@@ -137,7 +137,7 @@ has not been measured.
      - 0.639% (top 0.514%, quadrant 0.125%)
      - 0.782% (top 0.498%, quadrant 0.284%)
      - 2%
-   * - ``puv_top`` whole sign-off run, sixth closure pass (``eco10``), fed at the six taps
+   * - ``puv_top`` whole sign-off run, sixth closure pass (``eco11``), fed at the six taps
      - workload
      - 0.437%
      - 0.426%
@@ -155,7 +155,7 @@ Power
 -----
 
 Power is taken at the typical corner (1.20 V, 25 C) with the bench's activity on the final
-netlists of the sixth closure pass's layouts (the third pass's quadrant, the top's ``eco10``), with
+netlists of the sixth closure pass's layouts (the third pass's quadrant, the top's ``eco11``), with
 sign-off's extraction (``make power-ratios``). SRAM power is that of the 16 macros in the
 same run.
 
@@ -385,13 +385,14 @@ Open items
 - ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` gives
   ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew 0.451 ns, clock slew
   98.0 ps, setup +0.030 ns, hold +0.044 ns); the top figures below are of the sixth pass's
-  ``eco10``, whose whole run gives ``SIGNOFF OPEN`` (29 passed).
-- The top misses setup by 0.089 ns at slow on 3 endpoints in ``u_xing_seq`` (internal paths;
-  no port budget is involved). Hold passes at every corner, and so do slew, capacitance, port
-  skew (0.352 ns at slow) and clock slew (107.6 ps). Its LVS, levels, routing and DRC on the
-  routine decks pass. Its timing models carry this layout as it is.
+  ``eco11``, whose whole run gives ``SIGNOFF OPEN`` (30 passed), open only on the
+  outline-aspect goal, which sign-off cannot measure (``tool:`` row; 4.499:1 by our floorplan
+  check).
+- The top's setup (+0.010 ns at slow) and hold pass at every corner, and so do slew,
+  capacitance, port skew (0.352 ns at slow) and clock slew (107.6 ps). Its LVS, levels, routing
+  and DRC on the routine decks pass. Its timing models carry this layout as it is; the margin of
+  its internal ``u_xing_seq`` paths is 10 ps.
 - The kit's extra DRC decks (n-well and latch-up) have not run to their end on a top GDS.
 - Idle and partial-load power miss their limits (22.0% and 57.1%).
-- Flat timing over both levels: setup -0.089 ns at slow (the same ``u_xing_seq`` paths); hold
-  passes at every corner, and across the quadrant boundaries setup and hold pass
-  (``make flat-timing``).
+- Flat timing over both levels passes (setup +0.010 ns, hold +0.059 ns at slow and +0.015 ns at
+  fast; the quadrant boundaries +0.232 ns and +0.082 ns) (``make flat-timing``).

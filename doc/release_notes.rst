@@ -3,16 +3,17 @@ Varna-PUV release 1.0
 
 **Release 1.0 is not signed off.** ``puv_quadrant`` gives ``SIGNOFF PASS`` (its whole run of
 the third closure pass, flow of commit df7d1a7, ``runs/signoff.rst``); ``puv_top`` does not: the
-whole run of the sixth closure pass (commit 4146b21, flow of commit 31a37f7, layout of the ECO
-round ``eco10``, on that quadrant) gives ``SIGNOFF OPEN``, 29 passed, with a setup miss of
-0.089 ns on 3 endpoints and the outline-aspect goal under pending rows (``runs/signoff.rst``).
-What fails stands in ``signoff/pending`` and below. Release 1.0 is the RTL of commit 0b24219,
-the flow of the current commit, the quadrant's layout of the third pass, the top's layout
-``eco10`` (made by ECO rounds run by hand; ``make eco-top`` at this commit was not run from
-the start) and the hand-off views under ``views/puv_top`` (rebuilt from ``eco10``; sign-off's
-rebuilt check passes on them). ``make release`` (``signoff run --release`` on both levels)
-failed on both in the second pass (``runs/signoff.rst``, "Release bars") and was not run
-again.
+whole run of the sixth closure pass (commit 499af0a, flow of commit 31a37f7, layout of the ECO
+round ``eco11``, on that quadrant) gives ``SIGNOFF OPEN``, 30 passed, with only the
+outline-aspect goal open, which sign-off cannot measure (``tool:`` row; our floorplan check
+gives 4.499:1, inside the goal). Timing, the electrical and clock checks, DRC on the routine
+decks, LVS and the rest pass (``runs/signoff.rst``). What is open stands in ``signoff/pending``
+and below. Release 1.0 is the RTL of commit 0b24219, the flow of the current commit, the
+quadrant's layout of the third pass, the top's layout ``eco11`` (made by ECO rounds run by
+hand; ``make eco-top`` at this commit was not run from the start) and the hand-off views under
+``views/puv_top`` (rebuilt from ``eco11``; sign-off's rebuilt check passes on them). ``make
+release`` (``signoff run --release`` on both levels) failed on both in the second pass
+(``runs/signoff.rst``, "Release bars") and was not run again.
 
 What the block does
 -------------------
@@ -28,7 +29,7 @@ Figures against the targets
 ---------------------------
 
 Runs: the quadrant's sign-off figures are those of its third-pass whole run; the top's are of
-the sixth pass's whole run on ``eco10`` (``runs/signoff.rst``, "Sixth closure pass"); the own
+the sixth pass's whole run on ``eco11`` (``runs/signoff.rst``, "Sixth closure pass"); the own
 measurements were run by their make targets on those two layouts (``runs/closure.rst``, "Sixth
 closure pass").
 
@@ -65,8 +66,8 @@ closure pass").
      - quadrant run
    * - top setup / hold
      - no negative slack
-     - -0.089 ns at slow (3 endpoints) / pass at every corner (+0.059 ns slow, +0.007 ns output
-       hold at fast)
+     - +0.010 ns at slow / pass at every corner (+0.059 ns slow, +0.007 ns output hold at
+       fast)
      - top run, sixth pass
    * - top slew, capacitance, port skew, clock slew
      - Liberty limits, 0.5 ns, 150 ps at typ
@@ -86,7 +87,7 @@ closure pass").
      - top run (area), ``make floorplan-check-final`` (aspect)
    * - flat timing
      - no negative slack
-     - setup -0.089 ns at slow (the top's own paths); hold passes; quadrant boundaries pass
+     - setup +0.010 ns, hold +0.059 ns at slow, +0.015 ns at fast; boundaries pass
      - ``make flat-timing``
    * - power ratios
      - idle 15%, partial 55%
@@ -112,23 +113,18 @@ closure pass").
 Open, and why
 -------------
 
-- Top setup: three endpoints in ``u_xing_seq`` (``rd_xing[3]``, ``[8]``, ``[11]``) by up to 0.089
-  ns, on paths that cross the band twice over two ``buf_16`` nets of about 1.8 mm, launched 0.75
-  ns after their capture clock. Useful skew at the capturing registers mended the six endpoints
-  that the round before missed; the round that would take these three was not run.
-- Flat timing misses setup by the same 0.089 ns; its hold and the quadrant boundaries pass.
 - Power ratios: the clock tree above the gates runs without beam.
 - The outline-aspect goal cannot be measured by sign-off (``tool:`` row); the extra DRC decks
   have not run to their end on any top GDS (the n-well and latch-up decks ran for hours on the
   fifth pass's GDS), and those that ended report four Metal4-area markers where sign-off's
   checked copy of the GDS lacks two via instances of the quadrant (README, "Open").
-- The top's layout of record was made by ECO rounds run by hand; ``make eco-top`` at this
+- The top's layout of record (``eco11``) was made by ECO rounds run by hand; ``make eco-top`` at this
   commit was not run from the start.
 
 Known limits
 ------------
 
 - The timing models of ``puv_top`` carry the routed top's clock insertion (sign-off's mean clock
-  arrival is 4.938 ns at slow on ``eco10``).
+  arrival is 4.938 ns at slow on ``eco11``).
 - The flow's repair at global route still makes detoured nets, which its ECO routes again (30
   and 83 in the fourth pass's two tops, ``runs/closure.rst``).

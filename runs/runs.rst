@@ -218,6 +218,16 @@ run did not reach.
      - 0 (routine decks)
      - 697,949 (standard cells, from the flow's final report); utilization not computed
      - closure.rst, signoff.rst
+   * - puv_top
+     - ECO round eco11, GDS (sixth closure pass, flow 31a37f7; layout of record)
+     - 0b24219
+     - +0.010 (sign-off)
+     - 0 (sign-off)
+     - +0.059 / +0.040, output hold +0.007 at fast (sign-off)
+     - 0
+     - 0 (routine decks)
+     - 697,985 (standard cells, from the flow's final report); utilization not computed
+     - closure.rst, signoff.rst
 
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
 runs and figures; the last row is the sixth pass's layout of record.

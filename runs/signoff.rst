@@ -604,3 +604,54 @@ decks (590 rules, 1,846 s); LVS 10 of 10 (1,281 s); levels pass; IR 0.437% on VD
 on VSS (at most 1.2%); power 199.5 mW on the workload at typ (clock 9.2 mW, the quadrants
 170.5 mW); mutants 30 of 30 and 17 of 20; gate-level simulation 24 of 24; bench 16 of 16; the
 rebuilt views pass (4 of 4). ``goals`` is open only on the outline-aspect item (``tool:`` row).
+
+Then the round ``eco11`` (``closure.rst``, "Sixth closure pass"): ``signoff run
+signoff/puv_top.toml --record`` on variant ``eco`` (``eco11``), in this checkout at commit
+499af0a (the same flow, the hand-off views rebuilt from ``eco11`` and committed before the run,
+the slack row gone from the pending list). This is the top's run of record. Its lines, as
+printed (notes left out)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  equiv        6 of 6 items passed, 40 s
+    PASS  bench        16 of 16 items passed, 40 s
+    PASS  crossings    8 of 8 items passed, 74 s
+    PASS  coverage     8 of 8 items passed, 117 s
+    PASS  gatesim      24 of 24 items passed, 176 s
+    PASS  placement    3 of 3 items passed, 179 s
+    PASS  antenna      1 of 1 items passed, 204 s
+    PASS  grid         7 of 7 items passed, 205 s
+    PASS  macros       7 of 7 items passed, 216 s
+    PASS  parasitics   3 of 3 items passed, 231 s
+    PASS  electrical   28 of 28 items passed, 238 s
+    PASS  slack        63 of 63 items passed, 243 s
+    PASS  power        4 of 4 items passed, 266 s
+    PASS  corners      15 of 15 items passed, 269 s
+    PASS  clocks       24 of 24 items passed, 385 s
+    PASS  constrained  26 of 26 items passed, 385 s
+    PASS  exceptions   3 of 3 items passed, 386 s
+    PASS  sdc          30 of 30 items passed, 392 s
+    PASS  routing      6 of 6 items passed, 467 s
+    PASS  ir           2 of 2 items passed, 554 s
+    PASS  rtl          6 of 6 items passed, 627 s
+    PASS  mutants      2 of 2 items passed, 712 s
+    PASS  lvs          10 of 10 items passed, 1124 s
+    PASS  drc          3 of 3 items passed, 1688 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN puv_top (not signed off): 30 passed; open: goals; not applicable: frozen, faults, record
+
+Figures of that run: setup +0.010 ns at slow (``u_xing_seq.ref_select[1]`` to ``rd_xing[7]``),
++1.634 ns at typ, +2.408 ns at fast; hold +0.059 ns at slow, +0.058 ns at typ, +0.040 ns at
+fast, output hold +0.007 ns at fast (``veto_word[45]``); port skew at slow 0.352 ns for
+``core_clk`` and 0.087 ns for ``reg_clk``; clock slew 107.6 ps; electrical 28 of 28; DRC 0
+markers on the routine decks (590 rules, 1,688 s); LVS 10 of 10 (1,124 s); levels pass; IR
+0.437% on VDD and 0.426% on VSS; power 199.5 mW on the workload at typ (clock 9.2 mW, the
+quadrants 170.5 mW); mutants 30 of 30 and 17 of 20; the rebuilt views pass. ``goals`` is open
+only on the outline-aspect item (``tool:`` row).

@@ -12,18 +12,18 @@ times) and `puv_top` (the quadrants and the band logic).
 **Status: `puv_quadrant` is signed off; `puv_top` and release 1.0 are not.** The quadrant's
 whole run (`signoff run signoff/puv_quadrant.toml --record`, third closure pass, flow of commit
 df7d1a7) gives `SIGNOFF PASS` with 29 checks passed. The top's whole run of the sixth closure
-pass (`signoff run signoff/puv_top.toml --record` at commit 4146b21, flow of commit 31a37f7, on
-that quadrant, layout of the ECO round `eco10`) gives `SIGNOFF OPEN` with 29 checks passed and
-two open, each under a pending row: setup misses by 0.089 ns at slow on 3 endpoints (the
-`u_xing_seq` paths from `ref_select` to `rd_xing`, 0.129 ns in all), and the outline-aspect
-goal ends as an error of the tool (`tool:` row). Hold at every corner, clocks (port skew 0.352
-ns), slew and capacitance, the rebuilt hand-off views, LVS, levels, DRC on the routine decks,
-routing, IR, power, bench, gate-level simulation, mutants and the rest pass
-(`runs/signoff.rst` and `runs/closure.rst`, "Sixth closure pass"). The sixth pass found why the
-ECO rounds had not converged (a design-wide capacitance limit in the ECO's sweep took about
-1,000 large-buffer outputs a round) and fixed it; `eco10` was made by ECO rounds run by hand
-from the fourth pass's layout, and `make eco-top` at this commit, which runs three rounds from
-the routed database, was not run from the start (see Open).
+pass (`signoff run signoff/puv_top.toml --record` at commit 499af0a, flow of commit 31a37f7, on
+that quadrant, layout of the ECO round `eco11`) gives `SIGNOFF OPEN` with 30 checks passed and
+one open: the locked outline-aspect goal, which sign-off cannot measure and ends as an error of
+the tool (`tool:` row; our floorplan check gives 4.499:1, inside 4.45 to 4.55). Setup (+0.010
+ns at slow) and hold at every corner, clocks, slew and capacitance, the rebuilt hand-off views,
+LVS, levels, DRC on the routine decks, routing, IR, power, bench, gate-level simulation,
+mutants and the rest pass (`runs/signoff.rst` and `runs/closure.rst`, "Sixth closure pass").
+The sixth pass found why the ECO rounds had not converged (a design-wide capacitance limit in
+the ECO's sweep took about 1,000 large-buffer outputs a round), fixed it, and closed the last
+setup paths with useful skew. `eco11` was made by ECO rounds run by hand from the fourth
+pass's layout; `make eco-top` at this commit, which runs three rounds from the routed database,
+was not run from the start (see Open).
 Every open item stands in `signoff/pending` with its figure and in the list below. The release
 notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
@@ -35,7 +35,7 @@ idle, registered paths across the top). `rtl/` has not changed since.
 The quadrant's figures come from its whole run `signoff run signoff/puv_quadrant.toml --record`
 of the third closure pass, on the layout of its third ECO round (variant `eco`, flow of commit
 df7d1a7). The top's sign-off figures come from the whole run `signoff run signoff/puv_top.toml
---record` of the sixth pass (commit 4146b21, layout `eco10`), and `runs/signoff.csv` holds that
+--record` of the sixth pass (commit 499af0a, layout `eco11`), and `runs/signoff.csv` holds that
 run's figures. The own measurements (the rows that name a make target) were run on the same
 two layouts in the sixth pass.
 
@@ -53,7 +53,7 @@ two layouts in the sixth pass.
 | quadrant slew, capacitance | within Liberty limits | pass | same |
 | quadrant port skew, clock slew | 0.5 ns at most, 150 ps at typ | 0.451 ns at `link_b_valid_q`, 98.0 ps (pass) | same, `clocks` |
 | quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 0 of 862 rules, 2,185 s; IR 0.047%) | same |
-| top setup, slow | no negative slack | -0.089 ns, 3 endpoints (`u_xing_seq.ref_select[1]` to `rd_xing[3]`, 0.129 ns in all); typ +1.634 ns, fast +2.408 ns | top run |
+| top setup, slow | no negative slack | +0.010 ns (worst `u_xing_seq.ref_select[1]` to `rd_xing[7]`), pass; the round before (`eco10`) -0.089 ns on 3 endpoints | top run |
 | top hold | no negative slack | pass: +0.059 ns slow, +0.027 ns typ, +0.040 ns fast; output hold +0.007 ns at fast | same |
 | top slew, capacitance | within Liberty limits | pass (28 of 28 items) | same |
 | top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.352 ns at slow (`u_veto_out.word_id_q[8]`), clock slew 107.6 ps | same, `clocks` |
@@ -62,9 +62,9 @@ two layouts in the sixth pass.
 | top power at the workload, typ | recorded | 199.5 mW (clock 9.2 mW), each quadrant counted with its own run's 42.62 mW | same, `power` |
 | top DRC | clean | clean on the routine decks (590 rules, 1,846 s); the kit's extra decks: see Open | same |
 | top LVS and levels | clean | pass (the top's ten LVS items; levels finds the quadrant's run passing on the same GDS) | same |
-| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco10` before the run) | same, `rebuilt` |
+| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco11` before the run) | same, `rebuilt` |
 | top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,000 um2 (pass); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check, since sign-off's aspect goal ends as an error (`tool:` row) | top run, `goals`; `make floorplan-check-final` |
-| flat timing over both levels | no negative slack | setup -0.089 ns at slow (the top's own `u_xing_seq` paths, miss); hold passes (+0.059 ns slow, +0.015 ns fast); across the boundaries setup +0.233 ns, hold +0.089 / +0.082 ns (pass) | `make flat-timing` |
+| flat timing over both levels | no negative slack | pass: setup +0.010 ns, hold +0.059 ns at slow, +0.015 ns at fast; across the boundaries setup +0.232 ns, hold +0.089 / +0.082 ns | `make flat-timing` |
 | partition utilization (final) | 46% within 2 points | 47.1% (563,150 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
 | plain channels between partitions | 40 um at most | 39.84 um, band 444.78 um (pass) | same |
 | flops behind clock gates | 92% at least | 97.83% of 19,315 flops (pass) | `make clock-gating` |
@@ -76,31 +76,28 @@ two layouts in the sixth pass.
 
 ## Open
 
-- **The top's setup misses by 0.089 ns** at slow on 3 endpoints (`u_xing_seq.ref_select[1]`
-  to `rd_xing[3]`, `rd_xing[8]` and `rd_xing[11]`): paths that cross the band twice on two
-  `buf_16` nets of about 1.8 mm each, launched 0.75 ns after their capture clock. The sixth pass
-  fixed the ECO's churn (its sweep now counts each capacitance pin against its own Liberty
-  limit) and took the top from -0.136 ns setup, -0.030 ns hold and 3 capacitance pins (fifth
-  pass, `eco3`) through five more rounds to `eco10`, where hold and the electrical checks pass.
-  Repeaters mended one long net and slowed two others; useful skew (later clocks at the
-  capturing registers, `flow/puv_top/useful_skew.tcl`) mended the six endpoints that `eco8`
-  missed, and the next round, which would take the last three the same way, was not run.
-  Attempts and figures: `runs/closure.rst`, "Sixth closure pass".
-- **`eco10` is not what `make eco-top` builds.** It was made by ECO rounds run by hand, each
+- **The top is not signed off only for the outline-aspect goal** (`tool:` row below). Its
+  timing closed in the sixth pass: the ECO's sweep now counts each capacitance pin against its
+  own Liberty limit (a design-wide limit had made each round touch about 1,000 drivers), and
+  the last setup paths (`u_xing_seq.ref_select` to `rd_xing`, across the band twice, launched
+  0.75 ns after their capture clock) got repeaters on one long net and then useful skew at the
+  capturing registers (`flow/puv_top/useful_skew.tcl`). From the fifth pass's `eco3` (setup
+  -0.136 ns, hold -0.030 ns, 3 capacitance pins) six rounds led to `eco11` (setup +0.010 ns,
+  everything else passing); the rounds are in `runs/closure.rst`, "Sixth closure pass".
+- **`eco11` is not what `make eco-top` builds.** It was made by ECO rounds run by hand, each
   from the one before, from the fourth pass's layout; `make eco-top` at this commit runs three
   rounds of this commit's ECO from the routed database, and was not run from the start in this
   pass. The build folder's stamps were brought to this commit by hand so that the own
-  measurements and the hand-off read `eco10`.
+  measurements and the hand-off read `eco11`.
 - **Own measurements** were all run again on the final layouts of this pass (the quadrant's of
-  the third pass and `eco10`; `runs/closure.rst`, "Sixth closure pass"). Flat timing misses
-  setup by the top's own 0.089 ns (hold passes everywhere, the quadrant boundaries pass), and
-  the power ratios miss; the rest pass.
+  the third pass and `eco11`; `runs/closure.rst`, "Sixth closure pass"). Flat timing now
+  passes; the power ratios miss; the rest pass.
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
 - **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`): run
   on the fifth pass's `eco3` GDS from the start of the sixth pass; two of its decks (the n-well
-  rules and the latch-up rules LU.c and LU.c1, flat, one thread each) had not ended after 3.5
-  hours when this record was written, and it has never run to its end on any top GDS. The
+  rules and the latch-up rules LU.c and LU.c1, flat, one thread each) had not ended after five
+  hours when this record was written (the session's end stops them), and it has never run to its end on any top GDS. The
   decks that ended report 4 markers of M4.d (Metal4 area 0.144 um2 at least), one at the same
   place in each quadrant (quadrant coordinates 1022.30, 2.79); in the flow's GDS and in the
   quadrant's own run the Metal4 there merges with a Via3/Via4 landing to 0.146 um2, but
