@@ -126,8 +126,12 @@ ECO_ROUNDS ?= 3
 # The top's rounds take 35 to 50 minutes each. With one round, the second top of flow 024f7cc
 # ended at hold -0.268 ns at slow on sign-off's extraction; a second round on that layout took
 # hold to -0.013 ns and the electrical misses from 47 to 7 pins, and a third pads the registers
-# that drive the quadrants' inputs (flow/puv_top/macro_port_clocks.tcl).
-T_ECO_ROUNDS ?= 3
+# that drive the quadrants' inputs (flow/puv_top/macro_port_clocks.tcl). With this flow (the
+# sweep per pin, repeaters, stuck-driver buffers and useful skew), rounds 1 to 3 from the routed
+# database read setup -0.165, +0.108 and +0.148 ns at sign-off's extraction, and the third left
+# two flop outputs 2 and 4% over their 300 fF; the fourth resized 4 drivers (31 nets routed
+# again) and every timing and electrical item passes (runs/closure.rst, "Seventh closure pass").
+T_ECO_ROUNDS ?= 4
 define eco_rounds
 	rm -rf $(1)/eco_parasitics_* $(2)/eco $(2)/eco[0-9]
 	prev=base; \
@@ -382,3 +386,20 @@ FORCE:
 # continuous integration and the protocol models
 include $(sort $(wildcard mk/*.mk))
 include model/model.mk
+
+# Metal4 area at the quadrant's wire piece (1022.30, 2.79) in every placed copy, through the whole
+# hierarchy: the kit's extra rules (M4.d) flag it in sign-off's copy of the top, which keeps the
+# quadrant's metal there without its via landing (runs/closure.rst, "Seventh closure pass").
+METAL_AREA_POINT := puv_quadrant 1022.40 3.00
+.PHONY: metal-area-top metal-area-fails
+metal-area-top: $(Q)/eco.done $(T)/eco.done
+	$(PYTHON_EXE) scripts/metal_area_at.py $(Q_ECO)/6_final.gds $(METAL_AREA_POINT)
+	$(PYTHON_EXE) scripts/metal_area_at.py $(T_ECO)/6_final.gds $(METAL_AREA_POINT)
+
+# The check must fail on the wire piece alone (0.114 um2).
+metal-area-fails: scripts/metal_area_at.py tests/cases/metal_area_isolated.py
+	mkdir -p build/cases
+	$(PYTHON_EXE) tests/cases/metal_area_isolated.py build/cases/metal_area_isolated.gds
+	if $(PYTHON_EXE) scripts/metal_area_at.py build/cases/metal_area_isolated.gds $(METAL_AREA_POINT) \
+	  > build/cases/metal_area_isolated.log; then echo "the area check passed an isolated wire piece"; exit 1; fi
+	grep "^FAIL puv_quadrant at 0,0: 50/0 polygon at (1022.400, 3.000) 0.1140 um2" build/cases/metal_area_isolated.log

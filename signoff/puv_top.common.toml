@@ -155,3 +155,13 @@ reason = "no register of the map has a bit in these positions, so they always re
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are 32-bit words on word addresses, and no writable field is wider than 12 bits (interface description, Registers)"
+
+# The locked outline goal divides width_um by height_um, figures that sign-off does not measure
+# (it measures die_width_um and die_height_um), so that item ends as an error and stands in
+# signoff/pending as a tool: row. This goal holds the same bounds on the figures that sign-off
+# does measure, so that its own run judges the outline's aspect ratio.
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.45
+max = 4.55
