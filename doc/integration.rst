@@ -10,8 +10,9 @@ timing in the specification.
 
 **The block is not signed off.** Every figure below names the run that produced it. The
 hand-off is built from the final layouts of release 1.0: the quadrant after its three ECO
-rounds (flow of commit df7d1a7) and the top's layout of the sixth closure pass (flow
-of commit 31a37f7; the ECO round ``eco11``), variant ``eco`` of each, RTL of commit 0b24219. What is open is listed at the end and in the release notes.
+rounds (flow of commit df7d1a7) and the top's layout of the seventh closure pass (commit
+07ddb87; ``eco4``, the fourth round of ``make eco-top``), variant ``eco`` of each, RTL of commit
+0b24219. What is open is listed at the end and in the release notes.
 
 Hand-off files
 --------------
@@ -88,7 +89,7 @@ The outermost straps on the south edge are only 5 um high (VSS from 3.5 um and V
 11.5 um above the edge), so the south taps are 20 x 5 um, against 20 x 20 um on the north
 edge.
 
-Full-load power is 208.5 mW at the typical corner (below), 174 mA a rail. Spread evenly over
+Full-load power is 208.4 mW at the typical corner (below), 174 mA a rail. Spread evenly over
 six taps that is 29 mA a tap, and 36 mA at 1.25 times full load. The split between the taps
 has not been measured.
 
@@ -147,6 +148,16 @@ has not been measured.
      - 0.639% (top 0.514%, quadrant 0.125%)
      - 0.782% (top 0.499%, quadrant 0.284%)
      - 2%
+   * - ``puv_top`` whole sign-off run, seventh closure pass (``eco4``), fed at the six taps
+     - workload
+     - 0.437%
+     - 0.425%
+     - 1.2%
+   * - ``make ir-drop``, seventh-pass layouts (release 1.0), both levels added
+     - 1.25 x full
+     - 0.640% (top 0.514%, quadrant 0.125%)
+     - 0.782% (top 0.499%, quadrant 0.284%)
+     - 2%
 
 The earlier rows are kept for comparison. The grid and tap changes between them are in the run
 record "IR of the top".
@@ -155,8 +166,8 @@ Power
 -----
 
 Power is taken at the typical corner (1.20 V, 25 C) with the bench's activity on the final
-netlists of the sixth closure pass's layouts (the third pass's quadrant, the top's ``eco11``), with
-sign-off's extraction (``make power-ratios``). SRAM power is that of the 16 macros in the
+netlists of the seventh closure pass's layouts (the third pass's quadrant, the top's ``eco4``),
+with the flow's extraction of those databases (``make power-ratios``). SRAM power is that of the 16 macros in the
 same run.
 
 .. list-table::
@@ -168,23 +179,23 @@ same run.
      - SRAMs, 16 (mW)
      - total (mW)
    * - full (every crossing filled)
-     - 28.5
+     - 27.9
      - 112.4
-     - 68.2
-     - 209.0
+     - 68.1
+     - 208.4
    * - partial (40% filled)
-     - 16.1
+     - 15.8
      - 64.3
      - 12.0
-     - 92.5
+     - 92.1
    * - idle (empty headers, register port polled)
-     - 6.4
+     - 6.2
      - 24.5
      - 0.02
-     - 31.0
+     - 30.7
 
-Standard-cell power at idle is 22.0% and at partial load 57.1% of full load (140.84 mW,
-``make power-ratios`` on the sixth pass's layouts),
+Standard-cell power at idle is 21.9% and at partial load 57.1% of full load (140.26 mW,
+``make power-ratios`` on the seventh pass's layouts),
 against 15% and 55%. Most of the idle power is the clock tree above the gates, which keeps
 running without beam (run record "Idle power breakdown").
 
@@ -384,15 +395,18 @@ Open items
 
 - ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` gives
   ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew 0.451 ns, clock slew
-  98.0 ps, setup +0.030 ns, hold +0.044 ns); the top figures below are of the sixth pass's
-  ``eco11``, whose whole run gives ``SIGNOFF OPEN`` (30 passed), open only on the
-  outline-aspect goal, which sign-off cannot measure (``tool:`` row; 4.499:1 by our floorplan
-  check).
-- The top's setup (+0.010 ns at slow) and hold pass at every corner, and so do slew,
-  capacitance, port skew (0.352 ns at slow) and clock slew (107.6 ps). Its LVS, levels, routing
-  and DRC on the routine decks pass. Its timing models carry this layout as it is; the margin of
-  its internal ``u_xing_seq`` paths is 10 ps.
-- The kit's extra DRC decks (n-well and latch-up) have not run to their end on a top GDS.
-- Idle and partial-load power miss their limits (22.0% and 57.1%).
-- Flat timing over both levels passes (setup +0.010 ns, hold +0.059 ns at slow and +0.015 ns at
-  fast; the quadrant boundaries +0.232 ns and +0.082 ns) (``make flat-timing``).
+  98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the seventh pass; the top
+  figures below are of the seventh pass's ``eco4``, whose whole run gives ``SIGNOFF OPEN`` (30
+  passed), open only on the locked outline-aspect goal, whose formula names figures that
+  sign-off does not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988 and
+  our floorplan check 4.499:1, both inside the bounds).
+- The top's setup (+0.131 ns at slow) and hold pass at every corner (output hold +0.016 ns at
+  fast on ``veto_word``), and so do slew, capacitance, port skew (0.322 ns at slow) and clock
+  slew (113.5 ps). Its LVS, levels, routing and DRC on the routine decks pass. Its timing models
+  carry this layout as it is.
+- The kit's extra DRC decks (n-well and latch-up) have not run to their end on a top GDS. The
+  Metal4-area markers of the decks that ended come from sign-off's black-box copy of the
+  quadrant (``make metal-area-top`` measures 0.1459 um2 at that point in the layout, against
+  0.144).
+- Idle and partial-load power miss their limits (21.9% and 57.1%).
+- Flat timing over both levels: setup -0.079 ns at slow (reset recovery at ``u_quad3``), hold -0.004 ns at fast (``veto_word[45]``): miss (``make flat-timing``).

@@ -2,18 +2,19 @@ Varna-PUV release 1.0
 =====================
 
 **Release 1.0 is not signed off.** ``puv_quadrant`` gives ``SIGNOFF PASS`` (its whole run of
-the third closure pass, flow of commit df7d1a7, ``runs/signoff.rst``); ``puv_top`` does not: the
-whole run of the sixth closure pass (commit 499af0a, flow of commit 31a37f7, layout of the ECO
-round ``eco11``, on that quadrant) gives ``SIGNOFF OPEN``, 30 passed, with only the
-outline-aspect goal open, which sign-off cannot measure (``tool:`` row; our floorplan check
-gives 4.499:1, inside the goal). Timing, the electrical and clock checks, DRC on the routine
-decks, LVS and the rest pass (``runs/signoff.rst``). What is open stands in ``signoff/pending``
-and below. Release 1.0 is the RTL of commit 0b24219, the flow of the current commit, the
-quadrant's layout of the third pass, the top's layout ``eco11`` (made by ECO rounds run by
-hand; ``make eco-top`` at this commit was not run from the start) and the hand-off views under
-``views/puv_top`` (rebuilt from ``eco11``; sign-off's rebuilt check passes on them). ``make
-release`` (``signoff run --release`` on both levels) failed on both in the second pass
-(``runs/signoff.rst``, "Release bars") and was not run again.
+the third closure pass, flow of commit df7d1a7, and its release run of the seventh pass;
+``runs/signoff.rst``); ``puv_top`` does not: the whole run of the seventh closure pass (tree of
+commit 07ddb87, layout ``eco4``, on that quadrant) gives ``SIGNOFF OPEN``, 30 passed, with only
+the locked outline-aspect goal open, whose formula names figures that sign-off does not
+measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988, inside the bounds, and
+so does our floorplan check). Sign-off's timing, the electrical and clock checks, DRC on the
+routine decks, LVS and the rest pass; our flat timing misses (below). ``make release`` (``signoff run --release`` on both levels) in
+the seventh pass: the quadrant passes; the top gives ``SIGNOFF FAIL`` with 31 passed, failing
+only on the locked outline-aspect item (``runs/signoff.rst``, "Seventh closure pass"). What is open stands in ``signoff/pending`` and below. Release 1.0 is the RTL of
+commit 0b24219, the flow of the current commit, the quadrant's layout of the third pass, the
+top's layout ``eco4`` (what ``make eco-top`` builds at this commit: four ECO rounds from the
+routed database) and the hand-off views under ``views/puv_top`` (rebuilt from ``eco4``;
+sign-off's rebuilt check passes on them).
 
 What the block does
 -------------------
@@ -29,9 +30,9 @@ Figures against the targets
 ---------------------------
 
 Runs: the quadrant's sign-off figures are those of its third-pass whole run; the top's are of
-the sixth pass's whole run on ``eco11`` (``runs/signoff.rst``, "Sixth closure pass"); the own
-measurements were run by their make targets on those two layouts (``runs/closure.rst``, "Sixth
-closure pass").
+the seventh pass's whole run on ``eco4`` (``runs/signoff.rst``, "Seventh closure pass"); the own
+measurements were run by their make targets on those two layouts (``runs/closure.rst``,
+"Seventh closure pass").
 
 .. list-table::
    :header-rows: 1
@@ -66,36 +67,36 @@ closure pass").
      - quadrant run
    * - top setup / hold
      - no negative slack
-     - +0.010 ns at slow / pass at every corner (+0.059 ns slow, +0.007 ns output hold at
-       fast)
-     - top run, sixth pass
+     - +0.131 ns at slow / pass at every corner (+0.042 ns slow, +0.040 ns fast, +0.016 ns
+       output hold at fast)
+     - top run, seventh pass
    * - top slew, capacitance, port skew, clock slew
      - Liberty limits, 0.5 ns, 150 ps at typ
-     - pass; 0.352 ns; 107.6 ps
-     - top run, sixth pass
+     - pass; 0.322 ns; 113.5 ps
+     - top run, seventh pass
    * - top IR at the workload's power
      - 1.2%
-     - VDD 0.437%, VSS 0.426%
-     - top run, sixth pass
+     - VDD 0.437%, VSS 0.425%
+     - top run, seventh pass
    * - top DRC, LVS, levels
      - clean
      - clean on the routine decks; LVS 10 of 10; levels pass
-     - top run, sixth pass
+     - top run, seventh pass
    * - top die area and outline
      - 11,125,000 um2, 4.45 to 4.55
-     - 11,124,000 um2, 4.499:1
-     - top run (area), ``make floorplan-check-final`` (aspect)
+     - 11,124,000 um2; ``die_aspect`` 4.4988, 4.499:1 (the locked aspect item: ``tool:``)
+     - top run (area, ``die_aspect``), ``make floorplan-check-final`` (aspect)
    * - flat timing
      - no negative slack
-     - setup +0.010 ns, hold +0.059 ns at slow, +0.015 ns at fast; boundaries pass
+     - setup -0.079 ns at slow (reset recovery at ``u_quad3``), hold -0.004 ns at fast (``veto_word[45]``): miss
      - ``make flat-timing``
    * - power ratios
      - idle 15%, partial 55%
-     - 22.0%, 57.1% of 140.84 mW
+     - 21.9%, 57.1% of 140.26 mW
      - ``make power-ratios``
    * - IR at 1.25 times full load
      - 2% summed
-     - VDD 0.639%, VSS 0.782%
+     - VDD 0.640%, VSS 0.782%
      - ``make ir-drop``
    * - clock-gated flops
      - 92%
@@ -113,18 +114,29 @@ closure pass").
 Open, and why
 -------------
 
+- Flat timing over both levels misses on ``eco4`` (reset recovery -0.079 ns at ``u_quad3``,
+  output hold -0.004 ns at fast on ``veto_word``): the quadrant view's input constraints are
+  scalar, so the top's view-based timing does not follow the 2.275 ns slew of ``core_rst_n`` at
+  ``u_quad3``. A round with repeaters on such nets cured the recovery miss but was not adopted
+  (``runs/closure.rst``, "Seventh closure pass").
 - Power ratios: the clock tree above the gates runs without beam.
-- The outline-aspect goal cannot be measured by sign-off (``tool:`` row); the extra DRC decks
-  have not run to their end on any top GDS (the n-well and latch-up decks ran for hours on the
-  fifth pass's GDS), and those that ended report four Metal4-area markers where sign-off's
-  checked copy of the GDS lacks two via instances of the quadrant (README, "Open").
-- The top's layout of record (``eco11``) was made by ECO rounds run by hand; ``make eco-top`` at this
-  commit was not run from the start.
+- The locked outline-aspect goal cannot be measured by sign-off (``tool:`` row); sign-off's own
+  ``die_aspect`` goal and our floorplan check stand in.
+- The extra DRC decks have not run to their end on any top GDS (the n-well and latch-up decks
+  run for hours, single-threaded); those that ended report four Metal4-area markers that come
+  from sign-off's black-box copy of the quadrant, not from the layout (``make
+  metal-area-top``; README, "Open").
 
 Known limits
 ------------
 
 - The timing models of ``puv_top`` carry the routed top's clock insertion (sign-off's mean clock
-  arrival is 4.938 ns at slow on ``eco11``).
+  arrival is 4.833 ns at slow on ``eco4``).
 - The flow's repair at global route still makes detoured nets, which its ECO routes again (30
-  and 83 in the fourth pass's two tops, ``runs/closure.rst``).
+  and 83 in the fourth pass's two tops, 92 in the first round of ``eco4``, ``runs/closure.rst``).
+- ``eco4``'s rounds 1 to 3 were run by ``make eco-top`` in a second checkout of the same
+  commit; its round 4 by hand with the Makefile's round command, before ``T_ECO_ROUNDS`` became
+  4. The flow repeats exactly at its fixed thread count (eight), so ``make eco-top`` at this
+  commit builds the same layout; that was not shown by a second run from the start.
+- The smallest margins are the top's ``u_xing_seq`` setup paths (+0.131 ns at slow) and the
+  fast-corner output hold of ``veto_word`` (+0.016 ns).

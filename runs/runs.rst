@@ -219,7 +219,7 @@ run did not reach.
      - 697,949 (standard cells, from the flow's final report); utilization not computed
      - closure.rst, signoff.rst
    * - puv_top
-     - ECO round eco11, GDS (sixth closure pass, flow 31a37f7; layout of record)
+     - ECO round eco11, GDS (sixth closure pass, flow 31a37f7; layout of record of that pass)
      - 0b24219
      - +0.010 (sign-off)
      - 0 (sign-off)
@@ -228,6 +228,17 @@ run did not reach.
      - 0 (routine decks)
      - 697,985 (standard cells, from the flow's final report); utilization not computed
      - closure.rst, signoff.rst
+   * - puv_top
+     - ``make eco-top`` from the routed database, four rounds, eco4, GDS (seventh closure
+       pass, commit 07ddb87; layout of record)
+     - 0b24219
+     - +0.131 (sign-off)
+     - 0 (sign-off)
+     - +0.042 / +0.040, output hold +0.016 at fast (sign-off)
+     - 0
+     - 0 (routine decks)
+     - 609,845 (standard cells, sign-off's placement check), 74.8% with the quadrants
+     - closure.rst, signoff.rst
 
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
-runs and figures; the last row is the sixth pass's layout of record.
+runs and figures; the last row is the seventh pass's layout of record.

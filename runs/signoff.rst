@@ -655,3 +655,137 @@ markers on the routine decks (590 rules, 1,688 s); LVS 10 of 10 (1,124 s); level
 0.437% on VDD and 0.426% on VSS; power 199.5 mW on the workload at typ (clock 9.2 mW, the
 quadrants 170.5 mW); mutants 30 of 30 and 17 of 20; the rebuilt views pass. ``goals`` is open
 only on the outline-aspect item (``tool:`` row).
+
+Seventh closure pass
+--------------------
+
+Signoff 1.6d, RTL of commit 0b24219, the quadrant of the third pass unchanged.
+
+``make release`` at the start of the pass, in this checkout at commit df080e2 with the goal
+``die_aspect`` added to ``signoff/puv_top.common.toml`` (the configuration of commit 07ddb87),
+on the sixth pass's ``eco11``. The quadrant's lines, as printed (notes left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 14 s
+    PASS  placement    3 of 3 items passed, 33 s
+    PASS  crossings    4 of 4 items passed, 42 s
+    PASS  antenna      1 of 1 items passed, 55 s
+    PASS  equiv        6 of 6 items passed, 67 s
+    PASS  parasitics   3 of 3 items passed, 72 s
+    PASS  bench        15 of 15 items passed, 75 s
+    PASS  electrical   28 of 28 items passed, 76 s
+    PASS  slack        63 of 63 items passed, 77 s
+    PASS  corners      15 of 15 items passed, 77 s
+    PASS  grid         7 of 7 items passed, 85 s
+    PASS  macros       7 of 7 items passed, 93 s
+    PASS  coverage     7 of 7 items passed, 96 s
+    PASS  exceptions   3 of 3 items passed, 154 s
+    PASS  clocks       15 of 15 items passed, 154 s
+    PASS  constrained  26 of 26 items passed, 154 s
+    PASS  sdc          29 of 29 items passed, 158 s
+    PASS  routing      6 of 6 items passed, 241 s
+    PASS  gatesim      24 of 24 items passed, 250 s
+    PASS  power        3 of 3 items passed, 282 s
+    PASS  mutants      2 of 2 items passed, 288 s
+    PASS  rtl          7 of 7 items passed, 306 s
+    PASS  ir           2 of 2 items passed, 433 s
+    PASS  lvs          10 of 10 items passed, 484 s
+    PASS  drc          3 of 3 items passed, 547 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS puv_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's last lines of that run::
+
+    ERROR goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       19 of 20 items passed, 0 s
+    SIGNOFF FAIL puv_top (not signed off): 30 passed; failed: goals, record; not applicable: frozen, faults
+
+with every other check passing (DRC on the routine decks in 2,005 s; "the kit's extra rules
+were not run: this is a release of over 10,000 cells"). ``goals`` failed on the locked
+outline-aspect item (``this run measured no figure width_um``; a release run allows nothing
+open), and ``record`` on the new figure ``die_aspect``, not yet in ``runs/signoff.csv``.
+
+Then ``eco4`` became the layout of record (``closure.rst``, "Seventh closure pass"), its
+hand-off views were rebuilt and committed (``make handoff-views views-commit``), and
+``signoff run signoff/puv_top.toml --record`` ran on variant ``eco`` (``eco4``) in this
+checkout with the tree of commit 07ddb87. This is the top's run of record. Its lines, as
+printed (notes left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  equiv        6 of 6 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  bench        16 of 16 items passed, 43 s
+    PASS  crossings    8 of 8 items passed, 79 s
+    PASS  coverage     8 of 8 items passed, 101 s
+    PASS  placement    3 of 3 items passed, 109 s
+    PASS  antenna      1 of 1 items passed, 144 s
+    PASS  gatesim      24 of 24 items passed, 174 s
+    PASS  grid         7 of 7 items passed, 196 s
+    PASS  macros       7 of 7 items passed, 206 s
+    PASS  parasitics   3 of 3 items passed, 237 s
+    PASS  electrical   28 of 28 items passed, 246 s
+    PASS  slack        63 of 63 items passed, 255 s
+    PASS  power        4 of 4 items passed, 287 s
+    PASS  corners      15 of 15 items passed, 298 s
+    PASS  clocks       24 of 24 items passed, 415 s
+    PASS  exceptions   3 of 3 items passed, 416 s
+    PASS  constrained  26 of 26 items passed, 422 s
+    PASS  sdc          30 of 30 items passed, 427 s
+    PASS  rtl          6 of 6 items passed, 465 s
+    PASS  routing      6 of 6 items passed, 470 s
+    PASS  ir           2 of 2 items passed, 576 s
+    PASS  mutants      2 of 2 items passed, 653 s
+    PASS  lvs          10 of 10 items passed, 1170 s
+    PASS  drc          3 of 3 items passed, 1828 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN puv_top (not signed off): 30 passed; open: goals; not applicable: frozen, faults, record
+
+Figures of that run: setup +0.131 ns at slow (``u_xing_seq.ref_select[0]`` to
+``rd_xing[9]``), +1.561 ns at typ, +2.314 ns at fast; register hold +0.042 ns at slow, +0.053
+ns at typ, +0.040 ns at fast (``reg_wdata[10]`` to ``u_reg_if.held_wdata[10]``), output hold
++0.043 ns at typ and +0.016 ns at fast (``veto_word[45]``); port skew at slow 0.322 ns for
+``core_clk`` (``u_veto_out.word_id_q[8]``) and 0.087 ns for ``reg_clk``; clock slew 113.5 ps;
+electrical 28 of 28 (worst capacitance 293.1 of 300 fF, worst slew 2.296 of 2.507 ns); DRC 0
+markers on the routine decks (590 rules, 1,828 s); LVS 10 of 10 (1,170 s); levels pass; IR
+0.437% on VDD and 0.425% on VSS (at most 1.2%); power 198.5 mW on the workload at typ (clock
+9.3 mW, the quadrants 170.5 mW); standard-cell area 609,845 um2; mutants 30 of 30 and 17 of 20;
+gate-level simulation 24 of 24; bench 16 of 16; the rebuilt views pass (4 of 4); goals 5 of 6,
+with ``die_aspect`` 4.4988 passing and the locked outline-aspect item open (``tool:`` row).
+
+``make release`` then ran again on ``eco4`` at the same tree. The quadrant gave ``SIGNOFF PASS
+puv_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults`` again, the same
+checks passing in a different order. The top's last lines::
+
+    PASS  drc          3 of 3 items passed, 2010 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL puv_top (not signed off): 31 passed; failed: goals; not applicable: frozen, faults
+
+with every other check passing (DRC on the routine decks in 2,010 s; "the kit's extra rules
+were not run: this is a release of over 10,000 cells"). ``goals`` fails only on the locked
+outline-aspect item; ``die_aspect`` passes, and ``record`` passes now that the whole run has
+recorded its figures. The tool's summary lines::
+
+    puv_quadrant           SIGNOFF PASS puv_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    puv_top                SIGNOFF FAIL puv_top (not signed off): 31 passed; failed: goals; not applicable: frozen, faults
+    make release: FAIL in puv_top
+
+Release 1.0 is therefore not signed off: its only failing item is the locked outline-aspect
+goal, which this version of sign-off cannot evaluate.

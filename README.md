@@ -11,19 +11,22 @@ times) and `puv_top` (the quadrants and the band logic).
 
 **Status: `puv_quadrant` is signed off; `puv_top` and release 1.0 are not.** The quadrant's
 whole run (`signoff run signoff/puv_quadrant.toml --record`, third closure pass, flow of commit
-df7d1a7) gives `SIGNOFF PASS` with 29 checks passed. The top's whole run of the sixth closure
-pass (`signoff run signoff/puv_top.toml --record` at commit 499af0a, flow of commit 31a37f7, on
-that quadrant, layout of the ECO round `eco11`) gives `SIGNOFF OPEN` with 30 checks passed and
-one open: the locked outline-aspect goal, which sign-off cannot measure and ends as an error of
-the tool (`tool:` row; our floorplan check gives 4.499:1, inside 4.45 to 4.55). Setup (+0.010
-ns at slow) and hold at every corner, clocks, slew and capacitance, the rebuilt hand-off views,
-LVS, levels, DRC on the routine decks, routing, IR, power, bench, gate-level simulation,
-mutants and the rest pass (`runs/signoff.rst` and `runs/closure.rst`, "Sixth closure pass").
-The sixth pass found why the ECO rounds had not converged (a design-wide capacitance limit in
-the ECO's sweep took about 1,000 large-buffer outputs a round), fixed it, and closed the last
-setup paths with useful skew. `eco11` was made by ECO rounds run by hand from the fourth
-pass's layout; `make eco-top` at this commit, which runs three rounds from the routed database,
-was not run from the start (see Open).
+df7d1a7) gives `SIGNOFF PASS` with 29 checks passed, and its release run (`make release`,
+seventh pass) gives `SIGNOFF PASS` with 30. The top's whole run of the seventh closure pass
+(`signoff run signoff/puv_top.toml --record` on the tree of commit 07ddb87, on that quadrant,
+layout `eco4`) gives `SIGNOFF OPEN` with 30 checks passed and one open: the locked
+outline-aspect goal, which divides figures that sign-off does not measure and so ends as an
+error of the tool (`tool:` row). Sign-off's own goal `die_aspect` on the figures that it does
+measure passes (4.4988, inside 4.45 to 4.55), as does our floorplan check. Setup (+0.131 ns at
+slow) and hold at every corner, clocks, slew and capacitance, the rebuilt hand-off views, LVS,
+levels, DRC on the routine decks, routing, IR, power, bench, gate-level simulation, mutants and
+the rest pass (`runs/signoff.rst` and `runs/closure.rst`, "Seventh closure pass").
+`eco4` is what `make eco-top` builds at this commit: four ECO rounds from the routed database,
+run in this pass from the start (the sixth pass's `eco11` had been made by rounds run by hand
+over three passes). Against `eco11` it has +0.131 ns of setup instead of +0.010 ns and
+88,000 um2 less standard-cell area, but our flat timing over both levels misses on it
+(reset recovery -0.079 ns at `u_quad3`, output hold -0.004 ns at fast), which sign-off's
+timing on the quadrant's views cannot see; `eco11` had passed it (see Open).
 Every open item stands in `signoff/pending` with its figure and in the list below. The release
 notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
@@ -35,9 +38,9 @@ idle, registered paths across the top). `rtl/` has not changed since.
 The quadrant's figures come from its whole run `signoff run signoff/puv_quadrant.toml --record`
 of the third closure pass, on the layout of its third ECO round (variant `eco`, flow of commit
 df7d1a7). The top's sign-off figures come from the whole run `signoff run signoff/puv_top.toml
---record` of the sixth pass (commit 499af0a, layout `eco11`), and `runs/signoff.csv` holds that
-run's figures. The own measurements (the rows that name a make target) were run on the same
-two layouts in the sixth pass.
+--record` of the seventh pass (tree of commit 07ddb87, layout `eco4`), and `runs/signoff.csv`
+holds that run's figures. The own measurements (the rows that name a make target) were run on
+the same two layouts in the seventh pass.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -53,65 +56,65 @@ two layouts in the sixth pass.
 | quadrant slew, capacitance | within Liberty limits | pass | same |
 | quadrant port skew, clock slew | 0.5 ns at most, 150 ps at typ | 0.451 ns at `link_b_valid_q`, 98.0 ps (pass) | same, `clocks` |
 | quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 0 of 862 rules, 2,185 s; IR 0.047%) | same |
-| top setup, slow | no negative slack | +0.010 ns (worst `u_xing_seq.ref_select[1]` to `rd_xing[7]`), pass; the round before (`eco10`) -0.089 ns on 3 endpoints | top run |
-| top hold | no negative slack | pass: +0.059 ns slow, +0.027 ns typ, +0.040 ns fast; output hold +0.007 ns at fast | same |
-| top slew, capacitance | within Liberty limits | pass (28 of 28 items) | same |
-| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.352 ns at slow (`u_veto_out.word_id_q[8]`), clock slew 107.6 ps | same, `clocks` |
+| top setup, slow | no negative slack | +0.131 ns (worst `u_xing_seq.ref_select[0]` to `rd_xing[9]`), pass; +1.561 ns typ, +2.314 ns fast | top run |
+| top hold | no negative slack | pass: +0.042 ns slow, +0.053 ns typ, +0.040 ns fast; output hold +0.016 ns at fast (`veto_word[45]`) | same |
+| top slew, capacitance | within Liberty limits | pass (28 of 28 items; worst capacitance 293.1 of 300 fF) | same |
+| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.322 ns at slow (`u_veto_out.word_id_q[8]`), clock slew 113.5 ps | same, `clocks` |
 | top routing, antennas | no opens, no violations | pass | same |
-| top IR at the workload's power | 1.2% | VDD 0.437%, VSS 0.426% (pass) | same |
-| top power at the workload, typ | recorded | 199.5 mW (clock 9.2 mW), each quadrant counted with its own run's 42.62 mW | same, `power` |
-| top DRC | clean | clean on the routine decks (590 rules, 1,846 s); the kit's extra decks: see Open | same |
+| top IR at the workload's power | 1.2% | VDD 0.437%, VSS 0.425% (pass) | same |
+| top power at the workload, typ | recorded | 198.5 mW (clock 9.3 mW), each quadrant counted with its own run's 42.62 mW | same, `power` |
+| top DRC | clean | clean on the routine decks (590 rules, 1,828 s); the kit's extra decks: see Open | same |
 | top LVS and levels | clean | pass (the top's ten LVS items; levels finds the quadrant's run passing on the same GDS) | same |
-| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco11` before the run) | same, `rebuilt` |
-| top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,000 um2 (pass); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check, since sign-off's aspect goal ends as an error (`tool:` row) | top run, `goals`; `make floorplan-check-final` |
-| flat timing over both levels | no negative slack | pass: setup +0.010 ns, hold +0.059 ns at slow, +0.015 ns at fast; across the boundaries setup +0.232 ns, hold +0.089 / +0.082 ns | `make flat-timing` |
+| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco4` before the run) | same, `rebuilt` |
+| top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,000 um2 (pass); `die_aspect` 4.4988 (pass); the locked aspect item ends as an error (`tool:` row); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check | top run, `goals`; `make floorplan-check-final` |
+| flat timing over both levels | no negative slack | setup -0.079 ns at slow (recovery of `u_quad3`'s reset synchroniser from `core_rst_n`, whose 2.275 ns slew at the quadrant pin the quadrant view's scalar constraints do not follow; sign-off reads +0.351 ns there), hold -0.004 ns at fast (`veto_word[45]`, against a quadrant register as the budget's reference); the rest passes (miss; `eco11` passed) | `make flat-timing` |
 | partition utilization (final) | 46% within 2 points | 47.1% (563,150 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
 | plain channels between partitions | 40 um at most | 39.84 um, band 444.78 um (pass) | same |
 | flops behind clock gates | 92% at least | 97.83% of 19,315 flops (pass) | `make clock-gating` |
-| static IR at 1.25 x full load, both levels | 2% | VDD 0.639% (top 0.514%, quadrant 0.125%), VSS 0.782% (top 0.499%, quadrant 0.284%), pass | `make ir-drop` |
-| idle / partial power against full load | 15% / 55% at most | 22.0% / 57.1% of 140.84 mW (miss) | `make power-ratios` |
+| static IR at 1.25 x full load, both levels | 2% | VDD 0.640% (top 0.514%, quadrant 0.125%), VSS 0.782% (top 0.499%, quadrant 0.284%), pass | `make ir-drop` |
+| idle / partial power against full load | 15% / 55% at most | 21.9% / 57.1% of 140.26 mW (miss) | `make power-ratios` |
 | scan shift through every chain | no broken or misordered chain | quadrant 4 chains (3,877 flops) pass; top 20 chains (19,315 flops) pass | `make netlist-checks` |
 | no control output unknown after reset | none | quadrant pass (7 outputs, 21 bits); top pass (5 outputs, 102 bits) | same |
 | MBIST on the final netlist | 16 fail bits clear | pass, `MBIST_FAIL` 0000 within 61,680 core cycles; a stuck bit planted in one macro gives 0040 | `make netlist-mbist-top` |
+| Metal4 area where the extra rules flag sign-off's copy | 0.144 um2 | 0.1459 um2 in the quadrant's GDS and in each of the four copies in the top's (pass) | `make metal-area-top` |
 
 ## Open
 
-- **The top is not signed off only for the outline-aspect goal** (`tool:` row below). Its
-  timing closed in the sixth pass: the ECO's sweep now counts each capacitance pin against its
-  own Liberty limit (a design-wide limit had made each round touch about 1,000 drivers), and
-  the last setup paths (`u_xing_seq.ref_select` to `rd_xing`, across the band twice, launched
-  0.75 ns after their capture clock) got repeaters on one long net and then useful skew at the
-  capturing registers (`flow/puv_top/useful_skew.tcl`). From the fifth pass's `eco3` (setup
-  -0.136 ns, hold -0.030 ns, 3 capacitance pins) six rounds led to `eco11` (setup +0.010 ns,
-  everything else passing); the rounds are in `runs/closure.rst`, "Sixth closure pass".
-- **`eco11` is not what `make eco-top` builds.** It was made by ECO rounds run by hand, each
-  from the one before, from the fourth pass's layout; `make eco-top` at this commit runs three
-  rounds of this commit's ECO from the routed database, and was not run from the start in this
-  pass. The build folder's stamps were brought to this commit by hand so that the own
-  measurements and the hand-off read `eco11`.
-- **Own measurements** were all run again on the final layouts of this pass (the quadrant's of
-  the third pass and `eco11`; `runs/closure.rst`, "Sixth closure pass"). Flat timing now
-  passes; the power ratios miss; the rest pass.
+- **The top is not signed off only for the outline-aspect goal** (`tool:` row below): the
+  locked goal's formula names `width_um` and `height_um`, which sign-off does not measure (it
+  measures `die_width_um` and `die_height_um`), so the item ends as an error in every run.
+  Sign-off's own `die_aspect` goal on those figures passes, and so does our floorplan check.
+- **Release**: `make release` in the seventh pass: `puv_quadrant` gives `SIGNOFF PASS` (30
+  passed); `puv_top` gives `SIGNOFF FAIL` with 31 passed, failing only `goals` on the locked
+  outline-aspect item, since a release run allows nothing open (`runs/signoff.rst`, "Seventh
+  closure pass"). Release 1.0 is therefore not signed off.
+- **Flat timing** misses on `eco4` (see the table): -0.079 ns of reset recovery at `u_quad3`
+  and -0.004 ns of output hold at fast, neither visible to sign-off's view-based timing of the
+  top (the quadrant view's input constraints are scalar, and the slew at `u_quad3/core_rst_n`
+  is 2.275 ns). One round from `eco4` with repeaters on the nets whose slew at a quadrant
+  input is over 1.0 ns (`flow/puv_top/quadrant_inputs.tcl`, 215 repeaters on 90 nets) cured the
+  recovery miss in flat timing but left hold misses (-0.042 ns on 3 scan endpoints) for another
+  round; it is not adopted, since the step belongs in every round of `make eco-top`, run again
+  from the routed database (`runs/closure.rst`, "Seventh closure pass").
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
-- **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`): run
-  on the fifth pass's `eco3` GDS from the start of the sixth pass; two of its decks (the n-well
-  rules and the latch-up rules LU.c and LU.c1, flat, one thread each) had not ended after five
-  hours when this record was written (the session's end stops them), and it has never run to its end on any top GDS. The
-  decks that ended report 4 markers of M4.d (Metal4 area 0.144 um2 at least), one at the same
-  place in each quadrant (quadrant coordinates 1022.30, 2.79); in the flow's GDS and in the
-  quadrant's own run the Metal4 there merges with a Via3/Via4 landing to 0.146 um2, but
-  sign-off's checked copy of the top GDS lacks those two via instances and reads 0.114 um2.
-  Not yet raised as a `tool:` row: the run has not ended.
-- **Aspect goal**: sign-off measures no `width_um` or `height_um`, so the locked outline-aspect
-  goal ends as an error (`tool:` row, tried again with signoff 1.6d in this pass's whole run);
-  our floorplan check stands in.
-- **Release**: `make release` (`signoff run --release` on both levels) was not run again; the
-  top does not pass.
+- **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`) has
+  never run to its end on a top GDS. In this pass it ran on `eco11`'s GDS (the layout of
+  record before `eco4`) from the pass's start: the n-well and latch-up decks (flat, one thread
+  each) had not ended after three and a half hours when this record was written, and the
+  session's end stops them. The maximum-rule-set deck reports 4 markers of M4.d (Metal4 area
+  0.144 um2 at least), one at the same place in each quadrant (quadrant coordinates 1022.30, 2.79). They come from sign-off's
+  black-box copy of the quadrant, which keeps a Metal4 wire piece there but not the Via3/Via4
+  landing that it joins (0.114 um2 alone, 0.146 um2 in the layout); `make metal-area-top`
+  stands in (`runs/closure.rst`, "Seventh closure pass").
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
   port's `respond` without reset, a link-timing term and the hit buffer's write enable at the
   top (`runs/bench_coverage.rst`).
-- Every miss above stands in `signoff/pending` with its figure.
+- The margin of the top's `u_xing_seq` paths (+0.131 ns) and of the fast-corner output hold of
+  `veto_word` (+0.016 ns) are the smallest in the design.
+- Every sign-off item that fails and every own measurement that misses stands in
+  `signoff/pending` with its figure; the extra-rules DRC, which has not ended, is listed here
+  only.
 
 ## Layout of the repository
 
@@ -142,11 +145,11 @@ here), which alone signs the design off. `make model` also needs Debian's `rumur
     make ci                      # the test command: bench, mutants and coverage of both levels,
                                  # the quadrant's flow through placement with its checks, early runs
     make eco-quadrant            # quadrant: synthesis to GDS, then three ECO rounds (variant eco)
-    make eco-top                 # views of the quadrant, then the top to GDS and three ECO rounds
+    make eco-top                 # views of the quadrant, then the top to GDS and four ECO rounds
     make VIEW_STAGE=cts place-top   # the top early, on views of the quadrant after its tree
     signoff run signoff/puv_quadrant.toml   # whole sign-off of a level (then puv_top.toml)
     signoff run signoff/puv_top_extra.toml  # the top with the kit's extra DRC rules (latch-up)
-    make flat-timing clock-gating power-ratios ir-drop netlist-checks floorplan-check-final
+    make flat-timing clock-gating power-ratios ir-drop netlist-checks floorplan-check-final metal-area-top
                                  # own measurements on the final layouts; each has a *-fails target
     make handoff                 # build/handoff: GDS, LEF, Liberty, netlists, DEF, SPEF, SDC, scan, manifest
     make signoff                 # everything above from a clean checkout, both whole runs, the verdicts
@@ -155,6 +158,8 @@ here), which alone signs the design off. `make model` also needs Debian's `rumur
 
 The routine top run (`signoff/puv_top.toml`) sets `extra_rules = false`: with the kit's extra
 decks its DRC passed sign-off's time limit at this die size (the latch-up deck alone ran past
-180 minutes in the first pass, and past 3.5 hours on the fifth pass's GDS). `signoff/puv_top_extra.toml` runs them with `patience = 10`.
+180 minutes in the first pass, and past five hours on later GDS files), and a release run of
+over 10,000 cells leaves them out as well. `signoff/puv_top_extra.toml` runs them with
+`patience = 10`.
 
 `build/` holds every result and is never committed.
