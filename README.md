@@ -93,8 +93,10 @@ the same two layouts in the seventh pass.
   top (the quadrant view's input constraints are scalar, and the slew at `u_quad3/core_rst_n`
   is 2.275 ns). One round from `eco4` with repeaters on the nets whose slew at a quadrant
   input is over 1.0 ns (`flow/puv_top/quadrant_inputs.tcl`, 215 repeaters on 90 nets) cured the
-  recovery miss in flat timing but left hold misses (-0.042 ns on 3 scan endpoints) for another
-  round; it is not adopted, since the step belongs in every round of `make eco-top`, run again
+  recovery miss in flat timing but left hold misses (-0.042 ns on 3 scan endpoints); a plain
+  round after it passed flat timing at slow and sign-off's slack and clocks, leaving the flat
+  output hold of `veto_word` (-0.024 ns at fast) and two capacitance pins over. It is not
+  adopted, since the step belongs in every round of `make eco-top`, run again
   from the routed database (`runs/closure.rst`, "Seventh closure pass").
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
