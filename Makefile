@@ -131,7 +131,19 @@ ECO_ROUNDS ?= 3
 # database read setup -0.165, +0.108 and +0.148 ns at sign-off's extraction, and the third left
 # two flop outputs 2 and 4% over their 300 fF; the fourth resized 4 drivers (31 nets routed
 # again) and every timing and electrical item passes (runs/closure.rst, "Seventh closure pass").
-T_ECO_ROUNDS ?= 4
+# The flat netlist of that eco4 missed reset recovery at a quadrant input behind a slew that the
+# quadrant's views hide, and the hold of veto_word against the flat mean clock arrival: round 5
+# (T_ECO_INPUT_ROUNDS) puts repeaters on the slow quadrant inputs (flow/puv_top/quadrant_inputs.tcl),
+# rounds from T_ECO_OUTPUT_HOLD_FROM on give the functional outputs T_ECO_OUTPUT_HOLD_MARGIN of
+# hold at fast (flow/puv_top/output_hold.tcl), and rounds 6 and 7 mend what the repeaters cost
+# (runs/closure.rst, "Eighth closure pass").
+# Round 7 left one register output 3.5% over its capacitance limit after a neighbour's resize
+# routed its net again; from round 8 registers get a buffer instead (T_ECO_BUFFER_REGISTERS_FROM).
+T_ECO_ROUNDS ?= 8
+T_ECO_BUFFER_REGISTERS_FROM ?= 8
+T_ECO_INPUT_ROUNDS ?= 5
+T_ECO_OUTPUT_HOLD_FROM ?= 5
+T_ECO_OUTPUT_HOLD_MARGIN ?= 0.2
 define eco_rounds
 	rm -rf $(1)/eco_parasitics_* $(2)/eco $(2)/eco[0-9]
 	prev=base; \
@@ -141,7 +153,7 @@ define eco_rounds
 	  ECO_DB=$(2)/$$prev/6_final.odb ECO_SDC=constraints/$(4)/flow.sdc \
 	    ECO_SPEF_slow=$(1)/eco_parasitics_$$round/parasitics/slow_1p08V_125C.spef \
 	    ECO_SPEF_fast=$(1)/eco_parasitics_$$round/parasitics/fast_1p32V_m40C.spef \
-	    ECO_OUT=$(2)/eco$$round PUV_ROOT=$(PUV_ROOT) FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" $(5) \
+	    ECO_OUT=$(2)/eco$$round ECO_ROUND=$$round PUV_ROOT=$(PUV_ROOT) FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" $(5) \
 	    $(OPENROAD) flow/lib/eco.tcl > $(1)/logs/ihp-sg13g2/$(4)/eco$$round/6_0_eco.log 2>&1 || exit 1; \
 	  grep "FLW-004[0-8]" $(1)/logs/ihp-sg13g2/$(4)/eco$$round/6_0_eco.log; \
 	  if [ -f $(2)/eco$$round/clean ]; then break; fi; \
@@ -273,9 +285,11 @@ T_ECO_SWEEP_CAP ?= 0.285
 T_ECO_SETUP_MARGIN ?=
 T_ECO_HOLD_MARGIN ?=
 T_ECO_TCL := flow/puv_top/eco_hook.tcl flow/puv_top/route_layers.tcl flow/puv_top/long_nets.tcl \
-  flow/puv_top/macro_port_clocks.tcl flow/puv_top/useful_skew.tcl
+  flow/puv_top/macro_port_clocks.tcl flow/puv_top/useful_skew.tcl flow/puv_top/quadrant_inputs.tcl \
+  flow/puv_top/output_hold.tcl
 $(T)/stamp/eco.hash: $(T)/final.done FORCE
-	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS) $(T_ECO_SWEEP_SLEW) $(T_ECO_SWEEP_CAP) $(T_ECO_SETUP_MARGIN) $(T_ECO_HOLD_MARGIN))
+	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS) $(T_ECO_SWEEP_SLEW) $(T_ECO_SWEEP_CAP) $(T_ECO_SETUP_MARGIN) $(T_ECO_HOLD_MARGIN) \
+	  $(T_ECO_INPUT_ROUNDS) $(T_ECO_OUTPUT_HOLD_FROM) $(T_ECO_OUTPUT_HOLD_MARGIN) $(T_ECO_BUFFER_REGISTERS_FROM))
 
 $(T)/eco.done: $(T)/stamp/eco.hash
 	$(call eco_rounds,$(T),$(T)/results/ihp-sg13g2/puv_top,signoff/puv_top.toml,puv_top,\
@@ -285,6 +299,8 @@ $(T)/eco.done: $(T)/stamp/eco.hash
 	  ECO_SWEEP_PER_PIN=1 ECO_STUCK_BUFFERS=1 \
 	  ECO_SWEEP_SLEW=$(T_ECO_SWEEP_SLEW) ECO_SWEEP_CAP=$(T_ECO_SWEEP_CAP) \
 	  ECO_SETUP_MARGIN=$(T_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(T_ECO_HOLD_MARGIN) \
+	  ECO_INPUT_ROUNDS="$(T_ECO_INPUT_ROUNDS)" ECO_OUTPUT_HOLD_FROM=$(T_ECO_OUTPUT_HOLD_FROM) \
+	  ECO_OUTPUT_HOLD_MARGIN=$(T_ECO_OUTPUT_HOLD_MARGIN) ECO_BUFFER_REGISTERS_FROM=$(T_ECO_BUFFER_REGISTERS_FROM) \
 	  ECO_ROUTE_TCL=flow/puv_top/eco_hook.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1,$(ORFS_TB),$(T_ECO_ROUNDS))
 	touch $@
 

@@ -135,6 +135,14 @@ proc sweep_cap_limit {pin} {
   if {[dict exists $::liberty_cap $cell/$port]} { set limit [dict get $::liberty_cap $cell/$port] }
   return [expr {$limit * [eco_setting ECO_SWEEP_CAP 0.27] / $::liberty_default_cap}]
 }
+# From round ECO_BUFFER_REGISTERS_FROM on, a register whose output is over its limit gets a
+# buffer there instead of a larger size: a larger register has its pins elsewhere, so every net
+# on it (data, scan, clock and output) is routed again. On the top's round 7 the resize of
+# group_sum[26] routed its 890 um scan-in net again, and that net's driver, group_sum[35], came
+# out at 310.6 fF of its 300 (runs/closure.rst, "Eighth closure pass"); a buffer changes only
+# the over-limit net.
+set ::buffer_registers [expr {[info exists ::env(ECO_BUFFER_REGISTERS_FROM)] && $::env(ECO_BUFFER_REGISTERS_FROM) ne ""
+                              && [info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) >= $::env(ECO_BUFFER_REGISTERS_FROM)}]
 proc electrical_sweep {round} {
   with_output_to_variable text {
     report_check_types -scenes slow -max_slew -max_capacitance -violators -no_line_splits
@@ -185,7 +193,9 @@ proc electrical_sweep {round} {
     }
     set master [[$inst getMaster] getName]
     set target ""
-    if {![[$inst getMaster] isBlock] && [regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]
+    if {$::buffer_registers && [regexp {^sg13g2_(s?df|dl)} $master]} {
+      # a register keeps its size and gets a buffer (ECO_BUFFER_REGISTERS_FROM)
+    } elseif {![[$inst getMaster] isBlock] && [regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]
         && ![string match sg13g2_dlygate* $family]} {
       set cap [expr {$family eq "sg13g2_buf" ? 16 : 8}]
       set best $size

@@ -1,5 +1,5 @@
 # Repeaters on the top's nets into the quadrants' input pins, in an ECO round
-# (flow/puv_top/eco_quadrant_inputs.tcl sources this with the top's usual ECO hook)
+# (flow/puv_top/eco_hook.tcl runs it in the rounds that ECO_INPUT_ROUNDS lists)
 #
 # The quadrant's timing view gives each input pin scalar setup and hold constraints, written at
 # one input slew, so the top's timing on the views (the ECO's and sign-off's) does not follow the
