@@ -10,8 +10,8 @@ timing in the specification.
 
 **The block is not signed off.** Every figure below names the run that produced it. The
 hand-off is built from the final layouts of release 1.0: the quadrant after its three ECO
-rounds (flow of commit df7d1a7) and the top's layout of the seventh closure pass (commit
-07ddb87; ``eco4``, the fourth round of ``make eco-top``), variant ``eco`` of each, RTL of commit
+rounds (flow of commit df7d1a7) and the top's layout of the eighth closure pass (commit
+000bfe8; ``eco8``, the eighth round of ``make eco-top``), variant ``eco`` of each, RTL of commit
 0b24219. What is open is listed at the end and in the release notes.
 
 Hand-off files
@@ -153,9 +153,19 @@ has not been measured.
      - 0.437%
      - 0.425%
      - 1.2%
-   * - ``make ir-drop``, seventh-pass layouts (release 1.0), both levels added
+   * - ``make ir-drop``, seventh-pass layouts, both levels added
      - 1.25 x full
      - 0.640% (top 0.514%, quadrant 0.125%)
+     - 0.782% (top 0.499%, quadrant 0.284%)
+     - 2%
+   * - ``puv_top`` whole sign-off run, eighth closure pass (``eco8``), fed at the six taps
+     - workload
+     - 0.437%
+     - 0.426%
+     - 1.2%
+   * - ``make ir-drop``, eighth-pass layouts (release 1.0), both levels added
+     - 1.25 x full
+     - 0.640% (top 0.515%, quadrant 0.125%)
      - 0.782% (top 0.499%, quadrant 0.284%)
      - 2%
 
@@ -166,7 +176,7 @@ Power
 -----
 
 Power is taken at the typical corner (1.20 V, 25 C) with the bench's activity on the final
-netlists of the seventh closure pass's layouts (the third pass's quadrant, the top's ``eco4``),
+netlists of the eighth closure pass's layouts (the third pass's quadrant, the top's ``eco8``),
 with the flow's extraction of those databases (``make power-ratios``). SRAM power is that of the 16 macros in the
 same run.
 
@@ -179,23 +189,23 @@ same run.
      - SRAMs, 16 (mW)
      - total (mW)
    * - full (every crossing filled)
-     - 27.9
+     - 28.1
      - 112.4
      - 68.1
-     - 208.4
+     - 208.6
    * - partial (40% filled)
-     - 15.8
+     - 15.9
      - 64.3
      - 12.0
-     - 92.1
+     - 92.2
    * - idle (empty headers, register port polled)
      - 6.2
      - 24.5
      - 0.02
-     - 30.7
+     - 30.8
 
-Standard-cell power at idle is 21.9% and at partial load 57.1% of full load (140.26 mW,
-``make power-ratios`` on the seventh pass's layouts),
+Standard-cell power at idle is 21.9% and at partial load 57.1% of full load (140.43 mW,
+``make power-ratios`` on the eighth pass's layouts),
 against 15% and 55%. Most of the idle power is the clock tree above the gates, which keeps
 running without beam (run record "Idle power breakdown").
 
@@ -395,18 +405,22 @@ Open items
 
 - ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` gives
   ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew 0.451 ns, clock slew
-  98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the seventh pass; the top
-  figures below are of the seventh pass's ``eco4``, whose whole run gives ``SIGNOFF OPEN`` (30
+  98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the eighth pass; the top
+  figures below are of the eighth pass's ``eco8``, whose whole run gives ``SIGNOFF OPEN`` (30
   passed), open only on the locked outline-aspect goal, whose formula names figures that
   sign-off does not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988 and
   our floorplan check 4.499:1, both inside the bounds).
-- The top's setup (+0.131 ns at slow) and hold pass at every corner (output hold +0.016 ns at
-  fast on ``veto_word``), and so do slew, capacitance, port skew (0.322 ns at slow) and clock
-  slew (113.5 ps). Its LVS, levels, routing and DRC on the routine decks pass. Its timing models
+- The top's setup (+0.125 ns at slow) and hold pass at every corner (output hold +0.102 ns at
+  fast on ``veto_word``), and so do slew, capacitance, port skew (0.300 ns at slow) and clock
+  slew (112.2 ps). Its LVS, levels, routing and DRC on the routine decks pass. Its timing models
   carry this layout as it is.
 - The kit's extra DRC decks (n-well and latch-up) have not run to their end on a top GDS. The
   Metal4-area markers of the decks that ended come from sign-off's black-box copy of the
   quadrant (``make metal-area-top`` measures 0.1459 um2 at that point in the layout, against
   0.144).
 - Idle and partial-load power miss their limits (21.9% and 57.1%).
-- Flat timing over both levels: setup -0.079 ns at slow (reset recovery at ``u_quad3``), hold -0.004 ns at fast (``veto_word[45]``): miss (``make flat-timing``).
+- Flat timing over both levels passes on ``eco8`` (setup +0.125 ns at slow, hold +0.040 ns at
+  fast; ``make flat-timing``). The quadrant's timing view gives its input pins scalar
+  constraints, so a top that drives a quadrant input with a slow slew can miss inside the
+  quadrant while the view-based timing passes: keep the slew at quadrant inputs under 1.0 ns,
+  as the top's ECO does, or check the flat netlist.

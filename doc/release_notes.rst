@@ -2,19 +2,20 @@ Varna-PUV release 1.0
 =====================
 
 **Release 1.0 is not signed off.** ``puv_quadrant`` gives ``SIGNOFF PASS`` (its whole run of
-the third closure pass, flow of commit df7d1a7, and its release run of the seventh pass;
-``runs/signoff.rst``); ``puv_top`` does not: the whole run of the seventh closure pass (tree of
-commit 07ddb87, layout ``eco4``, on that quadrant) gives ``SIGNOFF OPEN``, 30 passed, with only
+the third closure pass, flow of commit df7d1a7, and its release run of the eighth pass;
+``runs/signoff.rst``); ``puv_top`` does not: the whole run of the eighth closure pass (tree of
+commit 000bfe8, layout ``eco8``, on that quadrant) gives ``SIGNOFF OPEN``, 30 passed, with only
 the locked outline-aspect goal open, whose formula names figures that sign-off does not
 measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988, inside the bounds, and
 so does our floorplan check). Sign-off's timing, the electrical and clock checks, DRC on the
-routine decks, LVS and the rest pass; our flat timing misses (below). ``make release`` (``signoff run --release`` on both levels) in
-the seventh pass: the quadrant passes; the top gives ``SIGNOFF FAIL`` with 31 passed, failing
-only on the locked outline-aspect item (``runs/signoff.rst``, "Seventh closure pass"). What is open stands in ``signoff/pending`` and below. Release 1.0 is the RTL of
-commit 0b24219, the flow of the current commit, the quadrant's layout of the third pass, the
-top's layout ``eco4`` (what ``make eco-top`` builds at this commit: four ECO rounds from the
-routed database) and the hand-off views under ``views/puv_top`` (rebuilt from ``eco4``;
-sign-off's rebuilt check passes on them).
+routine decks, LVS and the rest pass, and so does our flat timing over both levels. ``make
+release`` (``signoff run --release`` on both levels) in the eighth pass: the quadrant passes;
+the top gives ``SIGNOFF FAIL`` with 31 passed, failing only on the locked outline-aspect item
+(``runs/signoff.rst``, "Eighth closure pass"). What is open stands in ``signoff/pending`` and
+below. Release 1.0 is the RTL of commit 0b24219, the flow of the current commit, the
+quadrant's layout of the third pass, the top's layout ``eco8`` (what ``make eco-top`` builds at
+this commit: eight ECO rounds from the routed database) and the hand-off views under
+``views/puv_top`` (rebuilt from ``eco8``; sign-off's rebuilt check passes on them).
 
 What the block does
 -------------------
@@ -30,9 +31,9 @@ Figures against the targets
 ---------------------------
 
 Runs: the quadrant's sign-off figures are those of its third-pass whole run; the top's are of
-the seventh pass's whole run on ``eco4`` (``runs/signoff.rst``, "Seventh closure pass"); the own
+the eighth pass's whole run on ``eco8`` (``runs/signoff.rst``, "Eighth closure pass"); the own
 measurements were run by their make targets on those two layouts (``runs/closure.rst``,
-"Seventh closure pass").
+"Eighth closure pass").
 
 .. list-table::
    :header-rows: 1
@@ -67,32 +68,32 @@ measurements were run by their make targets on those two layouts (``runs/closure
      - quadrant run
    * - top setup / hold
      - no negative slack
-     - +0.131 ns at slow / pass at every corner (+0.042 ns slow, +0.040 ns fast, +0.016 ns
+     - +0.125 ns at slow / pass at every corner (+0.042 ns slow, +0.040 ns fast, +0.102 ns
        output hold at fast)
-     - top run, seventh pass
+     - top run, eighth pass
    * - top slew, capacitance, port skew, clock slew
      - Liberty limits, 0.5 ns, 150 ps at typ
-     - pass; 0.322 ns; 113.5 ps
-     - top run, seventh pass
+     - pass; 0.300 ns; 112.2 ps
+     - top run, eighth pass
    * - top IR at the workload's power
      - 1.2%
-     - VDD 0.437%, VSS 0.425%
-     - top run, seventh pass
+     - VDD 0.437%, VSS 0.426%
+     - top run, eighth pass
    * - top DRC, LVS, levels
      - clean
      - clean on the routine decks; LVS 10 of 10; levels pass
-     - top run, seventh pass
+     - top run, eighth pass
    * - top die area and outline
      - 11,125,000 um2, 4.45 to 4.55
      - 11,124,000 um2; ``die_aspect`` 4.4988, 4.499:1 (the locked aspect item: ``tool:``)
      - top run (area, ``die_aspect``), ``make floorplan-check-final`` (aspect)
    * - flat timing
      - no negative slack
-     - setup -0.079 ns at slow (reset recovery at ``u_quad3``), hold -0.004 ns at fast (``veto_word[45]``): miss
+     - pass in every mode: setup +0.125 ns at slow, hold +0.063 ns at slow and +0.040 ns at fast
      - ``make flat-timing``
    * - power ratios
      - idle 15%, partial 55%
-     - 21.9%, 57.1% of 140.26 mW
+     - 21.9%, 57.1% of 140.43 mW
      - ``make power-ratios``
    * - IR at 1.25 times full load
      - 2% summed
@@ -114,11 +115,6 @@ measurements were run by their make targets on those two layouts (``runs/closure
 Open, and why
 -------------
 
-- Flat timing over both levels misses on ``eco4`` (reset recovery -0.079 ns at ``u_quad3``,
-  output hold -0.004 ns at fast on ``veto_word``): the quadrant view's input constraints are
-  scalar, so the top's view-based timing does not follow the 2.275 ns slew of ``core_rst_n`` at
-  ``u_quad3``. A round with repeaters on such nets cured the recovery miss but was not adopted
-  (``runs/closure.rst``, "Seventh closure pass").
 - Power ratios: the clock tree above the gates runs without beam.
 - The locked outline-aspect goal cannot be measured by sign-off (``tool:`` row); sign-off's own
   ``die_aspect`` goal and our floorplan check stand in.
@@ -131,12 +127,19 @@ Known limits
 ------------
 
 - The timing models of ``puv_top`` carry the routed top's clock insertion (sign-off's mean clock
-  arrival is 4.833 ns at slow on ``eco4``).
+  arrival is 4.789 ns at slow on ``eco8``).
 - The flow's repair at global route still makes detoured nets, which its ECO routes again (30
-  and 83 in the fourth pass's two tops, 92 in the first round of ``eco4``, ``runs/closure.rst``).
-- ``eco4``'s rounds 1 to 3 were run by ``make eco-top`` in a second checkout of the same
-  commit; its round 4 by hand with the Makefile's round command, before ``T_ECO_ROUNDS`` became
-  4. The flow repeats exactly at its fixed thread count (eight), so ``make eco-top`` at this
-  commit builds the same layout; that was not shown by a second run from the start.
-- The smallest margins are the top's ``u_xing_seq`` setup paths (+0.131 ns at slow) and the
-  fast-corner output hold of ``veto_word`` (+0.016 ns).
+  and 83 in the fourth pass's two tops, 92 in the first round of ``make eco-top``, ``runs/closure.rst``).
+- The quadrant view's input constraints are scalar (one value whatever the input slew), so the
+  top's timing on the views does not follow slow slews at quadrant inputs; the top's ECO puts
+  repeaters on the nets whose slew there is over 1.0 ns (round 5), and flat timing checks the
+  result. The output hold of ``veto_word`` has a margin of 0.2 ns at fast in the ECO's reading,
+  since the port budgets' reference register differs between the views and the flat netlist
+  (about 0.125 ns at fast on ``eco4``).
+- ``eco8``'s rounds 1 and 2 and 8 ran in this checkout; rounds 3 to 7 in a second checkout of
+  the same tree, at the same thread count (eight). Rounds 1 and 2 rebuilt the earlier rounds'
+  layouts byte for byte; that ``make eco-top`` at this commit builds ``eco8`` rests on the flow
+  repeating exactly at a fixed thread count, and one run of all eight rounds from the start in
+  one checkout had not ended when these notes were written.
+- The smallest margins are the top's ``u_xing_seq`` setup paths (+0.125 ns at slow) and its hold
+  at fast (+0.040 ns, ``reg_wdata[10]`` to ``u_reg_if.held_wdata[10]``, and in flat timing).

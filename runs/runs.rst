@@ -230,7 +230,7 @@ run did not reach.
      - closure.rst, signoff.rst
    * - puv_top
      - ``make eco-top`` from the routed database, four rounds, eco4, GDS (seventh closure
-       pass, commit 07ddb87; layout of record)
+       pass, commit 07ddb87; layout of record of that pass)
      - 0b24219
      - +0.131 (sign-off)
      - 0 (sign-off)
@@ -240,5 +240,17 @@ run did not reach.
      - 609,845 (standard cells, sign-off's placement check), 74.8% with the quadrants
      - closure.rst, signoff.rst
 
+   * - puv_top
+     - ``make eco-top`` from the routed database, eight rounds, eco8, GDS (eighth closure
+       pass, commit 000bfe8; layout of record)
+     - 0b24219
+     - +0.125 (sign-off)
+     - 0 (sign-off)
+     - +0.042 / +0.040, output hold +0.102 at fast (sign-off)
+     - 0
+     - 0 (routine decks)
+     - 616,622 (standard cells, sign-off's figures), 74.8% with the quadrants
+     - closure.rst, signoff.rst
+
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
-runs and figures; the last row is the seventh pass's layout of record.
+runs and figures; the last row is the eighth pass's layout of record.

@@ -12,23 +12,22 @@ times) and `puv_top` (the quadrants and the band logic).
 **Status: `puv_quadrant` is signed off; `puv_top` and release 1.0 are not.** The quadrant's
 whole run (`signoff run signoff/puv_quadrant.toml --record`, third closure pass, flow of commit
 df7d1a7) gives `SIGNOFF PASS` with 29 checks passed, and its release run (`make release`,
-seventh pass) gives `SIGNOFF PASS` with 30. The top's whole run of the seventh closure pass
-(`signoff run signoff/puv_top.toml --record` on the tree of commit 07ddb87, on that quadrant,
-layout `eco4`) gives `SIGNOFF OPEN` with 30 checks passed and one open: the locked
+eighth pass) gives `SIGNOFF PASS` with 30. The top's whole run of the eighth closure pass
+(`signoff run signoff/puv_top.toml --record` on the tree of commit 000bfe8, on that quadrant,
+layout `eco8`) gives `SIGNOFF OPEN` with 30 checks passed and one open: the locked
 outline-aspect goal, which divides figures that sign-off does not measure and so ends as an
 error of the tool (`tool:` row). Sign-off's own goal `die_aspect` on the figures that it does
-measure passes (4.4988, inside 4.45 to 4.55), as does our floorplan check. Setup (+0.131 ns at
+measure passes (4.4988, inside 4.45 to 4.55), as does our floorplan check. Setup (+0.125 ns at
 slow) and hold at every corner, clocks, slew and capacitance, the rebuilt hand-off views, LVS,
 levels, DRC on the routine decks, routing, IR, power, bench, gate-level simulation, mutants and
-the rest pass (`runs/signoff.rst` and `runs/closure.rst`, "Seventh closure pass").
-`eco4` is what `make eco-top` builds at this commit: four ECO rounds from the routed database,
-run in this pass from the start (the sixth pass's `eco11` had been made by rounds run by hand
-over three passes). Against `eco11` it has +0.131 ns of setup instead of +0.010 ns and
-88,000 um2 less standard-cell area, but our flat timing over both levels misses on it
-(reset recovery -0.079 ns at `u_quad3`, output hold -0.004 ns at fast), which sign-off's
-timing on the quadrant's views cannot see; `eco11` had passed it (see Open).
-Every open item stands in `signoff/pending` with its figure and in the list below. The release
-notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
+the rest pass (`runs/signoff.rst` and `runs/closure.rst`, "Eighth closure pass").
+`eco8` is what `make eco-top` builds at this commit: eight ECO rounds from the routed database.
+Against the seventh pass's `eco4` it adds repeaters on the nets into slow quadrant inputs
+(round 5), a hold margin at the functional outputs, and a buffer at one register output, and
+our flat timing over both levels now passes on it (setup +0.125 ns, hold +0.040 ns; `eco4`
+missed by -0.079 ns of reset recovery, which sign-off's timing on the quadrant's views cannot
+see). Every open item stands in `signoff/pending` with its figure and in the list below. The
+release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
 **RTL freeze: commit 0b24219** (the change set after the first full pass: clock gating for
 idle, registered paths across the top). `rtl/` has not changed since.
@@ -38,9 +37,9 @@ idle, registered paths across the top). `rtl/` has not changed since.
 The quadrant's figures come from its whole run `signoff run signoff/puv_quadrant.toml --record`
 of the third closure pass, on the layout of its third ECO round (variant `eco`, flow of commit
 df7d1a7). The top's sign-off figures come from the whole run `signoff run signoff/puv_top.toml
---record` of the seventh pass (tree of commit 07ddb87, layout `eco4`), and `runs/signoff.csv`
+--record` of the eighth pass (tree of commit 000bfe8, layout `eco8`), and `runs/signoff.csv`
 holds that run's figures. The own measurements (the rows that name a make target) were run on
-the same two layouts in the seventh pass.
+the same two layouts in the eighth pass.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -56,23 +55,23 @@ the same two layouts in the seventh pass.
 | quadrant slew, capacitance | within Liberty limits | pass | same |
 | quadrant port skew, clock slew | 0.5 ns at most, 150 ps at typ | 0.451 ns at `link_b_valid_q`, 98.0 ps (pass) | same, `clocks` |
 | quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 0 of 862 rules, 2,185 s; IR 0.047%) | same |
-| top setup, slow | no negative slack | +0.131 ns (worst `u_xing_seq.ref_select[0]` to `rd_xing[9]`), pass; +1.561 ns typ, +2.314 ns fast | top run |
-| top hold | no negative slack | pass: +0.042 ns slow, +0.053 ns typ, +0.040 ns fast; output hold +0.016 ns at fast (`veto_word[45]`) | same |
-| top slew, capacitance | within Liberty limits | pass (28 of 28 items; worst capacitance 293.1 of 300 fF) | same |
-| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.322 ns at slow (`u_veto_out.word_id_q[8]`), clock slew 113.5 ps | same, `clocks` |
+| top setup, slow | no negative slack | +0.125 ns (worst `u_xing_seq.ref_select[0]` to `rd_xing[9]`), pass; +1.708 ns typ, +2.549 ns fast | top run |
+| top hold | no negative slack | pass: +0.042 ns slow, +0.069 ns typ, +0.040 ns fast; output hold +0.102 ns at fast (`veto_word[45]`) | same |
+| top slew, capacitance | within Liberty limits | pass (28 of 28 items; worst capacitance 285.4 of 300 fF, worst slew 2.347 of 2.507 ns) | same |
+| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.300 ns at slow (`u_veto_out.word_id_q[8]`), clock slew 112.2 ps | same, `clocks` |
 | top routing, antennas | no opens, no violations | pass | same |
-| top IR at the workload's power | 1.2% | VDD 0.437%, VSS 0.425% (pass) | same |
-| top power at the workload, typ | recorded | 198.5 mW (clock 9.3 mW), each quadrant counted with its own run's 42.62 mW | same, `power` |
-| top DRC | clean | clean on the routine decks (590 rules, 1,828 s); the kit's extra decks: see Open | same |
+| top IR at the workload's power | 1.2% | VDD 0.437%, VSS 0.426% (pass) | same |
+| top power at the workload, typ | recorded | 198.7 mW, each quadrant counted with its own run's 42.62 mW | same, `power` |
+| top DRC | clean | clean on the routine decks (590 rules, 1,593 s); the kit's extra decks: see Open | same |
 | top LVS and levels | clean | pass (the top's ten LVS items; levels finds the quadrant's run passing on the same GDS) | same |
-| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco4` before the run) | same, `rebuilt` |
+| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco8` before the run) | same, `rebuilt` |
 | top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,000 um2 (pass); `die_aspect` 4.4988 (pass); the locked aspect item ends as an error (`tool:` row); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check | top run, `goals`; `make floorplan-check-final` |
-| flat timing over both levels | no negative slack | setup -0.079 ns at slow (recovery of `u_quad3`'s reset synchroniser from `core_rst_n`, whose 2.275 ns slew at the quadrant pin the quadrant view's scalar constraints do not follow; sign-off reads +0.351 ns there), hold -0.004 ns at fast (`veto_word[45]`, against a quadrant register as the budget's reference); the rest passes (miss; `eco11` passed) | `make flat-timing` |
+| flat timing over both levels | no negative slack | pass in `func`, `mbist` and `shift` at slow and fast: setup +0.125 ns at slow, hold +0.063 ns at slow and +0.040 ns at fast; across the quadrant boundaries setup +0.280 ns, hold +0.104 ns at slow and +0.130 ns at fast | `make flat-timing` |
 | partition utilization (final) | 46% within 2 points | 47.1% (563,150 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
 | plain channels between partitions | 40 um at most | 39.84 um, band 444.78 um (pass) | same |
 | flops behind clock gates | 92% at least | 97.83% of 19,315 flops (pass) | `make clock-gating` |
-| static IR at 1.25 x full load, both levels | 2% | VDD 0.640% (top 0.514%, quadrant 0.125%), VSS 0.782% (top 0.499%, quadrant 0.284%), pass | `make ir-drop` |
-| idle / partial power against full load | 15% / 55% at most | 21.9% / 57.1% of 140.26 mW (miss) | `make power-ratios` |
+| static IR at 1.25 x full load, both levels | 2% | VDD 0.640% (top 0.515%, quadrant 0.125%), VSS 0.782% (top 0.499%, quadrant 0.284%), pass | `make ir-drop` |
+| idle / partial power against full load | 15% / 55% at most | 21.9% / 57.1% of 140.43 mW (miss) | `make power-ratios` |
 | scan shift through every chain | no broken or misordered chain | quadrant 4 chains (3,877 flops) pass; top 20 chains (19,315 flops) pass | `make netlist-checks` |
 | no control output unknown after reset | none | quadrant pass (7 outputs, 21 bits); top pass (5 outputs, 102 bits) | same |
 | MBIST on the final netlist | 16 fail bits clear | pass, `MBIST_FAIL` 0000 within 61,680 core cycles; a stuck bit planted in one macro gives 0040 | `make netlist-mbist-top` |
@@ -84,36 +83,34 @@ the same two layouts in the seventh pass.
   locked goal's formula names `width_um` and `height_um`, which sign-off does not measure (it
   measures `die_width_um` and `die_height_um`), so the item ends as an error in every run.
   Sign-off's own `die_aspect` goal on those figures passes, and so does our floorplan check.
-- **Release**: `make release` in the seventh pass: `puv_quadrant` gives `SIGNOFF PASS` (30
+- **Release**: `make release` in the eighth pass: `puv_quadrant` gives `SIGNOFF PASS` (30
   passed); `puv_top` gives `SIGNOFF FAIL` with 31 passed, failing only `goals` on the locked
-  outline-aspect item, since a release run allows nothing open (`runs/signoff.rst`, "Seventh
+  outline-aspect item, since a release run allows nothing open (`runs/signoff.rst`, "Eighth
   closure pass"). Release 1.0 is therefore not signed off.
-- **Flat timing** misses on `eco4` (see the table): -0.079 ns of reset recovery at `u_quad3`
-  and -0.004 ns of output hold at fast, neither visible to sign-off's view-based timing of the
-  top (the quadrant view's input constraints are scalar, and the slew at `u_quad3/core_rst_n`
-  is 2.275 ns). One round from `eco4` with repeaters on the nets whose slew at a quadrant
-  input is over 1.0 ns (`flow/puv_top/quadrant_inputs.tcl`, 215 repeaters on 90 nets) cured the
-  recovery miss in flat timing but left hold misses (-0.042 ns on 3 scan endpoints); a plain
-  round after it passed flat timing at slow and sign-off's slack and clocks, leaving the flat
-  output hold of `veto_word` (-0.024 ns at fast) and two capacitance pins over. It is not
-  adopted, since the step belongs in every round of `make eco-top`, run again
-  from the routed database (`runs/closure.rst`, "Seventh closure pass").
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
 - **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`) has
-  never run to its end on a top GDS. In this pass it ran on `eco11`'s GDS (the layout of
-  record before `eco4`) from the pass's start: the n-well and latch-up decks (flat, one thread
-  each) had not ended after three and a half hours when this record was written, and the
-  session's end stops them. The maximum-rule-set deck reports 4 markers of M4.d (Metal4 area
+  never run to its end on a top GDS. In the seventh pass it ran on `eco11`'s GDS (an earlier
+  layout of record) from the pass's start: the n-well and latch-up decks (flat, one thread
+  each) had not ended after three and a half hours, and the session's end stopped them; it was
+  not started on `eco8`, whose GDS came too late in the eighth pass for a run of that length.
+  On `eco3` and `eco11` the maximum-rule-set deck reported 4 markers of M4.d (Metal4 area
   0.144 um2 at least), one at the same place in each quadrant (quadrant coordinates 1022.30, 2.79). They come from sign-off's
   black-box copy of the quadrant, which keeps a Metal4 wire piece there but not the Via3/Via4
   landing that it joins (0.114 um2 alone, 0.146 um2 in the layout); `make metal-area-top`
   stands in (`runs/closure.rst`, "Seventh closure pass").
+- `eco8`'s rounds ran in two checkouts of the same tree at eight threads (rounds 1, 2 and 8 in
+  the build of record, 3 to 7 in a second checkout, copied in); rounds 1 and 2 rebuilt the
+  earlier rounds byte for byte. One `make eco-top` of all eight rounds in one checkout had not
+  ended when this was written (`runs/closure.rst`, "Eighth closure pass").
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
   port's `respond` without reset, a link-timing term and the hit buffer's write enable at the
   top (`runs/bench_coverage.rst`).
-- The margin of the top's `u_xing_seq` paths (+0.131 ns) and of the fast-corner output hold of
-  `veto_word` (+0.016 ns) are the smallest in the design.
+- The smallest margins are the top's `u_xing_seq` setup paths (+0.125 ns at slow), its hold at
+  fast (+0.040 ns, `reg_wdata[10]` to `u_reg_if.held_wdata[10]`) and the flat timing's hold at
+  fast (+0.040 ns). The hold margin at the functional outputs rests on the difference between
+  the port budgets' reference register on the views and in the flat netlist, about 0.125 ns at
+  fast on `eco4` (`runs/closure.rst`, "Eighth closure pass").
 - Every sign-off item that fails and every own measurement that misses stands in
   `signoff/pending` with its figure; the extra-rules DRC, which has not ended, is listed here
   only.
@@ -147,7 +144,7 @@ here), which alone signs the design off. `make model` also needs Debian's `rumur
     make ci                      # the test command: bench, mutants and coverage of both levels,
                                  # the quadrant's flow through placement with its checks, early runs
     make eco-quadrant            # quadrant: synthesis to GDS, then three ECO rounds (variant eco)
-    make eco-top                 # views of the quadrant, then the top to GDS and four ECO rounds
+    make eco-top                 # views of the quadrant, then the top to GDS and eight ECO rounds
     make VIEW_STAGE=cts place-top   # the top early, on views of the quadrant after its tree
     signoff run signoff/puv_quadrant.toml   # whole sign-off of a level (then puv_top.toml)
     signoff run signoff/puv_top_extra.toml  # the top with the kit's extra DRC rules (latch-up)
