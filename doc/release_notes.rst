@@ -136,10 +136,9 @@ Known limits
   result. The output hold of ``veto_word`` has a margin of 0.2 ns at fast in the ECO's reading,
   since the port budgets' reference register differs between the views and the flat netlist
   (about 0.125 ns at fast on ``eco4``).
-- ``eco8``'s rounds 1 and 2 and 8 ran in this checkout; rounds 3 to 7 in a second checkout of
-  the same tree, at the same thread count (eight). Rounds 1 and 2 rebuilt the earlier rounds'
-  layouts byte for byte; that ``make eco-top`` at this commit builds ``eco8`` rests on the flow
-  repeating exactly at a fixed thread count, and one run of all eight rounds from the start in
-  one checkout had not ended when these notes were written.
+- ``eco8``'s rounds 1, 2 and 8 ran in the build of record and rounds 3 to 7 in a second
+  checkout of the same tree, at eight threads; one ``make eco-top`` of all eight rounds from the
+  routed database, in the second checkout at commit 000bfe8, then gave the DEF of every round
+  byte for byte (``runs/closure.rst``, "Eighth closure pass").
 - The smallest margins are the top's ``u_xing_seq`` setup paths (+0.125 ns at slow) and its hold
   at fast (+0.040 ns, ``reg_wdata[10]`` to ``u_reg_if.held_wdata[10]``, and in flat timing).

@@ -21,7 +21,8 @@ measure passes (4.4988, inside 4.45 to 4.55), as does our floorplan check. Setup
 slow) and hold at every corner, clocks, slew and capacitance, the rebuilt hand-off views, LVS,
 levels, DRC on the routine decks, routing, IR, power, bench, gate-level simulation, mutants and
 the rest pass (`runs/signoff.rst` and `runs/closure.rst`, "Eighth closure pass").
-`eco8` is what `make eco-top` builds at this commit: eight ECO rounds from the routed database.
+`eco8` is what `make eco-top` builds at this commit: eight ECO rounds from the routed database
+(one run of all eight in a second checkout of this tree gave each round's DEF byte for byte).
 Against the seventh pass's `eco4` it adds repeaters on the nets into slow quadrant inputs
 (round 5), a hold margin at the functional outputs, and a buffer at one register output, and
 our flat timing over both levels now passes on it (setup +0.125 ns, hold +0.040 ns; `eco4`
@@ -99,10 +100,6 @@ the same two layouts in the eighth pass.
   black-box copy of the quadrant, which keeps a Metal4 wire piece there but not the Via3/Via4
   landing that it joins (0.114 um2 alone, 0.146 um2 in the layout); `make metal-area-top`
   stands in (`runs/closure.rst`, "Seventh closure pass").
-- `eco8`'s rounds ran in two checkouts of the same tree at eight threads (rounds 1, 2 and 8 in
-  the build of record, 3 to 7 in a second checkout, copied in); rounds 1 and 2 rebuilt the
-  earlier rounds byte for byte. One `make eco-top` of all eight rounds in one checkout had not
-  ended when this was written (`runs/closure.rst`, "Eighth closure pass").
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
   port's `respond` without reset, a link-timing term and the hit buffer's write enable at the
   top (`runs/bench_coverage.rst`).
