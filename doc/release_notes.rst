@@ -118,10 +118,12 @@ Open, and why
 - Power ratios: the clock tree above the gates runs without beam.
 - The locked outline-aspect goal cannot be measured by sign-off (``tool:`` row); sign-off's own
   ``die_aspect`` goal and our floorplan check stand in.
-- The extra DRC decks have not run to their end on any top GDS (the n-well and latch-up decks
-  run for hours, single-threaded); those that ended report four Metal4-area markers that come
-  from sign-off's black-box copy of the quadrant, not from the layout (``make
-  metal-area-top``; README, "Open").
+- The extra DRC decks have not run to their end on any top GDS. On ``eco8`` (ninth closure
+  pass) the routine decks, three of the four latch-up parts and the back end of the maximum
+  rule set ended; the front end of the maximum rule set and the fourth latch-up part, flat and
+  single-threaded, had not ended after 5 h 50 min. The decks that ended report only four
+  Metal4-area markers, which come from sign-off's black-box copy of the quadrant, not from the
+  layout (``make metal-area-top``; README, "Open").
 
 Known limits
 ------------
@@ -140,5 +142,9 @@ Known limits
   checkout of the same tree, at eight threads; one ``make eco-top`` of all eight rounds from the
   routed database, in the second checkout at commit 000bfe8, then gave the DEF of every round
   byte for byte (``runs/closure.rst``, "Eighth closure pass").
+- ``make signoff`` has not run to its end from a clean checkout in one session. In the ninth
+  closure pass it ran in a clean checkout of commit 9d886a8 with an empty ``build/`` and built
+  both levels to the top's ``eco8`` (5 h 48 min), every result equal to the layout of record (``runs/closure.rst``, "Ninth closure
+  pass"); the hand-off, the whole runs and the own checks that follow it did not fit.
 - The smallest margins are the top's ``u_xing_seq`` setup paths (+0.125 ns at slow) and its hold
   at fast (+0.040 ns, ``reg_wdata[10]`` to ``u_reg_if.held_wdata[10]``, and in flat timing).
