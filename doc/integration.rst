@@ -59,7 +59,9 @@ adds its own, and from the hand-off's parasitics of the same corner. They includ
 arcs, so the chip's own mode constraints decide which apply. The quadrant's models are the
 ones that the top was implemented and signed off on (``make views-quadrant``). The LEF and the
 three timing models of ``puv_top`` are committed under ``views/puv_top`` by ``make
-views-commit``, and sign-off's ``rebuilt`` check holds them to the ones just built.
+views-commit``, and sign-off's ``rebuilt`` check holds them to the ones just built. In the top's
+timing models each pin's timing groups stand in the order of related pin and timing type
+(``scripts/handoff/lib_order.py``), so two builds of the same layout give the same file.
 
 Outline and pins
 ----------------

@@ -144,7 +144,9 @@ Known limits
   byte for byte (``runs/closure.rst``, "Eighth closure pass").
 - ``make signoff`` has not run to its end from a clean checkout in one session. In the ninth
   closure pass it ran in a clean checkout of commit 9d886a8 with an empty ``build/`` and built
-  both levels to the top's ``eco8`` (5 h 48 min), every result equal to the layout of record (``runs/closure.rst``, "Ninth closure
-  pass"); the hand-off, the whole runs and the own checks that follow it did not fit.
+  both levels to the top's ``eco8`` (5 h 48 min), every result equal to the layout of record, and
+  the hand-off, where two Liberty views held ``scan_en``'s timing groups in another order, so the
+  top's Liberty views now have each pin's groups put in one order (``runs/closure.rst``, "Ninth
+  closure pass"); the whole runs and the own checks that follow did not fit.
 - The smallest margins are the top's ``u_xing_seq`` setup paths (+0.125 ns at slow) and its hold
   at fast (+0.040 ns, ``reg_wdata[10]`` to ``u_reg_if.held_wdata[10]``, and in flat timing).

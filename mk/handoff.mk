@@ -104,6 +104,10 @@ handoff-scan-fails: $(HANDOFF_RESULTS_puv_quadrant)/6_final.odb $(Q_RESULTS)/sca
 	grep "^FAIL chain from scan_in\[2\]: 0 chain elements" $(HANDOFF_WORK)/cases/scan_break.log
 
 # Views of the quadrant are the ones that the top was built and signed off on (views-quadrant).
+# The top's Liberty views have the timing groups of each pin put in one order
+# (scripts/handoff/lib_order.py): write_timing_model writes the two clocks' groups of scan_en in
+# an order that changed between two builds of the same layout, and sign-off's rebuilt check
+# compares the groups in their order.
 # The top's are written here in the same way, one session a corner, from its implementation
 # SDC without driving cells or derates and from the hand-off's parasitics of that corner.
 define view_header
@@ -124,14 +128,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call quadrant_view,$(corner))))
 define top_view
 $(HANDOFF_DIR)/puv_top/puv_top_$(1).lib: $(HANDOFF_RESULTS_puv_top)/6_final.odb \
 		$(HANDOFF_DIR)/puv_top/puv_top_$(SIGNOFF_CORNER_$(1)).spef $(Q)/views/puv_quadrant_$(1).lib \
-		flow/lib/views.tcl $(wildcard constraints/puv_top/*.sdc)
+		flow/lib/views.tcl $(wildcard constraints/puv_top/*.sdc) scripts/handoff/lib_order.py
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/views
 	VIEW_CORNER=$(1) VIEW_LIBS="$(CELLS_$(1)) $(Q)/views/puv_quadrant_$(1).lib" VIEW_DB=$$< \
 	  VIEW_SPEF=$(HANDOFF_DIR)/puv_top/puv_top_$(SIGNOFF_CORNER_$(1)).spef VIEW_SDC=constraints/puv_top/flow.sdc \
 	  VIEW_OUT=$(HANDOFF_WORK)/views/puv_top_$(1) $(if $(filter slow,$(1)),VIEW_LEF=$(HANDOFF_WORK)/views/puv_top.lef) \
 	  $(HANDOFF_OPENROAD) flow/lib/views.tcl > $(HANDOFF_WORK)/views/$(1).log 2>&1 \
 	  || { grep -B2 -A4 "Error" $(HANDOFF_WORK)/views/$(1).log | head -20; exit 1; }
-	$$(call view_header,/*,make handoff-views (flow/lib/views.tcl),puv_top at the $(1) corner,*/,$(HANDOFF_WORK)/views/puv_top_$(1).lib,$$@)
+	python3 scripts/handoff/lib_order.py $(HANDOFF_WORK)/views/puv_top_$(1).lib $(HANDOFF_WORK)/views/puv_top_$(1).ordered.lib
+	$$(call view_header,/*,make handoff-views (flow/lib/views.tcl and scripts/handoff/lib_order.py),puv_top at the $(1) corner,*/,$(HANDOFF_WORK)/views/puv_top_$(1).ordered.lib,$$@)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view,$(corner))))
 

@@ -68,7 +68,7 @@ the same two layouts in the eighth pass.
 | top power at the workload, typ | recorded | 198.7 mW, each quadrant counted with its own run's 42.62 mW | same, `power` |
 | top DRC | clean | clean on the routine decks (590 rules, 1,593 s); the kit's extra decks: see Open | same |
 | top LVS and levels | clean | pass (the top's ten LVS items; levels finds the quadrant's run passing on the same GDS) | same |
-| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco8` before the run) | same, `rebuilt` |
+| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco8` before the run); ninth pass: each pin's timing groups put in one order, since a clean checkout's build wrote `scan_en`'s two clocks in the other order (12 entries over in the typ and fast views), then 4 of 4 again (`--only rebuilt`) | same, `rebuilt` |
 | top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,000 um2 (pass); `die_aspect` 4.4988 (pass); the locked aspect item ends as an error (`tool:` row); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check | top run, `goals`; `make floorplan-check-final` |
 | flat timing over both levels | no negative slack | pass in `func`, `mbist` and `shift` at slow and fast: setup +0.125 ns at slow, hold +0.063 ns at slow and +0.040 ns at fast; across the quadrant boundaries setup +0.280 ns, hold +0.104 ns at slow and +0.130 ns at fast | `make flat-timing` |
 | partition utilization (final) | 46% within 2 points | 47.1% (563,150 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
@@ -105,8 +105,10 @@ the same two layouts in the eighth pass.
   stands in (`runs/closure.rst`, "Seventh closure pass").
 - **`make signoff` from a clean checkout has not run to its end.** In the ninth pass it ran
   in a clean checkout of commit 9d886a8 from 08:35 (eight threads) and built both levels to
-  the top's `eco8` by 14:23, each result equal to the layout of record; the hand-off, the whole
-  runs and the own checks that follow it did not fit in the session.
+  the top's `eco8` by 14:23, each result equal to the layout of record, and the hand-off, equal
+  too except for the order of `scan_en`'s timing groups in two Liberty views (now put in one
+  order by `scripts/handoff/lib_order.py`); the whole runs and the own checks that follow did
+  not fit in the session.
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
   port's `respond` without reset, a link-timing term and the hit buffer's write enable at the
   top (`runs/bench_coverage.rst`).
