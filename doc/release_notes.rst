@@ -147,6 +147,7 @@ Known limits
   both levels to the top's ``eco8`` (5 h 48 min), every result equal to the layout of record, and
   the hand-off, where two Liberty views held ``scan_en``'s timing groups in another order, so the
   top's Liberty views now have each pin's groups put in one order (``runs/closure.rst``, "Ninth
-  closure pass"); the whole runs and the own checks that follow did not fit.
+  closure pass"). Its quadrant whole run gave ``SIGNOFF PASS`` with the recorded figures
+  unchanged; the top's whole run and the own checks did not fit in the session.
 - The smallest margins are the top's ``u_xing_seq`` setup paths (+0.125 ns at slow) and its hold
   at fast (+0.040 ns, ``reg_wdata[10]`` to ``u_reg_if.held_wdata[10]``, and in flat timing).

@@ -107,8 +107,9 @@ the same two layouts in the eighth pass.
   in a clean checkout of commit 9d886a8 from 08:35 (eight threads) and built both levels to
   the top's `eco8` by 14:23, each result equal to the layout of record, and the hand-off, equal
   too except for the order of `scan_en`'s timing groups in two Liberty views (now put in one
-  order by `scripts/handoff/lib_order.py`); the whole runs and the own checks that follow did
-  not fit in the session.
+  order by `scripts/handoff/lib_order.py`). Its quadrant whole run then gave `SIGNOFF PASS`
+  with the recorded figures unchanged; the top's whole run and the own checks did not fit in
+  the session.
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
   port's `respond` without reset, a link-timing term and the hit buffer's write enable at the
   top (`runs/bench_coverage.rst`).
