@@ -417,7 +417,7 @@ Open items
   slew (112.2 ps). Its LVS, levels, routing and DRC on the routine decks pass. Its timing models
   carry this layout as it is.
 - The kit's extra DRC decks have not run to their end on a top GDS (on ``eco8`` the front end of
-  the maximum rule set and one latch-up part had not ended after 5 h 50 min). The
+  the maximum rule set and one latch-up part had not ended after 7 h 8 min). The
   Metal4-area markers of the decks that ended come from sign-off's black-box copy of the
   quadrant (``make metal-area-top`` measures 0.1459 um2 at that point in the layout, against
   0.144).

@@ -121,7 +121,7 @@ Open, and why
 - The extra DRC decks have not run to their end on any top GDS. On ``eco8`` (ninth closure
   pass) the routine decks, three of the four latch-up parts and the back end of the maximum
   rule set ended; the front end of the maximum rule set and the fourth latch-up part, flat and
-  single-threaded, had not ended after 5 h 50 min. The decks that ended report only four
+  single-threaded, had not ended after 7 h 8 min. The decks that ended report only four
   Metal4-area markers, which come from sign-off's black-box copy of the quadrant, not from the
   layout (``make metal-area-top``; README, "Open").
 

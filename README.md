@@ -97,7 +97,7 @@ the same two layouts in the eighth pass.
   never run to its end on a top GDS. In the ninth pass it ran on `eco8`'s GDS from 08:34: the
   routine decks, three of the four latch-up parts and the back end of the maximum rule set
   ended, and the front end of the maximum rule set and the fourth latch-up part (flat, one
-  thread each) had not ended after 5 h 50 min, at the pass's landing (`runs/closure.rst`,
+  thread each) had not ended after 7 h 8 min, when the pass's work stopped (`runs/closure.rst`,
   "Ninth closure pass"). On `eco3`, `eco11` and `eco8` the maximum-rule-set back-end deck reported 4 markers of M4.d (Metal4 area
   0.144 um2 at least), one at the same place in each quadrant (quadrant coordinates 1022.30, 2.79). They come from sign-off's
   black-box copy of the quadrant, which keeps a Metal4 wire piece there but not the Via3/Via4
