@@ -304,7 +304,40 @@ $(T)/eco.done: $(T)/stamp/eco.hash
 	  ECO_ROUTE_TCL=flow/puv_top/eco_hook.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1,$(ORFS_TB),$(T_ECO_ROUNDS))
 	touch $@
 
-eco-top: $(T)/eco.done
+# Antenna diodes after the ECO rounds (flow/puv_top/eco_antenna.tcl): the rounds' buffers took
+# the diodes that the flow puts at the quadrants' pins off 561 nets of eco8, and the strict
+# antenna deck (make antenna-strict-top) found three gates over the ratio on them. One more
+# round puts the diodes back, as the variant after the last round (its file antenna_from names
+# that round, so that a rerun starts from it again), and the variant "eco" then links to it. It
+# passes sign-off's routing check before the stage ends.
+$(T)/stamp/antenna.hash: $(T)/eco.done FORCE
+	$(call stamp,$(T)/stamp/eco.hash flow/puv_top/eco_antenna.tcl flow/puv_top/route_layers.tcl flow/lib/routing.tcl,)
+
+$(T)/antenna.done: $(T)/stamp/antenna.hash
+	set -e; results=$(T)/results/ihp-sg13g2/puv_top; \
+	  last=$$(readlink $$results/eco); case "$$last" in eco[0-9]) ;; *) echo "eco is $$last, not a round"; exit 1;; esac; \
+	  if [ -f $$results/$$last/antenna_from ]; then last=$$(cat $$results/$$last/antenna_from); fi; \
+	  next=eco$$(( $${last#eco} + 1 )); \
+	  rm -rf $$results/$$next $(T)/logs/ihp-sg13g2/puv_top/$$next; \
+	  mkdir -p $$results/$$next $(T)/logs/ihp-sg13g2/puv_top/$$next; \
+	  ECO_DB=$$results/$$last/6_final.odb ECO_SDC_IN=$$results/$$last/6_final.sdc ECO_OUT=$$results/$$next \
+	    PUV_ROOT=$(PUV_ROOT) FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    $(OPENROAD) flow/puv_top/eco_antenna.tcl > $(T)/logs/ihp-sg13g2/puv_top/$$next/6_0_eco.log 2>&1; \
+	  grep "FLW-009[0-2]" $(T)/logs/ihp-sg13g2/puv_top/$$next/6_0_eco.log; \
+	  cp $$results/$$next/6_1_fill.sdc $$results/$$next/5_route.sdc; \
+	  $(ORFS_TB) FLOW_VARIANT=$$next do-6_final.sdc do-6_report; \
+	  $(ORFS_TB) FLOW_VARIANT=$$next do-gds; \
+	  signoff run signoff/puv_top.toml -D variant=$$next --only routing --out $(T)/eco_routing_$$next \
+	    > $(T)/eco_routing_$$next.log 2>&1 || true; \
+	  python3 scripts/signoff_status.py $(T)/eco_routing_$$next/report.json routing; \
+	  echo $$last > $$results/$$next/antenna_from; \
+	  for dir in results logs reports objects; do \
+	    if [ -d $(T)/$$dir/ihp-sg13g2/puv_top/$$next ]; then ln -sfn $$next $(T)/$$dir/ihp-sg13g2/puv_top/eco; fi; \
+	  done; \
+	  echo "ECO: the variant eco is $$next"
+	touch $@
+
+eco-top: $(T)/antenna.done
 
 synth-top: $(T)/synth.done
 floorplan-top: $(T)/floorplan.done
@@ -343,7 +376,7 @@ floorplan-check-top: $(T)/place.done
 floorplan-check: floorplan-check-quadrant floorplan-check-top
 
 # the same targets on the final layouts, where utilization is judged as the plan defines it
-floorplan-check-final: $(Q)/eco.done $(T)/eco.done
+floorplan-check-final: $(Q)/eco.done $(T)/antenna.done
 	CHECK_STAGE=final CHECK_BLOCK=puv_quadrant CHECK_DB=$(Q_ECO)/6_final.odb CHECK_CONFIG=flow/puv_quadrant/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(Q)/floorplan_check_final.log
 	CHECK_STAGE=final CHECK_BLOCK=puv_top CHECK_DB=$(T_ECO)/6_final.odb CHECK_CONFIG=flow/puv_top/config.mk \
@@ -393,7 +426,7 @@ define picture
 	  -rd png=$(BUILD)/$(1)_routed.png -rd width=800
 endef
 
-pictures: $(Q)/eco.done $(T)/eco.done
+pictures: $(Q)/eco.done $(T)/antenna.done
 	$(call picture,puv_quadrant,$(Q_ECO)/6_final.def,$(LEFS) $(SRAM_DIR)/lef/$(SRAM).lef,$(SRAM))
 	$(call picture,puv_top,$(T_ECO)/6_final.def,$(LEFS) $(Q)/views/puv_quadrant.lef,puv_quadrant)
 
@@ -408,9 +441,37 @@ include model/model.mk
 # quadrant's metal there without its via landing (runs/closure.rst, "Seventh closure pass").
 METAL_AREA_POINT := puv_quadrant 1022.40 3.00
 .PHONY: metal-area-top metal-area-fails
-metal-area-top: $(Q)/eco.done $(T)/eco.done
+metal-area-top: $(Q)/eco.done $(T)/antenna.done
 	$(PYTHON_EXE) scripts/metal_area_at.py $(Q_ECO)/6_final.gds $(METAL_AREA_POINT)
 	$(PYTHON_EXE) scripts/metal_area_at.py $(T_ECO)/6_final.gds $(METAL_AREA_POINT)
+
+# Antenna ratios in the top's GDS with the strict copy of the kit's antenna deck, which gives a
+# driver no credit: the kit's deck credits a quadrant's driver that reaches its pin only through
+# a higher metal ('signoff help closing'; scripts/antenna_strict.py). About 40 minutes.
+ANTENNA_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_OUT := $(BUILD)/antenna
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict-top antenna-strict-fails
+antenna-strict-top: $(T)/antenna.done
+	mkdir -p $(ANTENNA_OUT)
+	sh scripts/antenna_strict_deck.sh $(ANTENNA_DECK_DIR) $(ANTENNA_OUT)/strict.drc
+	rm -f $(ANTENNA_OUT)/puv_top.lyrdb
+	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(T_ECO)/6_final.gds) -rd topcell=puv_top \
+	  -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_OUT)/puv_top.lyrdb) > $(ANTENNA_OUT)/puv_top.log 2>&1
+	$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_OUT)/puv_top.lyrdb
+
+# The summary must fail on a report with a gate over the bar, and on one without antenna items.
+antenna-strict-fails: scripts/antenna_strict.py tests/cases/antenna_report.py
+	mkdir -p build/cases
+	$(PYTHON_EXE) tests/cases/antenna_report.py build/cases/antenna_over.lyrdb 221.6
+	$(PYTHON_EXE) tests/cases/antenna_report.py build/cases/antenna_within.lyrdb 218.6
+	$(PYTHON_EXE) tests/cases/antenna_report.py build/cases/antenna_empty.lyrdb none
+	$(PYTHON_EXE) scripts/antenna_strict.py build/cases/antenna_within.lyrdb
+	if $(PYTHON_EXE) scripts/antenna_strict.py build/cases/antenna_over.lyrdb; then \
+	  echo "antenna-strict-fails: a gate at 221.6 passed"; exit 1; fi
+	if $(PYTHON_EXE) scripts/antenna_strict.py build/cases/antenna_empty.lyrdb; then \
+	  echo "antenna-strict-fails: a report without antenna items passed"; exit 1; fi
+	@echo "antenna-strict-fails: PASS (a gate over the bar and an empty report fail)"
 
 # The check must fail on the wire piece alone (0.114 um2).
 metal-area-fails: scripts/metal_area_at.py tests/cases/metal_area_isolated.py

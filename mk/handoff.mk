@@ -162,7 +162,7 @@ pin-table:
 # runs, so that make -n prints those runs without starting them.
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_FAILED := $(SIGNOFF_LOGS)/failed
-SIGNOFF_OWN_CHECKS := flat-timing clock-gating power-ratios ir-drop netlist-checks floorplan-check-final metal-area-top
+SIGNOFF_OWN_CHECKS := flat-timing clock-gating power-ratios ir-drop netlist-checks floorplan-check-final metal-area-top antenna-strict-top
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_FAILED); \
