@@ -10,9 +10,9 @@ timing in the specification.
 
 **The block is not signed off.** Every figure below names the run that produced it. The
 hand-off is built from the final layouts of release 1.0: the quadrant after its three ECO
-rounds (flow of commit df7d1a7) and the top's layout of the eighth closure pass (commit
-000bfe8; ``eco8``, the eighth round of ``make eco-top``), variant ``eco`` of each, RTL of commit
-0b24219. What is open is listed at the end and in the release notes.
+rounds (flow of commit df7d1a7) and the top's layout of the tenth closure pass (commit
+76627a9; ``eco9``, the eight rounds of ``make eco-top`` and its antenna stage), variant ``eco``
+of each, RTL of commit 0b24219. What is open is listed at the end and in the release notes.
 
 Hand-off files
 --------------
@@ -165,7 +165,18 @@ has not been measured.
      - 0.437%
      - 0.426%
      - 1.2%
-   * - ``make ir-drop``, eighth-pass layouts (release 1.0), both levels added
+   * - ``make ir-drop``, eighth-pass layouts, both levels added
+     - 1.25 x full
+     - 0.640% (top 0.515%, quadrant 0.125%)
+     - 0.782% (top 0.499%, quadrant 0.284%)
+     - 2%
+   * - ``puv_top`` whole sign-off run, tenth closure pass (``eco9``, release 1.0), fed at the
+       six taps
+     - workload
+     - 0.437%
+     - 0.426%
+     - 1.2%
+   * - ``make ir-drop``, tenth-pass layouts (release 1.0), both levels added
      - 1.25 x full
      - 0.640% (top 0.515%, quadrant 0.125%)
      - 0.782% (top 0.499%, quadrant 0.284%)
@@ -178,7 +189,8 @@ Power
 -----
 
 Power is taken at the typical corner (1.20 V, 25 C) with the bench's activity on the final
-netlists of the eighth closure pass's layouts (the third pass's quadrant, the top's ``eco8``),
+netlists of the tenth closure pass's layouts (the third pass's quadrant, the top's ``eco9``;
+the eighth pass's ``eco8`` gave the same figures),
 with the flow's extraction of those databases (``make power-ratios``). SRAM power is that of the 16 macros in the
 same run.
 
@@ -407,8 +419,8 @@ Open items
 
 - ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` gives
   ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew 0.451 ns, clock slew
-  98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the eighth pass; the top
-  figures below are of the eighth pass's ``eco8``, whose whole run gives ``SIGNOFF OPEN`` (30
+  98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the tenth pass; the top
+  figures below are of the tenth pass's ``eco9``, whose whole run gives ``SIGNOFF OPEN`` (30
   passed), open only on the locked outline-aspect goal, whose formula names figures that
   sign-off does not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988 and
   our floorplan check 4.499:1, both inside the bounds).
@@ -416,14 +428,21 @@ Open items
   fast on ``veto_word``), and so do slew, capacitance, port skew (0.300 ns at slow) and clock
   slew (112.2 ps). Its LVS, levels, routing and DRC on the routine decks pass. Its timing models
   carry this layout as it is.
-- The kit's extra DRC decks have not run to their end on a top GDS (on ``eco8`` the front end of
-  the maximum rule set and one latch-up part had not ended after 7 h 8 min). The
+- The kit's extra DRC decks have not run to their end on a top GDS, nor at all on ``eco9``'s (on
+  ``eco8`` the front end of the maximum rule set and one latch-up part had not ended after 7 h
+  8 min). The
   Metal4-area markers of the decks that ended come from sign-off's black-box copy of the
   quadrant (``make metal-area-top`` measures 0.1459 um2 at that point in the layout, against
   0.144).
 - Idle and partial-load power miss their limits (21.9% and 57.1%).
-- Flat timing over both levels passes on ``eco8`` (setup +0.125 ns at slow, hold +0.040 ns at
-  fast; ``make flat-timing``). The quadrant's timing view gives its input pins scalar
+- Antennas across the block's edge: the quadrant's LEF has no antenna values, so sign-off's
+  antenna check does not cover the quadrants' inputs. Some quadrant outputs reach their driver
+  only through Metal5 (``stat_hdr_id[2]`` runs 769 um on Metal4 from its pin), so each quadrant
+  pin at the top has a diode on its net, and the strict antenna deck passes ``eco9``
+  (``make antenna-strict-top``; two band gates at 200.3 and 200.2, within its 220). The same
+  holds for ``puv_top``'s own pins in the chip: its LEF carries no antenna values either, so
+  the chip should put a diode on each net that meets a ``puv_top`` input.
+- Flat timing over both levels passes on ``eco9`` (setup +0.125 ns at slow, hold +0.040 ns at fast, the same as on ``eco8``; ``make flat-timing``). The quadrant's timing view gives its input pins scalar
   constraints, so a top that drives a quadrant input with a slow slew can miss inside the
   quadrant while the view-based timing passes: keep the slew at quadrant inputs under 1.0 ns,
   as the top's ECO does, or check the flat netlist.

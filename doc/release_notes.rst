@@ -2,20 +2,20 @@ Varna-PUV release 1.0
 =====================
 
 **Release 1.0 is not signed off.** ``puv_quadrant`` gives ``SIGNOFF PASS`` (its whole run of
-the third closure pass, flow of commit df7d1a7, and its release run of the eighth pass;
-``runs/signoff.rst``); ``puv_top`` does not: the whole run of the eighth closure pass (tree of
-commit 000bfe8, layout ``eco8``, on that quadrant) gives ``SIGNOFF OPEN``, 30 passed, with only
+the third closure pass, flow of commit df7d1a7, and its release run of the tenth pass;
+``runs/signoff.rst``); ``puv_top`` does not: the whole run of the tenth closure pass (tree of
+commit 76627a9, layout ``eco9``, on that quadrant) gives ``SIGNOFF OPEN``, 30 passed, with only
 the locked outline-aspect goal open, whose formula names figures that sign-off does not
 measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988, inside the bounds, and
 so does our floorplan check). Sign-off's timing, the electrical and clock checks, DRC on the
-routine decks, LVS and the rest pass, and so does our flat timing over both levels. ``make
-release`` (``signoff run --release`` on both levels) in the eighth pass: the quadrant passes;
-the top gives ``SIGNOFF FAIL`` with 31 passed, failing only on the locked outline-aspect item
-(``runs/signoff.rst``, "Eighth closure pass"). What is open stands in ``signoff/pending`` and
-below. Release 1.0 is the RTL of commit 0b24219, the flow of the current commit, the
-quadrant's layout of the third pass, the top's layout ``eco8`` (what ``make eco-top`` builds at
-this commit: eight ECO rounds from the routed database) and the hand-off views under
-``views/puv_top`` (rebuilt from ``eco8``; sign-off's rebuilt check passes on them).
+routine decks, LVS, antennas and the rest pass, and so do our flat timing over both levels and
+the strict antenna deck across the quadrants' edges. ``signoff run --release`` in the tenth
+pass: the quadrant passes; the top gives ``SIGNOFF FAIL`` with 31 passed, failing only ``goals`` on the locked outline-aspect item (``runs/signoff.rst``, "Tenth closure pass").
+What is open stands in ``signoff/pending`` and below. Release 1.0 is the RTL of commit 0b24219,
+the flow of commit 76627a9, the quadrant's layout of the third pass, the top's layout ``eco9``
+(what ``make eco-top`` builds at that commit: eight ECO rounds from the routed database, then the
+antenna stage) and the hand-off views under ``views/puv_top`` (rebuilt from ``eco9``; sign-off's
+rebuilt check passes on them). Later commits change only records and text.
 
 What the block does
 -------------------
@@ -31,9 +31,9 @@ Figures against the targets
 ---------------------------
 
 Runs: the quadrant's sign-off figures are those of its third-pass whole run; the top's are of
-the eighth pass's whole run on ``eco8`` (``runs/signoff.rst``, "Eighth closure pass"); the own
+the tenth pass's whole run on ``eco9`` (``runs/signoff.rst``, "Tenth closure pass"); the own
 measurements were run by their make targets on those two layouts (``runs/closure.rst``,
-"Eighth closure pass").
+"Tenth closure pass").
 
 .. list-table::
    :header-rows: 1
@@ -70,19 +70,19 @@ measurements were run by their make targets on those two layouts (``runs/closure
      - no negative slack
      - +0.125 ns at slow / pass at every corner (+0.042 ns slow, +0.040 ns fast, +0.102 ns
        output hold at fast)
-     - top run, eighth pass
+     - top run, tenth pass
    * - top slew, capacitance, port skew, clock slew
      - Liberty limits, 0.5 ns, 150 ps at typ
      - pass; 0.300 ns; 112.2 ps
-     - top run, eighth pass
+     - top run, tenth pass
    * - top IR at the workload's power
      - 1.2%
      - VDD 0.437%, VSS 0.426%
-     - top run, eighth pass
+     - top run, tenth pass
    * - top DRC, LVS, levels
      - clean
      - clean on the routine decks; LVS 10 of 10; levels pass
-     - top run, eighth pass
+     - top run, tenth pass
    * - top die area and outline
      - 11,125,000 um2, 4.45 to 4.55
      - 11,124,000 um2; ``die_aspect`` 4.4988, 4.499:1 (the locked aspect item: ``tool:``)
@@ -107,6 +107,10 @@ measurements were run by their make targets on those two layouts (``runs/closure
      - 46% within 2 points, 40 um
      - 47.1%, 39.84 um
      - ``make floorplan-check-final``
+   * - antenna ratios across the quadrants' edges
+     - 200 (220 on the strict copy of the kit's deck)
+     - two band gates at 200.3 and 200.2, none over 220
+     - ``make antenna-strict-top``
    * - scan, reset, MBIST on the final netlists
      - every chain, no unknown output, 16 fail bits clear
      - pass at both levels; ``MBIST_FAIL`` 0000
@@ -118,18 +122,21 @@ Open, and why
 - Power ratios: the clock tree above the gates runs without beam.
 - The locked outline-aspect goal cannot be measured by sign-off (``tool:`` row); sign-off's own
   ``die_aspect`` goal and our floorplan check stand in.
-- The extra DRC decks have not run to their end on any top GDS. On ``eco8`` (ninth closure
-  pass) the routine decks, three of the four latch-up parts and the back end of the maximum
-  rule set ended; the front end of the maximum rule set and the fourth latch-up part, flat and
-  single-threaded, had not ended after 7 h 8 min. The decks that ended report only four
-  Metal4-area markers, which come from sign-off's black-box copy of the quadrant, not from the
-  layout (``make metal-area-top``; README, "Open").
+- The extra DRC decks have not run to their end on any top GDS, and have not run on ``eco9``'s.
+  On ``eco8`` (ninth closure pass) the routine decks, three of the four latch-up parts and the
+  back end of the maximum rule set ended; the front end of the maximum rule set and the fourth
+  latch-up part, flat and single-threaded, had not ended after 7 h 8 min. The decks that ended
+  report only four Metal4-area markers, which come from sign-off's black-box copy of the
+  quadrant, not from the layout (``make metal-area-top``; README, "Open").
+- The strict antenna deck flags two band gates at 200.3 and 200.2 against 200, within the 220
+  that sign-off's closing notes allow on that copy; they are driven by band registers, whose
+  diffusion the copy does not credit.
 
 Known limits
 ------------
 
 - The timing models of ``puv_top`` carry the routed top's clock insertion (sign-off's mean clock
-  arrival is 4.789 ns at slow on ``eco8``).
+  arrival is 4.789 ns at slow on ``eco8`` and ``eco9``).
 - The flow's repair at global route still makes detoured nets, which its ECO routes again (30
   and 83 in the fourth pass's two tops, 92 in the first round of ``make eco-top``, ``runs/closure.rst``).
 - The quadrant view's input constraints are scalar (one value whatever the input slew), so the
@@ -142,12 +149,13 @@ Known limits
   checkout of the same tree, at eight threads; one ``make eco-top`` of all eight rounds from the
   routed database, in the second checkout at commit 000bfe8, then gave the DEF of every round
   byte for byte (``runs/closure.rst``, "Eighth closure pass").
-- ``make signoff`` has not run to its end from a clean checkout in one session. In the ninth
-  closure pass it ran in a clean checkout of commit 9d886a8 with an empty ``build/`` and built
-  both levels to the top's ``eco8`` (5 h 48 min), every result equal to the layout of record, and
-  the hand-off, where two Liberty views held ``scan_en``'s timing groups in another order, so the
-  top's Liberty views now have each pin's groups put in one order (``runs/closure.rst``, "Ninth
-  closure pass"). Its quadrant whole run gave ``SIGNOFF PASS`` with the recorded figures
-  unchanged; the top's whole run and the own checks did not fit in the session.
+- ``make signoff`` has not run to its end from a clean checkout in one session: it needs about
+  7 h 30 min at eight threads. In the ninth closure pass it ran in a clean checkout of commit
+  9d886a8 with an empty ``build/`` and built both levels to the top's ``eco8`` (5 h 48 min),
+  every result equal to the layout of record, and the hand-off, where two Liberty views held
+  ``scan_en``'s timing groups in another order, so the top's Liberty views now have each pin's
+  groups put in one order. In the tenth pass the same checkout, at commit 0d05fba, ran both whole
+  runs and every own check to the figures of record in 1 h 35 min (``runs/closure.rst``, "Tenth
+  closure pass"); at commit 76627a9 ``make signoff`` in the same checkout ran the antenna stage from its ``eco8`` and gave ``eco9`` byte for byte (DEF, netlist, database; GDS without its dates); its whole runs and own checks were still running when these notes were written.
 - The smallest margins are the top's ``u_xing_seq`` setup paths (+0.125 ns at slow) and its hold
   at fast (+0.040 ns, ``reg_wdata[10]`` to ``u_reg_if.held_wdata[10]``, and in flat timing).

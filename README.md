@@ -11,26 +11,29 @@ times) and `puv_top` (the quadrants and the band logic).
 
 **Status: `puv_quadrant` is signed off; `puv_top` and release 1.0 are not.** The quadrant's
 whole run (`signoff run signoff/puv_quadrant.toml --record`, third closure pass, flow of commit
-df7d1a7) gives `SIGNOFF PASS` with 29 checks passed, and its release run (`make release`,
-eighth pass) gives `SIGNOFF PASS` with 30. The top's whole run of the eighth closure pass
-(`signoff run signoff/puv_top.toml --record` on the tree of commit 000bfe8, on that quadrant,
-layout `eco8`) gives `SIGNOFF OPEN` with 30 checks passed and one open: the locked
+df7d1a7) gives `SIGNOFF PASS` with 29 checks passed, and its release run (`signoff run
+--release`, tenth pass) gives `SIGNOFF PASS` with 30. The top's whole run of the tenth closure
+pass (`signoff run signoff/puv_top.toml --record` on the tree of commit 76627a9, on that
+quadrant, layout `eco9`) gives `SIGNOFF OPEN` with 30 checks passed and one open: the locked
 outline-aspect goal, which divides figures that sign-off does not measure and so ends as an
 error of the tool (`tool:` row). Sign-off's own goal `die_aspect` on the figures that it does
 measure passes (4.4988, inside 4.45 to 4.55), as does our floorplan check. Setup (+0.125 ns at
 slow) and hold at every corner, clocks, slew and capacitance, the rebuilt hand-off views, LVS,
-levels, DRC on the routine decks, routing, IR, power, bench, gate-level simulation, mutants and
-the rest pass (`runs/signoff.rst` and `runs/closure.rst`, "Eighth closure pass").
-`eco8` is what `make eco-top` builds at this commit: eight ECO rounds from the routed database
-(one run of all eight in a second checkout of this tree gave each round's DEF byte for byte).
-In the ninth pass `make signoff` in a clean checkout of commit 9d886a8, with an empty `build/`,
-gave the quadrant's layout and views and the top's routed database and ECO rounds `eco1` to `eco8`
-byte for byte (`runs/closure.rst`, "Ninth closure pass").
-Against the seventh pass's `eco4` it adds repeaters on the nets into slow quadrant inputs
-(round 5), a hold margin at the functional outputs, and a buffer at one register output, and
-our flat timing over both levels now passes on it (setup +0.125 ns, hold +0.040 ns; `eco4`
-missed by -0.079 ns of reset recovery, which sign-off's timing on the quadrant's views cannot
-see). Every open item stands in `signoff/pending` with its figure and in the list below. The
+levels, DRC on the routine decks, routing, antennas, IR, power, bench, gate-level simulation,
+mutants and the rest pass (`runs/signoff.rst` and `runs/closure.rst`, "Tenth closure pass").
+`eco9` is what `make eco-top` builds at this commit: eight ECO rounds from the routed database
+(`eco8`; one run of all eight in a second checkout of commit 000bfe8 gave each round's DEF byte
+for byte), then the antenna stage (`flow/puv_top/eco_antenna.tcl`), which puts back the 561
+diodes at the quadrants' pins that the rounds' buffers had taken off. The stricter antenna deck
+that sign-off's closing notes give found three gates over the limit on `eco8` (218.6 to 221.6
+against 200, on quadrant outputs that reach their driver only through Metal5), which sign-off's
+antenna check and the kit's deck both pass; on `eco9` it finds none over its allowance of 220
+(`make antenna-strict-top`). Every timing and electrical figure of `eco9` equals `eco8`'s.
+`make signoff` has run to its verdicts from an empty `build/` in two sessions: in the ninth pass
+a clean checkout of commit 9d886a8 built both levels to `eco8` byte for byte, and in the tenth
+the same checkout, brought to commit 0d05fba, ran both whole runs and every own check to the
+figures of record (`runs/closure.rst`, "Tenth closure pass").
+Every open item stands in `signoff/pending` with its figure and in the list below. The
 release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
 **RTL freeze: commit 0b24219** (the change set after the first full pass: clock gating for
@@ -41,9 +44,9 @@ idle, registered paths across the top). `rtl/` has not changed since.
 The quadrant's figures come from its whole run `signoff run signoff/puv_quadrant.toml --record`
 of the third closure pass, on the layout of its third ECO round (variant `eco`, flow of commit
 df7d1a7). The top's sign-off figures come from the whole run `signoff run signoff/puv_top.toml
---record` of the eighth pass (tree of commit 000bfe8, layout `eco8`), and `runs/signoff.csv`
+--record` of the tenth pass (tree of commit 76627a9, layout `eco9`), and `runs/signoff.csv`
 holds that run's figures. The own measurements (the rows that name a make target) were run on
-the same two layouts in the eighth pass.
+the same two layouts in the tenth pass.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -63,12 +66,13 @@ the same two layouts in the eighth pass.
 | top hold | no negative slack | pass: +0.042 ns slow, +0.069 ns typ, +0.040 ns fast; output hold +0.102 ns at fast (`veto_word[45]`) | same |
 | top slew, capacitance | within Liberty limits | pass (28 of 28 items; worst capacitance 285.4 of 300 fF, worst slew 2.347 of 2.507 ns) | same |
 | top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.300 ns at slow (`u_veto_out.word_id_q[8]`), clock slew 112.2 ps | same, `clocks` |
-| top routing, antennas | no opens, no violations | pass | same |
+| top routing, antennas | no opens, no violations | pass (sign-off notes that it cannot check the quadrants' inputs, whose LEF has no antenna values) | same |
+| antenna ratios across the quadrants' edges, strict copy of the kit's deck | 200, up to 220 on this copy | pass: two band gates at 200.3 and 200.2, none over 220 (`eco8` had three quadrant-driven gates at 218.6 to 221.6) | `make antenna-strict-top` |
 | top IR at the workload's power | 1.2% | VDD 0.437%, VSS 0.426% (pass) | same |
 | top power at the workload, typ | recorded | 198.7 mW, each quadrant counted with its own run's 42.62 mW | same, `power` |
-| top DRC | clean | clean on the routine decks (590 rules, 1,593 s); the kit's extra decks: see Open | same |
+| top DRC | clean | clean on the routine decks (590 rules, 1,471 s); the kit's extra decks: see Open | same |
 | top LVS and levels | clean | pass (the top's ten LVS items; levels finds the quadrant's run passing on the same GDS) | same |
-| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco8` before the run); ninth pass: each pin's timing groups put in one order, since a clean checkout's build wrote `scan_en`'s two clocks in the other order (12 entries over in the typ and fast views), then 4 of 4 again (`--only rebuilt`) | same, `rebuilt` |
+| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco9` before the run; each pin's timing groups put in one order by `scripts/handoff/lib_order.py` since the ninth pass) | same, `rebuilt` |
 | top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,000 um2 (pass); `die_aspect` 4.4988 (pass); the locked aspect item ends as an error (`tool:` row); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check | top run, `goals`; `make floorplan-check-final` |
 | flat timing over both levels | no negative slack | pass in `func`, `mbist` and `shift` at slow and fast: setup +0.125 ns at slow, hold +0.063 ns at slow and +0.040 ns at fast; across the quadrant boundaries setup +0.280 ns, hold +0.104 ns at slow and +0.130 ns at fast | `make flat-timing` |
 | partition utilization (final) | 46% within 2 points | 47.1% (563,150 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
@@ -87,35 +91,36 @@ the same two layouts in the eighth pass.
   locked goal's formula names `width_um` and `height_um`, which sign-off does not measure (it
   measures `die_width_um` and `die_height_um`), so the item ends as an error in every run.
   Sign-off's own `die_aspect` goal on those figures passes, and so does our floorplan check.
-- **Release**: `make release` in the eighth pass: `puv_quadrant` gives `SIGNOFF PASS` (30
-  passed); `puv_top` gives `SIGNOFF FAIL` with 31 passed, failing only `goals` on the locked
-  outline-aspect item, since a release run allows nothing open (`runs/signoff.rst`, "Eighth
-  closure pass"). Release 1.0 is therefore not signed off.
+- **Release**: `signoff run --release` in the tenth pass: `puv_quadrant` gives `SIGNOFF PASS`
+  (30 passed); `puv_top` on `eco9` gives `SIGNOFF FAIL` with 31 passed, failing only `goals` on the locked outline-aspect item, since a release run allows nothing open
+  (`runs/signoff.rst`, "Tenth closure pass"). Release 1.0 is therefore not signed off.
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
 - **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`) has
-  never run to its end on a top GDS. In the ninth pass it ran on `eco8`'s GDS from 08:34: the
-  routine decks, three of the four latch-up parts and the back end of the maximum rule set
-  ended, and the front end of the maximum rule set and the fourth latch-up part (flat, one
-  thread each) had not ended after 7 h 8 min, when the pass's work stopped (`runs/closure.rst`,
-  "Ninth closure pass"). On `eco3`, `eco11` and `eco8` the maximum-rule-set back-end deck reported 4 markers of M4.d (Metal4 area
-  0.144 um2 at least), one at the same place in each quadrant (quadrant coordinates 1022.30, 2.79). They come from sign-off's
-  black-box copy of the quadrant, which keeps a Metal4 wire piece there but not the Via3/Via4
-  landing that it joins (0.114 um2 alone, 0.146 um2 in the layout); `make metal-area-top`
-  stands in (`runs/closure.rst`, "Seventh closure pass").
-- **`make signoff` from a clean checkout has not run to its end.** In the ninth pass it ran
-  in a clean checkout of commit 9d886a8 from 08:35 (eight threads) and built both levels to
-  the top's `eco8` by 14:23, each result equal to the layout of record, and the hand-off, equal
-  too except for the order of `scan_en`'s timing groups in two Liberty views (now put in one
-  order by `scripts/handoff/lib_order.py`). Its quadrant whole run then gave `SIGNOFF PASS`
-  with the recorded figures unchanged; the top's whole run and the own checks did not fit in
-  the session.
+  never run to its end on a top GDS, and has not run on `eco9`'s. In the ninth pass it ran on
+  `eco8`'s GDS from 08:34: the routine decks, three of the four latch-up parts and the back end
+  of the maximum rule set ended, and the front end of the maximum rule set and the fourth
+  latch-up part (flat, one thread each) had not ended after 7 h 8 min, when the pass's work
+  stopped (`runs/closure.rst`, "Ninth closure pass"); that is more than a session leaves.
+  On `eco3`, `eco11` and `eco8` the maximum-rule-set back-end deck reported 4 markers of M4.d
+  (Metal4 area 0.144 um2 at least), one at the same place in each quadrant (quadrant
+  coordinates 1022.30, 2.79). They come from sign-off's black-box copy of the quadrant, which
+  keeps a Metal4 wire piece there but not the Via3/Via4 landing that it joins (0.114 um2 alone,
+  0.146 um2 in the layout); `make metal-area-top` stands in (`runs/closure.rst`, "Seventh
+  closure pass").
+- **`make signoff` from a clean checkout** has run to its verdicts on `eco8` over two sessions
+  (the build in the ninth pass, the whole runs and own checks in the tenth, 1 h 35 min), with
+  the figures of record; on the tree with the antenna stage (`eco9`) `make signoff` in the same checkout at commit 76627a9 ran the antenna stage from its `eco8` and gave `eco9` byte for byte (DEF, netlist, database; GDS without its dates), and its whole runs and own checks were still running when this README was written (`runs/closure.rst`, "Tenth closure pass").
+- **Antennas**: the strict deck still flags two band gates at 200.3 and 200.2 (`wire25714` and
+  `_32003_`, driven by band registers, whose diffusion the strict copy does not credit; how
+  their wires reach the drivers was not traced), within its allowance of 220; OpenROAD's and sign-off's antenna checks pass
+  them.
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
   port's `respond` without reset, a link-timing term and the hit buffer's write enable at the
   top (`runs/bench_coverage.rst`).
 - The smallest margins are the top's `u_xing_seq` setup paths (+0.125 ns at slow), its hold at
   fast (+0.040 ns, `reg_wdata[10]` to `u_reg_if.held_wdata[10]`) and the flat timing's hold at
-  fast (+0.040 ns). The hold margin at the functional outputs rests on the difference between
+  fast (+0.040 ns), the same on `eco9` as on `eco8`. The hold margin at the functional outputs rests on the difference between
   the port budgets' reference register on the views and in the flat netlist, about 0.125 ns at
   fast on `eco4` (`runs/closure.rst`, "Eighth closure pass").
 - Every sign-off item that fails and every own measurement that misses stands in
@@ -131,9 +136,9 @@ the same two layouts in the eighth pass.
 | `model/` | reference model `puv_model.py`, the pair-table and mask-probe generators and their tables, Murphi models |
 | `tests/cases/` | generated bench data and the bad inputs that each own check must fail on |
 | `constraints/` | SDC per level and mode (`func`, `mbist`, `shift`, and `flow` for implementation) |
-| `flow/` | Tcl flow per level on ORFS: setup, floorplan, power grid, clock, routing, ECO |
+| `flow/` | Tcl flow per level on ORFS: setup, floorplan, power grid, clock, routing, ECO, the top's antenna stage |
 | `mk/` | make fragments: CI, netlist checks, timing, power and IR, pictures, hand-off and sign-off |
-| `scripts/` | own measurements: floorplan and scan targets, flat timing, clock-gating share, power and IR, hand-off writers, pictures; `gds_digest.py` compares two GDS files without their dates |
+| `scripts/` | own measurements: floorplan and scan targets, flat timing, clock-gating share, power and IR, hand-off writers, pictures, the strict antenna deck's writer and summary; `gds_digest.py` compares two GDS files without their dates |
 | `signoff/` | sign-off configuration of each level, the specification's limits, the pending list |
 | `views/` | committed hand-off views of `puv_top` (LEF, Liberty at three corners), generated by `make views-commit` |
 | `doc/` | specification, interface, design review, model checking, integration notes, release notes |
@@ -151,11 +156,13 @@ here), which alone signs the design off. `make model` also needs Debian's `rumur
     make ci                      # the test command: bench, mutants and coverage of both levels,
                                  # the quadrant's flow through placement with its checks, early runs
     make eco-quadrant            # quadrant: synthesis to GDS, then three ECO rounds (variant eco)
-    make eco-top                 # views of the quadrant, then the top to GDS and eight ECO rounds
+    make eco-top                 # views of the quadrant, then the top to GDS, eight ECO rounds and
+                                 # the antenna stage (variant eco)
     make VIEW_STAGE=cts place-top   # the top early, on views of the quadrant after its tree
     signoff run signoff/puv_quadrant.toml   # whole sign-off of a level (then puv_top.toml)
     signoff run signoff/puv_top_extra.toml  # the top with the kit's extra DRC rules (latch-up)
-    make flat-timing clock-gating power-ratios ir-drop netlist-checks floorplan-check-final metal-area-top
+    make flat-timing clock-gating power-ratios ir-drop netlist-checks floorplan-check-final metal-area-top \
+         antenna-strict-top
                                  # own measurements on the final layouts; each has a *-fails target
     make handoff                 # build/handoff: GDS, LEF, Liberty, netlists, DEF, SPEF, SDC, scan, manifest
     make signoff                 # everything above from a clean checkout, both whole runs, the verdicts
