@@ -428,9 +428,10 @@ Open items
   fast on ``veto_word``), and so do slew, capacitance, port skew (0.300 ns at slow) and clock
   slew (112.2 ps). Its LVS, levels, routing and DRC on the routine decks pass. Its timing models
   carry this layout as it is.
-- The kit's extra DRC decks have not run to their end on a top GDS, nor at all on ``eco9``'s (on
-  ``eco8`` the front end of the maximum rule set and one latch-up part had not ended after 7 h
-  8 min). The
+- The kit's extra DRC decks have not run to their end on a top GDS (on ``eco8`` the front end of
+  the maximum rule set and one latch-up part had not ended after 7 h 8 min; on ``eco9`` the
+  same two were stopped after 1 h 53 min, every other deck clean but for the four M4.d markers).
+  The
   Metal4-area markers of the decks that ended come from sign-off's black-box copy of the
   quadrant (``make metal-area-top`` measures 0.1459 um2 at that point in the layout, against
   0.144).

@@ -122,8 +122,9 @@ Open, and why
 - Power ratios: the clock tree above the gates runs without beam.
 - The locked outline-aspect goal cannot be measured by sign-off (``tool:`` row); sign-off's own
   ``die_aspect`` goal and our floorplan check stand in.
-- The extra DRC decks have not run to their end on any top GDS, and have not run on ``eco9``'s.
-  On ``eco8`` (ninth closure pass) the routine decks, three of the four latch-up parts and the
+- The extra DRC decks have not run to their end on any top GDS. On ``eco9``'s every deck but
+  the front end of the maximum rule set and the fourth latch-up part ended, with only the four
+  M4.d markers below, before the run was stopped after 1 h 53 min. On ``eco8`` (ninth closure pass) the routine decks, three of the four latch-up parts and the
   back end of the maximum rule set ended; the front end of the maximum rule set and the fourth
   latch-up part, flat and single-threaded, had not ended after 7 h 8 min. The decks that ended
   report only four Metal4-area markers, which come from sign-off's black-box copy of the
@@ -156,6 +157,7 @@ Known limits
   ``scan_en``'s timing groups in another order, so the top's Liberty views now have each pin's
   groups put in one order. In the tenth pass the same checkout, at commit 0d05fba, ran both whole
   runs and every own check to the figures of record in 1 h 35 min (``runs/closure.rst``, "Tenth
-  closure pass"); at commit 76627a9 ``make signoff`` in the same checkout ran the antenna stage from its ``eco8`` and gave ``eco9`` byte for byte (DEF, netlist, database; GDS without its dates); its whole runs and own checks were still running when these notes were written.
+  closure pass"); at commit 76627a9 it ran the antenna stage (``eco9`` byte for byte), the
+  hand-off, both whole runs and every own check to the verdicts of record in 2 h 6 min.
 - The smallest margins are the top's ``u_xing_seq`` setup paths (+0.125 ns at slow) and its hold
   at fast (+0.040 ns, ``reg_wdata[10]`` to ``u_reg_if.held_wdata[10]``, and in flat timing).

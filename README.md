@@ -31,8 +31,9 @@ antenna check and the kit's deck both pass; on `eco9` it finds none over its all
 (`make antenna-strict-top`). Every timing and electrical figure of `eco9` equals `eco8`'s.
 `make signoff` has run to its verdicts from an empty `build/` in two sessions: in the ninth pass
 a clean checkout of commit 9d886a8 built both levels to `eco8` byte for byte, and in the tenth
-the same checkout, brought to commit 0d05fba, ran both whole runs and every own check to the
-figures of record (`runs/closure.rst`, "Tenth closure pass").
+the same checkout, brought to commit 76627a9, ran the antenna stage (`eco9` byte for byte), both
+whole runs and every own check to the figures of record (`runs/closure.rst`, "Tenth closure
+pass").
 Every open item stands in `signoff/pending` with its figure and in the list below. The
 release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
@@ -97,7 +98,8 @@ the same two layouts in the tenth pass.
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
 - **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`) has
-  never run to its end on a top GDS, and has not run on `eco9`'s. In the ninth pass it ran on
+  never run to its end on a top GDS. On `eco9`'s (tenth pass) every deck but two ended with only
+  the four M4.d markers below, and it was stopped after 1 h 53 min to land the pass. In the ninth pass it ran on
   `eco8`'s GDS from 08:34: the routine decks, three of the four latch-up parts and the back end
   of the maximum rule set ended, and the front end of the maximum rule set and the fourth
   latch-up part (flat, one thread each) had not ended after 7 h 8 min, when the pass's work
@@ -108,9 +110,12 @@ the same two layouts in the tenth pass.
   keeps a Metal4 wire piece there but not the Via3/Via4 landing that it joins (0.114 um2 alone,
   0.146 um2 in the layout); `make metal-area-top` stands in (`runs/closure.rst`, "Seventh
   closure pass").
-- **`make signoff` from a clean checkout** has run to its verdicts on `eco8` over two sessions
-  (the build in the ninth pass, the whole runs and own checks in the tenth, 1 h 35 min), with
-  the figures of record; on the tree with the antenna stage (`eco9`) `make signoff` in the same checkout at commit 76627a9 ran the antenna stage from its `eco8` and gave `eco9` byte for byte (DEF, netlist, database; GDS without its dates), and its whole runs and own checks were still running when this README was written (`runs/closure.rst`, "Tenth closure pass").
+- **`make signoff` from a clean checkout** has not run from an empty `build/` in one session
+  (about 7 h 30 min at eight threads). A clean checkout built both levels to `eco8` byte for
+  byte from an empty `build/` in the ninth pass; in the tenth, brought to commit 76627a9, its
+  `make signoff` ran the antenna stage (giving `eco9` byte for byte), the hand-off (views equal
+  to the committed ones), both whole runs (`runs/signoff.csv` equal to the record) and every
+  own check to the verdicts of record in 2 h 6 min (`runs/closure.rst`, "Tenth closure pass").
 - **Antennas**: the strict deck still flags two band gates at 200.3 and 200.2 (`wire25714` and
   `_32003_`, driven by band registers, whose diffusion the strict copy does not credit; how
   their wires reach the drivers was not traced), within its allowance of 220; OpenROAD's and sign-off's antenna checks pass
