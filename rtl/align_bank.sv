@@ -120,13 +120,21 @@ module align_bank (
         end
     end
 
+    // write and read of one address
+    // The macros have no conflict handling, so a write that meets a read of its address at the
+    // same edge is dropped. It can only belong to the crossing being read, sent again or arrived
+    // too late, and the read reaches that crossing's ID, so it is never committed afterwards.
+    logic write_go;
+
+    assign write_go = write_enable && !(read_enable && (read_addr == write_addr));
+
     // macros
     logic [63:0] read_data;
     logic [63:0] macro_dout_a;
 
     puv_sram u_ram0 (
         .clk          (clk),
-        .write_enable (write_enable),
+        .write_enable (write_go),
         .write_addr   (write_addr),
         .write_data   (write_data[31:0]),
         .read_enable  (read_enable),
@@ -138,7 +146,7 @@ module align_bank (
 
     puv_sram u_ram1 (
         .clk          (clk),
-        .write_enable (write_enable),
+        .write_enable (write_go),
         .write_addr   (write_addr),
         .write_data   (write_data[63:32]),
         .read_enable  (read_enable),

@@ -67,22 +67,40 @@ module bist_slice (
 
     // BIST pins
     // They load on the slice clock, so the cycle after hold ends returns them to idle. Between
-    // runs the macros ignore them.
-    always_ff @(posedge slice_clk or negedge rst_n) begin
+    // runs the macros ignore them. A core reset takes BIST_EN only at an edge, a cycle after the
+    // access enables, because the macros allow no access in the cycle before it changes. The
+    // slice clock runs while the reset is asserted, and the reset lasts two edges at least.
+    logic        bist_en;
+    logic [5:0]  bist_enables;
+    logic [8:0]  bist_addr;
+    logic [31:0] bist_din;
+
+    always_ff @(posedge slice_clk) begin
         if (!rst_n) begin
-            bist <= '0;
+            bist_en <= 1'b0;
         end else begin
-            bist.en <= mbist_en;
-            bist.a_men <= (mbist_op == OP_WRITE_A) || (mbist_op == OP_READ_A);
-            bist.a_wen <= mbist_op == OP_WRITE_A;
-            bist.a_ren <= mbist_op == OP_READ_A;
-            bist.b_men <= (mbist_op == OP_WRITE_B) || (mbist_op == OP_READ_B);
-            bist.b_wen <= mbist_op == OP_WRITE_B;
-            bist.b_ren <= mbist_op == OP_READ_B;
-            bist.addr <= mbist_addr;
-            bist.din <= background(mbist_bg) ^ {32{mbist_data}};
+            bist_en <= mbist_en;
         end
     end
+
+    always_ff @(posedge slice_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_enables <= '0;
+            bist_addr <= '0;
+            bist_din <= '0;
+        end else begin
+            bist_enables <= {(mbist_op == OP_WRITE_A) || (mbist_op == OP_READ_A),
+                             mbist_op == OP_WRITE_A,
+                             mbist_op == OP_READ_A,
+                             (mbist_op == OP_WRITE_B) || (mbist_op == OP_READ_B),
+                             mbist_op == OP_WRITE_B,
+                             mbist_op == OP_READ_B};
+            bist_addr <= mbist_addr;
+            bist_din <= background(mbist_bg) ^ {32{mbist_data}};
+        end
+    end
+
+    assign bist = {bist_en, bist_enables, bist_addr, bist_din};
 
     // compare tokens
     // Stage k is loaded at edge k after the pin register: 1 with the BIST pins, 3 with the

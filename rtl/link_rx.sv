@@ -189,7 +189,9 @@ module link_rx (
     assign header_early = hdr_extended && is_early(header_difference);
     assign header_late = hdr_extended && !in_window(header_difference) && !is_early(header_difference);
 
-    assign pending_due = hdr_extended && pending_valid && !hold;
+    // A commit decided in the cycle of a clear would reach the flags one edge after it, so the
+    // clear drops the pending crossing instead, as hold does.
+    assign pending_due = hdr_extended && pending_valid && !hold && !clear;
     assign commit_now = pending_due && in_window(pending_difference);
     assign commit_late = pending_due && !in_window(pending_difference);
 

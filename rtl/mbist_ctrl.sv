@@ -47,6 +47,7 @@ module mbist_ctrl (
     localparam logic [4:0] ENTER_LAST = 5'd5;
     localparam logic [4:0] LEAVE_EN = 5'd1;
     localparam logic [4:0] LEAVE_LAST = 5'd4;
+    // SETTLE and TAIL together last 27 cycles from the release of hold
     localparam logic [4:0] SETTLE_LAST = 5'd7;
     localparam logic [4:0] TAIL_LAST = 5'd26;
 
@@ -202,10 +203,10 @@ module mbist_ctrl (
                             mbist_op <= OP_IDLE;
                         end
                     end
+                    // the tail goes on counting from the release
                     SETTLE: begin
                         if (wait_count == SETTLE_LAST) begin
                             state <= TAIL;
-                            wait_count <= 5'd0;
                             done <= 1'b1;
                         end
                     end

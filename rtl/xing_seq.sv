@@ -127,7 +127,7 @@ module xing_seq (
 
             // a new read delay or offset owes a clear to the next read
             if (slot_load) begin
-                clear_owed <= config_clear;
+                clear_owed <= 1'b0;
             end else if (config_clear) begin
                 clear_owed <= 1'b1;
             end
