@@ -246,11 +246,12 @@ In functional use the two clocks need no phase or frequency relation. Every path
 goes through the register port's two-flop synchronisers or holds its data still by the
 handshake, and is bounded to one ``core_clk`` period. In shift both clocks must come from the
 tester in phase. Chain 19 passes from ``core_clk`` to ``reg_clk`` flops through a lockup latch
-and is timed as one synchronous path.
+and is timed as one synchronous path. The core's function does not depend on ``reg_clk``, which
+may stop between accesses.
 
 The block's registers see ``core_clk`` well after its pin. The mean arrival at the top's
-registers is 6.16 ns at the slow corner, and the port registers lie within 0.57 ns of it
-(release 1.0 top run, its clocks check). The quadrants' clock pins hang on a trunk of their
+registers is 4.789 ns at the slow corner, and the port registers lie within 0.300 ns of it
+(the top's whole run on the layout of record, its clocks check). The quadrants' clock pins hang on a trunk of their
 own from the ``core_clk`` pin, padded so that their registers meet the top's mean. The timing models carry this delay in their arcs. Sign-off
 assumed 250 ps of setup uncertainty on ``core_clk`` and 750 ps on ``reg_clk``, 50 ps of hold
 uncertainty on both, and 5% early and late derates.
@@ -338,9 +339,9 @@ Scan
 
 Every flop is a mux-D scan flop on one of 20 chains. Chains 0 to 15 run through the quadrants
 (chain 4Q + k is chain k of quadrant Q), and chains 16 to 19 through the top. All chain ends
-are on the west edge. In the hand-off's trace (``base`` top), the quadrant chains hold 954,
-954, 953 and 953 flops and the top's 932, 932, 932 and 931, so a load takes 954 shift cycles,
-38.2 us at 25 MHz.
+are on the west edge. The final netlists hold 3,877 flops in each quadrant and 19,315 in all. In
+the trace of the final layout the longest chain holds 970 flops, so a load takes 970 shift
+cycles, 38.8 us at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +357,7 @@ are on the west edge. In the hand-off's trace (``base`` top), the quadrant chain
    * - capture
      - 1
      - 0
-     - one pulse at the shift rate
+     - one pulse of one clock at the shift rate
    * - functional and MBIST
      - 0
      - 0
@@ -367,8 +368,12 @@ the clock while ``scan_en`` is 1. Each chain ends in an AND with ``scan_en``, so
 is 0 outside shift. Chain 19 holds the ``reg_clk`` flops at its end, behind one negative-level
 lockup latch (``scan_lockup_3``, ``sg13g2_dllrq_1``) clocked by ``core_clk``, and no other
 chain crosses a clock. Capture is not a timed mode of its own. Its paths are the functional
-ones, timed at 8.3 ns in func, so a capture pulse at the shift rate (40 ns) leaves them a wide
-margin. At-speed capture has not been analysed. Both reset pins must stay high through
+ones, whose setup is timed at 8.3 ns in func. Capture must pulse one clock at a time. The paths
+from ``reg_clk`` registers into ``core_clk`` registers (the register port's request synchroniser
+and held access) have no hold check in any mode, and ``core_clk`` reaches its registers about
+3 ns after ``reg_clk`` reaches its own, so with both clocks pulsed together those ``core_clk``
+registers would take the values launched in the same capture. At-speed capture has not been
+analysed. Both reset pins must stay high through
 capture, since in test mode they reach every register directly.
 
 ``LEVEL_scan.txt`` lists each chain as a line ``chain N scan_in[i] scan_out[i] LENGTH clocks

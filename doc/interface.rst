@@ -119,9 +119,9 @@ Top-level ports
      - west
      - chains 0 to 15 run through quadrants 0 to 3 (four each), 16 to 19 through the top
 
-The top has four chains, not the three of the first plan. After synthesis the top holds 3,727
-flops and a quadrant 3,814, so three top chains would be 1,242 long against the quadrants' 954,
-more than 10% apart. With four, the top's chains are 932 long.
+The top has four chains, not the three of the first plan, because three would be about a third
+longer than the quadrants' chains, and four keep them within 10% of each other (integration
+notes, Scan, gives the lengths).
 
 The links are sorted west to east in the order a0, b0, a1, b1, a2, b2, a3, b3. Port timing
 budgets: links 3.3 ns input delay, veto word 3.7 ns output delay, register port 10 ns both ways.
@@ -176,7 +176,7 @@ uncertainty take about 0.85 ns, and hold at the fast corner needs delay on the s
    * - ``hist_pass``
      - out
      - 1
-     - 0 for pass 1, 1 for pass 2
+     - 0 for pass 1, 1 for pass 2, in the cycle of ``hist_count`` (E4 and E12)
    * - ``hist_count``
      - out
      - 640
@@ -189,11 +189,13 @@ uncertainty take about 0.85 ns, and hold at the fast corner needs delay on the s
      - out
      - 8
      - one-cycle event pulses: bits 0 to 3 framing, sequence, early, late of link A, bits 4 to 7
-       the same for link B
+       the same for link B. Two late crossings of one link found in one cycle give two pulses,
+       the second in the next cycle without a late crossing of its own
    * - ``stat_hdr_valid``
      - out
      - 2
-     - a header was received on link A (bit 0) or B (bit 1) while locked
+     - a good header that leaves link A (bit 0) or B (bit 1) locked (chain length 3) was
+       received
    * - ``stat_hdr_id``
      - out
      - 24
@@ -233,8 +235,8 @@ uncertainty take about 0.85 ns, and hold at the fast corner needs delay on the s
      - out
      - 4
      - sticky fail bits of ``u_bank_a/u_ram0``, ``u_bank_a/u_ram1``, ``u_bank_b/u_ram0``,
-       ``u_bank_b/u_ram1``, one cycle after the bits in ``bist_slice``; cleared by the first
-       operation after hold is raised
+       ``u_bank_b/u_ram1``, one cycle after the bits in ``bist_slice``, cleared when the
+       registered ``mbist_op`` leaves 0
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4
@@ -252,13 +254,18 @@ The port is a four-phase handshake on ``reg_clk``:
 
 1. The requester drives ``reg_we``, ``reg_addr`` and, for a write, ``reg_wdata``, and raises
    ``reg_req``. It holds all of them until it sees ``reg_ack`` high.
-2. The request is passed to the core domain through a two-flop synchroniser, executed there in
-   one cycle, and the acknowledge comes back through a two-flop synchroniser.
+2. The request is passed to the core domain through a two-flop synchroniser and executed there.
+   A read takes two core cycles: the counter, offset and header-ID banks are narrowed to one
+   word in the first, and the word is chosen in the second. The acknowledge comes back through
+   a two-flop synchroniser.
 3. ``reg_ack`` rises with ``reg_rdata`` valid (the register's value for a read, 0 for a write).
    The requester drops ``reg_req``.
 4. ``reg_ack`` falls once the core has seen the request drop. Only then may a new request start.
 
-An access takes about five ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. ``reg_rdata`` is
+An access takes about five ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. The core executes
+an access at the fourth ``core_clk`` edge after the second ``reg_clk`` edge that samples
+``reg_req`` high (one edge later when the first synchroniser flop resolves late). A write takes
+effect at that edge, the execution edge, from which the rules below count. ``reg_rdata`` is
 loaded from a core register that has no reset and changes only when an access is executed, so
 a core reset can never turn it into a reset value while it is being returned.
 
@@ -288,7 +295,7 @@ and ignore writes.
      - 1:0 reference quadrant
    * - ``0x0008``
      - ``COMMAND``
-     - WO
+     - WO, reads 0
      -
      - 0 resynchronise (write 1)
    * - ``0x000C``
@@ -346,11 +353,13 @@ The link index is L = 2Q for link A and 2Q + 1 for link B of quadrant Q.
 
 The status that a read returns comes from registers beside each quadrant in the band, not from
 the quadrant pins, because the register port sits up to 5 mm away at the west end. The error
-counters count a quadrant's ``stat_err`` pulse one cycle after it is at the pins, and
+counters count a quadrant's ``stat_err`` pulse two cycles after it is at the pins (the band
+register, then the counter), ``LAST_ID[L]`` takes a report one cycle after it is at the pins, and
 ``MBIST_FAIL`` and the passed bit of ``MBIST_CONTROL`` show ``mbist_fail`` as it was at the pins
-one cycle before. ``LAST_ID[L]`` is loaded by the header report itself and is as current as it
-would be at the pins. So a read never returns a value more than one cycle older than the
-quadrant's pins.
+one cycle before. A read takes the counters and ``LAST_ID`` one cycle before the other
+registers. Relative to its execution edge, a read therefore returns the counters as the pins
+were three cycles before it, ``LAST_ID`` as they were two cycles before and ``MBIST_FAIL`` as they
+were one cycle before.
 
 Where requests meet
 -------------------
@@ -361,15 +370,17 @@ Where requests meet
    * - case
      - outcome
    * - bank read and write of the same entry in one cycle
-     - only possible for a crossing that arrived too late: its flag is clear, its hits read as
-       zero, and it is counted late at its commit
+     - only possible for the crossing being read, when it arrived too late (its flag is clear
+       and its hits read as zero) or was sent again. A beat whose macro write would meet the
+       read of its address is not written. The crossing is dropped without a count, and counted
+       late only when the next header's commit check falls in that same cycle
    * - flag commit and ``rd_clear`` in one cycle
      - the clear wins, the crossing reads as empty
    * - flag commit and read of the same entry
      - a commit decided one crossing ahead in the last cycle of a slot can meet the read of the
        next slot. The commit is passed straight to the read, which returns the crossing's data
        and leaves the flag clear
-   * - counter clear (a write) and an increment in one cycle (the cycle after the pulse at the
+   * - counter clear (a write) and an increment in one cycle (two cycles after the pulse at the
        quadrant's pins)
      - the clear wins and that event is not counted; events in later cycles count
    * - ``READ_DELAY`` or ``OFFSET`` written in traffic
@@ -381,8 +392,9 @@ Where requests meet
        the write; a crossing in flight uses either the old or the new value, never a mix of
        fields
    * - ``CONTROL`` written in traffic
-     - the new reference quadrant is compared from the next slot and used for the next load of
-       T; T is not reloaded until a resynchronise command
+     - the new reference quadrant is compared from the first slot that starts after the
+       write's execution edge and used for the next load of T. T is not reloaded until a
+       resynchronise command
    * - MBIST started in traffic
      - the sequence of the specification: functional macro enables and flag writes stop before
        ``BIST_EN`` rises, veto words carry filled 0, veto 0 and status bit 5 until the pipeline
@@ -393,7 +405,10 @@ Where requests meet
      - reads stop, the last word is held for its three cycles, flags clear, ``veto_valid`` stays
        low until T is loaded again from the reference link
    * - reference report in the cycle T would be loaded after a resynchronise drain
-     - the report loads T; reports that arrive during the drain are ignored
+     - the report loads T. Reports that arrive during the drain are ignored
+   * - reference report in the cycle in which a resynchronise command takes effect
+     - compared as before, loads nothing. While unlocked, T holds its last value, and a report
+       at the quadrant's pins 27 or more cycles after the last ``rd_start`` loads T
 
 Resets
 ------
@@ -408,8 +423,9 @@ Resets
      - every core register to its reset value: configuration, counters, flags, T unlocked,
        links hunting, MBIST idle, veto word 0. The register side keeps running
      - the core leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises. A link
-       beat presented in the cycle after that edge is taken; a register request that is waiting
-       is executed a few cycles later, once its synchroniser has left reset and seen it
+       beat presented in the cycle after that edge is taken. A register request that is waiting
+       is executed at the fourth ``core_clk`` edge after edge n + 2 (below), or later if the
+       request reaches the core later
    * - ``reg_rst_n`` alone
      - the register side of the handshake to idle: ``reg_ack`` 0, ``reg_rdata`` 0, the request
        withdrawn from the core. Configuration, counters and traffic are not affected
@@ -429,15 +445,20 @@ A reset of one domain in each phase of a register access:
      - ``reg_rst_n`` alone
    * - request raised, not yet executed in the core
      - executed once the core leaves reset, then acknowledged
-     - withdrawn and never executed, no acknowledge. If the requester still holds ``reg_req``
-       high after the reset, it is taken as a new request
+     - withdrawn and never executed if the reset comes before the request has reached the
+       core's synchroniser. Once it has, the core executes the held access and no acknowledge
+       follows. If the requester still holds ``reg_req`` high after the reset, it is taken as a
+       new request
    * - executed, acknowledge not yet at the pin
-     - the core's acknowledge clears and the core executes the access again once it leaves
-       reset (a write lands a second time, now on the reset register file). ``reg_rdata`` is
-       the value of one of the two executions, never a reset value
+     - if the acknowledge had not yet reached the register side's synchroniser, the core's
+       acknowledge clears and the core executes the access again once it leaves reset (a write
+       lands a second time, now on the reset register file). Once it has, ``reg_ack`` rises with
+       the data of the execution and the access is not repeated, so a write is undone by the
+       reset. ``reg_rdata`` is the value of one of the executions, never a reset value
      - the executed write stands, read data is discarded, no acknowledge
    * - ``reg_ack`` high
-     - ``reg_ack`` stays high until ``reg_req`` falls, with the data already returned
+     - ``reg_ack`` stays high until ``reg_req`` falls, with the data already returned. The
+       access is not executed again
      - ``reg_ack`` falls; the access is complete in the core
    * - ``reg_req`` dropped, ``reg_ack`` still high
      - the access completes, ``reg_ack`` falls

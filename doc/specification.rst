@@ -38,7 +38,7 @@ crossing is a header alone. Without beam the links still send one empty header p
    * - 63:48
      - marker, always ``16'hB38F``
    * - 47:13
-     - reserved, sent as 0 and ignored
+     - reserved, sent as 0. A header with any of them set is not a good header
    * - 12
      - filled
    * - 11:0
@@ -108,7 +108,9 @@ Writing a crossing follows the framing:
    crossing is dropped. Only the framing or sequence error is counted.
 4. The pending crossing is also dropped, without a count, by ``rd_clear``, by MBIST hold, and
    when ``rd`` reaches its adjusted ID (a link that stops for an orbit must not commit an old
-   bitmap). While hold is in force no header is accepted.
+   bitmap). A commit that would be decided in the cycle in which the quadrant sees
+   ``rd_clear`` is not made. While hold is in force no header is accepted. Early and late
+   headers are still counted.
 
 So a crossing reaches its flag only when the headers before and after it were good and in
 sequence, and a crossing whose framing is in doubt never does. A header with a corrupted ID
@@ -116,9 +118,13 @@ breaks the chain, so its bitmap is never written over another crossing's entry.
 
 Reading a crossing clears its flag. A link's hits are zero whenever its flag is clear, because a
 macro keeps its last output when it is not enabled. Macro read enables are asserted only when
-the flag is set, and macro write enables only for accepted filled crossings. A read can meet a
-write of the same entry only when the crossing being written arrived too late. That crossing's
-flag is still clear, so its hits read as zero, and it is counted late at its commit.
+the flag is set, and macro write enables only for accepted filled crossings. A write can meet
+the read of the same entry only when the crossing being written is the one being read, because
+it arrived too late or was sent again. A crossing that arrived too late has its flag still clear,
+so its hits read as zero. The macros have no conflict handling, so a beat whose write would meet
+a read of the same address at the same edge is not written. Either way ``rd`` has reached the
+crossing, so it is dropped without a count, and counted late only when the next header's commit
+check falls in that same cycle.
 
 ``rd_clear`` clears every flag of both links and drops both links' pending crossings. The top
 issues it together with the first ``rd_start`` after T is loaded, after the read delay or an
@@ -134,7 +140,8 @@ with its hits and its flag is left clear.
 The framing rules leave two known limits. A link that jumps back and sends again, in sequence,
 crossings whose flags are already committed but not yet read has the new bitmaps written over
 the old entries while the old flags stay set, so those crossings are read with the bitmaps sent
-last. Both copies carry the same crossing ID, so this matters only for a link that sends
+last, except for a beat whose write meets the read of its address, which keeps the earlier
+beat. Both copies carry the same crossing ID, so this matters only for a link that sends
 different bitmaps under one ID. After a lost bitmap beat, a beat of the next crossing
 that carries the marker, zero reserved bits and exactly the next ID would be taken as a good
 header, and the crossing would be committed with a wrong beat. This needs 63 bits of a bitmap to
@@ -146,8 +153,9 @@ Crossing sequencer
 ``xing_seq`` in the top keeps the crossing counter T, the slot phase and the read requests.
 
 T follows the reference link, which is link A of the quadrant selected by the ``CONTROL``
-register (quadrant 0 after reset). Every quadrant reports each header received while its link
-is locked on ``stat_hdr_valid`` and ``stat_hdr_id`` (the adjusted ID). While the sequencer is
+register (quadrant 0 after reset). Every quadrant reports each good header that leaves its link
+locked (chain length 3) on ``stat_hdr_valid`` and ``stat_hdr_id`` (the adjusted ID), so the third
+header in sequence is the first one reported. While the sequencer is
 unlocked, the first such report from the reference link loads T and starts the slot phase. The
 sequencer is then locked. T advances by one at the start of every later slot and wraps at 3,564.
 Later reports from the reference link are compared with T of the slot in which they arrive, and
@@ -160,7 +168,10 @@ new reference quadrant takes effect at the next slot.
 The sequencer is unlocked after a core reset and after a resynchronise command. A resynchronise
 command stops new read requests at once, waits 27 cycles after the last one, so that the last
 veto word has been loaded and held for its three cycles, and then waits for the next reference
-report to load T again. The first read after the load carries ``rd_clear``. While unlocked the sequencer issues no reads and ``veto_valid`` stays low.
+report to load T again. The first read after the load carries ``rd_clear``. While unlocked the
+sequencer issues no reads, ``veto_valid`` stays low and T holds its last value. A reference
+report in the cycle in which the command takes effect is compared as before and loads nothing.
+A report at the quadrant's pins 27 or more cycles after the last ``rd_start`` loads T.
 
 Timing of the load
 ~~~~~~~~~~~~~~~~~~
@@ -450,8 +461,9 @@ by eight. The
 macros allow no access in the cycle before and after ``*_BIST_EN`` changes. So the run is
 
 1. start (a write of 1 to bit 0 of ``MBIST_CONTROL``): the fail bits clear, the status bit of the
-   veto word rises, and ``mbist_op`` goes to hold, which stops functional macro enables and flag
-   writes in every quadrant;
+   veto word is set from the word loaded at the second edge after the start's execution edge
+   (interface description, Register port), and ``mbist_op`` goes to hold, which stops functional
+   macro enables and flag writes in every quadrant;
 2. after two idle cycles at the macros, ``BIST_EN`` rises, and two more idle cycles follow;
 3. the March sequence;
 4. two idle cycles, ``BIST_EN`` falls, and two more idle cycles;
@@ -463,7 +475,9 @@ macros allow no access in the cycle before and after ``*_BIST_EN`` changes. So t
    veto word.
 
 While hold is in force every read sees clear flags, so every veto word carries filled 0 and veto
-0. A start while a run is in progress is ignored.
+0. A start while a run is in progress is ignored. A core reset during a run returns MBIST to idle.
+It drops the macros' access enables at once and ``BIST_EN`` only at the next edge, so the macros
+see an idle cycle on each side of the fall of ``BIST_EN``.
 
 Workload
 --------
