@@ -60,11 +60,23 @@ module puv_tb;
         forever #(core_period / 2.0) core_clk = ~core_clk;
     end
 
-    // the register clock starts at an odd phase to the core clock
+    // The register clock starts at an odd phase to the core clock. At 25 ns against a slot of
+    // 24.95 ns it keeps nearly one phase to the slot, so a run that must reach every slot phase
+    // stretches one low phase by reg_clk_stretch ns, which only lengthens that period.
+    real reg_clk_stretch;
+
     initial begin
         reg_clk = 1'b0;
+        reg_clk_stretch = 0.0;
         #7.31;
-        forever #12.5 reg_clk = ~reg_clk;
+        forever begin
+            #12.5;
+            reg_clk = ~reg_clk;
+            if (!reg_clk && reg_clk_stretch > 0.0) begin
+                #(reg_clk_stretch);
+                reg_clk_stretch = 0.0;
+            end
+        end
     end
 
     // device under test

@@ -8,6 +8,36 @@ int          stream_start_edge;
 int          reset_quiet_until;
 int          unexpected_words;
 bit          word_since_reset;
+bit          explaining;
+
+// End of the MBIST status bit. The macros sample BIST_EN low at the edge at which the top's
+// broadcast register releases hold: BIST_EN reaches them two registers after the broadcast and
+// is followed by two idle cycles, and the release reaches the quadrants' pins one register after
+// the broadcast. The bit stays set until 27 cycles after that edge, so every word loaded up to 27
+// edges after it carries the bit and no later word does.
+localparam int MBIST_TAIL = 27;
+
+bit          exact_mbist_tail;
+int          mbist_release_edge;
+int          bist_falls_seen;
+int          tail_words;
+
+always @(negedge core_clk)
+    if (macro_pin_events::bist_falls != bist_falls_seen) begin
+        bist_falls_seen = macro_pin_events::bist_falls;
+        mbist_release_edge = cyc;
+    end
+
+function automatic void check_mbist_tail(int moment, logic [47:0] word);
+    bit expected;
+    if (!exact_mbist_tail || mbist_release_edge < 0 || moment <= mbist_release_edge || moment > mbist_release_edge + 60)
+        return;
+    expected = moment <= mbist_release_edge + MBIST_TAIL;
+    tail_words++;
+    if (word[MBIST_BIT] != expected)
+        fail($sformatf("MBIST status bit %0d in the word of crossing %0d loaded at edge %0d, %0d cycles after the release at edge %0d (set up to %0d cycles after it)",
+                       word[MBIST_BIT], word[47:36], moment, moment - mbist_release_edge, mbist_release_edge, MBIST_TAIL));
+endfunction
 
 // sustained part of a run, for the figures
 bit          measure_on;
@@ -26,6 +56,11 @@ function automatic void checks_init();
     measure_first = -1;
     measure_last = -1;
     measure_words = 0;
+    explaining = 1'b0;
+    exact_mbist_tail = 1'b0;
+    mbist_release_edge = -1;
+    bist_falls_seen = 0;
+    tail_words = 0;
 endfunction
 
 // words loaded at or after the reset edge are lost with the reset
@@ -110,6 +145,7 @@ function automatic void check_word(int moment, logic [47:0] word);
     if (trace)
         $display("trace %0d: word of crossing %0d read at %0d", moment, word[47:36], record_edge[index]);
     compare_word(index, moment, word);
+    check_mbist_tail(moment, word);
     status_moment.push_back(moment);
     status_bits.push_back(word[5:0]);
     words_seen++;
@@ -154,7 +190,8 @@ function automatic int threshold_choices(int read_edge, int word_edge, output in
     return 1;
 endfunction
 
-// bits 35:6 of the word expected from a set of filled links
+// bits 35:6 of the word expected from a set of filled links; an empty word is matched against
+// the fields only to explain a failure
 function automatic bit fields_match(int index, int choice, logic [7:0] present, int read_edge, int word_edge,
                                     logic [29:0] seen, output logic [29:0] example);
     logic [127:0] hits [8];
@@ -170,7 +207,7 @@ function automatic bit fields_match(int index, int choice, logic [7:0] present, 
     example = '0;
     if (present == 0)
         return seen == '0;
-    if (!seen[0])
+    if (!seen[0] && !explaining)
         return 1'b0;
     window_count = window_choices(read_edge, word_edge, windows);
     threshold_count = threshold_choices(read_edge, word_edge, thresholds);
@@ -202,6 +239,7 @@ function automatic void compare_word(int index, int moment, logic [47:0] word);
     bit          matched;
     logic [29:0] example;
     int          read_edge;
+    logic [1:0]  states [LINKS];
 
     read_edge = record_edge[index];
     choice = -1;
@@ -214,13 +252,18 @@ function automatic void compare_word(int index, int moment, logic [47:0] word);
         return;
     end
 
+    for (int link = 0; link < LINKS; link++)
+        states[link] = record_state[index][choice][link];
+    if (exact_clears)
+        exact_states(index, choice, word, states);
+
     sure = '0;
     either = '0;
     either_count = 0;
     for (int link = 0; link < LINKS; link++) begin
-        if (record_state[index][choice][link] == 2'd1)
+        if (states[link] == 2'd1)
             sure[link] = 1'b1;
-        if (record_state[index][choice][link] == 2'd2) begin
+        if (states[link] == 2'd2) begin
             either[link] = 1'b1;
             either_links[either_count] = link;
             either_count++;
@@ -244,8 +287,11 @@ function automatic void compare_word(int index, int moment, logic [47:0] word);
         end
         if (!matched && record_hold_either[index])
             matched = word[35:6] == '0;
-        if (!matched && either_count == 0)
-            void'(fields_match(index, choice, sure, read_edge, moment, word[35:6], example));
+        if (!matched) begin
+            explaining = 1'b1;
+            void'(fields_match(index, choice, sure | either, read_edge, moment, word[35:6], example));
+            explaining = 1'b0;
+        end
     end
     if (!matched)
         fail($sformatf("veto word of crossing %0d loaded at edge %0d: fields %08h, expected %08h (filled links %02h, either %02h)",
@@ -304,6 +350,8 @@ endfunction
 function automatic void final_checks();
     if (latency < 0 && test_name != "mbist_fault")
         fail("no veto word seen");
+    if (exact_clears)
+        check_exact_clears();
     if (unexpected_words > 0)
         $display("%0d unexpected veto words", unexpected_words);
 endfunction

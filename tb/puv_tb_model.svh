@@ -80,6 +80,7 @@ int          ref_any;
 bit          flag_can0 [LINKS][256];
 bit          flag_can1 [LINKS][256];
 int          flag_time [LINKS][256];
+int          flag_check [LINKS][256];
 logic [127:0] bank_data [LINKS][256];
 int          bank_source [LINKS][256][2];
 
@@ -154,6 +155,18 @@ int          change_threshold_end;
 int          change_threshold_old;
 int          change_threshold_new;
 
+// Clears of READ_DELAY and OFFSET writes, one per write. With exact_clears set, each is taken
+// at one read: the window of the write is known, the read that carried the clear is found from
+// its word, and every crossing checked before that read must then read empty, every crossing
+// checked after it normally.
+bit          exact_clears;
+int          exact_from [$];
+int          exact_to [$];
+int          exact_read [$];
+int          exact_address [$];
+int          exact_sample [$];
+int          request_sample_edge;
+
 // the last read delay written, with the window of its clear
 int          change_delay_start;
 int          change_delay_end;
@@ -186,6 +199,7 @@ int          record_id [RECORDS][2];
 logic [1:0]  record_state [RECORDS][2][LINKS];   // 0 empty, 1 filled, 2 either
 logic [127:0] record_data [RECORDS][2][LINKS];
 int          record_source [RECORDS][2][LINKS];
+int          record_check [RECORDS][2][LINKS];
 bit          record_hold [RECORDS];
 bit          record_hold_either [RECORDS];
 int          record_head;
@@ -212,6 +226,7 @@ function automatic void model_reset_core(int moment);
             flag_can0[link][entry] = 1'b1;
             flag_can1[link][entry] = 1'b0;
             flag_time[link][entry] = moment;
+            flag_check[link][entry] = -(1 << 30);
         end
         last_valid[link] = 1'b0;
         last_id[link] = 0;
@@ -259,6 +274,11 @@ function automatic void model_reset_core(int moment);
     clear_first_done.delete();
     clear_history_start.delete();
     clear_history_end.delete();
+    exact_from.delete();
+    exact_to.delete();
+    exact_read.delete();
+    exact_address.delete();
+    exact_sample.delete();
     change_window_start = -1000;
     change_window_end = -1000;
     change_threshold_start = -1000;
@@ -274,6 +294,7 @@ function automatic void model_reset_core(int moment);
 endfunction
 
 function automatic void model_init();
+    exact_clears = 1'b0;
     mbist_state = 0;
     mbist_expected_fail = '0;
     mbist_fail_seen = 1'b0;
@@ -421,6 +442,7 @@ function automatic void commit(int link, int moment);
         flag_can1[link][entry] = rx_pending_filled[link];
     end
     flag_time[link][entry] = moment;
+    flag_check[link][entry] = rx_pending_edge[link];
 endfunction
 
 // whether some read crossing around now under this delay accepts the crossing
@@ -457,7 +479,7 @@ function automatic void check_header(int link, int adj, bit filled, int alternat
         rx_pending_adj[link] = adj;
         rx_pending_alternative[link] = alternative;
         rx_pending_filled[link] = filled;
-        rx_pending_unsure[link] = possible != 3'b001 || alternative >= 0 || hold_at(moment) != 0;
+        rx_pending_unsure[link] = possible != 3'b001 || (alternative >= 0 && !exact_clears) || hold_at(moment) != 0;
         if (filled)
             rx_write_entry[link] = adj & 8'hFF;
     end
@@ -561,8 +583,18 @@ function automatic void take_beat(int link, logic [63:0] beat, int source, int m
     defer(moment, continues ? DQ_COMMIT : DQ_DROP, link, 0, 0, 0, '0);
     rx_previous[link] = xing;
     adj = adjusted(xing, cfg_offset[link]);
-    if (continues)
-        defer(moment, DQ_CHECK, link, adj, filled, offset_in_flux(link) ? adjusted(xing, op_data & 12'hFFF) : -1, '0);
+    if (continues) begin
+        int alternative;
+        alternative = offset_in_flux(link) ? adjusted(xing, op_data & 12'hFFF) : -1;
+        // With exact clears a header checked before the clear reads empty under either label,
+        // and one checked after it carries the new label, so the new one is taken.
+        if (exact_clears && alternative == adj)
+            alternative = -1;
+        if (exact_clears && alternative >= 0)
+            defer(moment, DQ_CHECK, link, alternative, filled, adj, '0);
+        else
+            defer(moment, DQ_CHECK, link, adj, filled, alternative, '0);
+    end
     rx_bitmap_left[link] = filled ? 2 : 0;
     if (rx_chain[link] == 3)
         report(link, adj, moment);
@@ -698,6 +730,7 @@ function automatic void perform_read(int moment, int slot_t, int delay, int new_
                 $display("trace %0d: read of crossing %0d, link %0d flag %0d%0d committed at %0d, data %032h",
                          moment, xing, link, can0, can1, flag_time[link][entry], bank_data[link][entry]);
             record_data[index][k][link] = bank_data[link][entry];
+            record_check[index][k][link] = flag_check[link][entry];
             record_source[index][k][link] = bank_source[link][entry][0] == bank_source[link][entry][1]
                                              ? bank_source[link][entry][0] : -1;
             if (count == 1) begin
@@ -791,7 +824,7 @@ function automatic void op_begin(bit write, int address, int data);
         return;
     case (address)
         REG_READ_DELAY: begin
-            open_clear(op_start, -1);
+            open_write_clear(op_start, address);
             change_delay_start = op_start;
             change_delay_end = 1 << 30;
             change_delay_new = data & 12'hFFF;
@@ -805,9 +838,21 @@ function automatic void op_begin(bit write, int address, int data);
         end
         default: begin
             if (address >= REG_OFFSET && address < REG_OFFSET + 4 * LINKS)
-                open_clear(op_start, -1);
+                open_write_clear(op_start, address);
         end
     endcase
+endfunction
+
+function automatic void open_write_clear(int start_edge, int address);
+    if (!exact_clears) begin
+        open_clear(start_edge, -1);
+        return;
+    end
+    exact_from.push_back(start_edge);
+    exact_to.push_back(-1);
+    exact_read.push_back(-1);
+    exact_address.push_back(address);
+    exact_sample.push_back(-1);
 endfunction
 
 
@@ -1045,4 +1090,63 @@ function automatic void close_open_clear(int end_edge);
     for (int k = 0; k < clear_start.size(); k++)
         if (clear_end[k] < 0)
             clear_end[k] = end_edge + 3 + RX_SLACK;
+    for (int k = 0; k < exact_to.size(); k++)
+        if (exact_to[k] < 0) begin
+            exact_to[k] = end_edge + 3 + RX_SLACK;
+            exact_sample[k] = request_sample_edge;
+        end
+endfunction
+
+// The crossing states of one read, after the exact clears before it. The first read in a
+// write's window whose word comes back empty, though a link was surely filled, carried the clear.
+// A crossing checked before that read was committed before the clear or pending at it, so it
+// reads empty; one checked after it reads as committed. RX_SLACK allows for the cycles from a
+// header's arrival to its check.
+function automatic void exact_states(int index, int choice, logic [47:0] word, inout logic [1:0] states [LINKS]);
+    int read_edge;
+    read_edge = record_edge[index];
+    for (int k = 0; k < exact_from.size(); k++) begin
+        if (read_edge < exact_from[k])
+            continue;
+        if (exact_read[k] == -1) begin
+            bit due;
+            if (exact_to[k] >= 0 && read_edge > exact_to[k]) begin
+                fail($sformatf("no read from edge %0d to %0d carried the clear of the write to 0x%04h", exact_from[k],
+                               exact_to[k], exact_address[k]));
+                exact_read[k] = -2;
+                continue;
+            end
+            due = 1'b0;
+            for (int link = 0; link < LINKS; link++)
+                if (states[link] == 2'd1 && record_check[index][choice][link] < read_edge - RX_SLACK)
+                    due = 1'b1;
+            if (!due || word[6])
+                continue;
+            exact_read[k] = read_edge;
+            $display("clear of the write to 0x%04h with the read of crossing %0d at edge %0d, %0d edges after the request was sampled",
+                     exact_address[k], word[47:36], read_edge, read_edge - exact_sample[k]);
+        end
+        if (exact_read[k] < 0 || read_edge < exact_read[k])
+            continue;
+        for (int link = 0; link < LINKS; link++) begin
+            if (read_edge == exact_read[k] || record_check[index][choice][link] < exact_read[k] - RX_SLACK)
+                states[link] = 2'd0;
+            else if (record_check[index][choice][link] < exact_read[k] && states[link] == 2'd1)
+                states[link] = 2'd2;
+        end
+    end
+    while (exact_from.size() > 8 && exact_read[0] != -1) begin
+        exact_from.delete(0);
+        exact_to.delete(0);
+        exact_read.delete(0);
+        exact_address.delete(0);
+        exact_sample.delete(0);
+    end
+endfunction
+
+// every write's clear found, at the end of a run
+function automatic void check_exact_clears();
+    for (int k = 0; k < exact_read.size(); k++)
+        if (exact_read[k] == -1)
+            fail($sformatf("the clear of the write to 0x%04h from edge %0d was never seen", exact_address[k], exact_from[k]));
 endfunction

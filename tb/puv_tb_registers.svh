@@ -90,6 +90,20 @@ initial begin
     end
 end
 
+// core edge count at the register clock edge that first samples each request
+bit request_sampled;
+
+initial begin
+    request_sample_edge = -1;
+    request_sampled = 1'b0;
+end
+
+always @(posedge reg_clk) begin
+    if (reg_req && !request_sampled)
+        request_sample_edge = cyc;
+    request_sampled = reg_req;
+end
+
 // a read that the model does not judge, for values only the run can tell
 task automatic reg_read_unchecked(int address, output logic [31:0] value);
     wait (!request_pending);

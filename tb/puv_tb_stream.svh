@@ -50,6 +50,15 @@ int          sweep_bin;
 int          sweep_set;
 int          probe_index;
 
+// what each link last sent under each of its IDs, for crossings sent again
+logic [127:0] sent_hits [LINKS][256];
+int           sent_source [LINKS][256];
+bit           sent_filled [LINKS][256];
+
+// cycles in which a link sends only beats placed by resend()
+int          quiet_from [LINKS];
+int          quiet_to [LINKS];
+
 // core reset control
 int          core_held_from;
 int          core_active_from;
@@ -74,6 +83,10 @@ function automatic void stream_init();
         link_shift[link] = 0;
         link_empty[link] = 1'b0;
         link_sent_offset[link] = 0;
+        quiet_from[link] = -1;
+        quiet_to[link] = -1;
+        for (int id = 0; id < 256; id++)
+            sent_filled[link][id] = 1'b0;
         link_valid[link] = 1'b0;
         link_data[link] = '0;
     end
@@ -229,6 +242,10 @@ function automatic void generate_slot(int now);
             count = 3;
         end
 
+        sent_filled[link][id & 8'hFF] = count == 3;
+        sent_hits[link][id & 8'hFF] = {beats[2], beats[1]};
+        sent_source[link][id & 8'hFF] = sources[1];
+
         case (kind)
             ACT_CORRUPT_MARKER: beats[0][63:48] = beats[0][63:48] ^ 16'(arg);
             ACT_CORRUPT_ID: beats[0][11:0] = beats[0][11:0] ^ 12'(arg);
@@ -245,9 +262,9 @@ function automatic void generate_slot(int now);
             default: ;
         endcase
 
-        if (kind == ACT_SKIP || stream_silent)
-            continue;
         at = now + link_skew[link];
+        if (kind == ACT_SKIP || stream_silent || (at <= quiet_to[link] && at + count > quiet_from[link]))
+            continue;
         for (int k = 0; k < count; k++) begin
             if (kind == ACT_DROP_BEAT && k == arg)
                 continue;
@@ -259,6 +276,28 @@ function automatic void generate_slot(int now);
     end
     stream_xing = next_id(stream_xing);
     stream_index++;
+endfunction
+
+// The link sends its crossings id - 1 (empty), id (filled, with the bitmaps it first sent under
+// that ID) and id + 1 (empty) again, in sequence. The header of id is on the pins in cycle at,
+// with gap0 idle cycles before its first bitmap beat and gap1 before the second. Its own
+// crossings that would overlap these beats are not sent. Returns 0 when the crossing was not
+// sent filled.
+function automatic bit resend(int link, int id, int at, int gap0, int gap1);
+    int entry;
+    int last;
+    entry = id & 8'hFF;
+    if (!sent_filled[link][entry])
+        return 1'b0;
+    last = at + 3 + gap0 + gap1;
+    quiet_from[link] = at - 1;
+    quiet_to[link] = last;
+    place(link, at - 1, header_beat(wrap(id - 1), 1'b0), -1);
+    place(link, at, header_beat(id, 1'b1), -1);
+    place(link, at + 1 + gap0, sent_hits[link][entry][63:0], sent_source[link][entry]);
+    place(link, at + 2 + gap0 + gap1, sent_hits[link][entry][127:64], sent_source[link][entry]);
+    place(link, last, header_beat(next_id(id), 1'b0), -1);
+    return 1'b1;
 endfunction
 
 // drive the beats of this cycle; idle cycles carry a header-like pattern that must be ignored

@@ -106,6 +106,11 @@ task automatic run_test();
         "mbist_traffic": run_mbist(1'b0, MODE_FULL);
         "resync": run_resync();
         "sparse_quadrants": run_sparse();
+        "read_delay_write": run_read_delay_write();
+        "offset_write": run_offset_write();
+        "resend_in_read": run_resend_in_read();
+        "mbist_tail": run_mbist_tail();
+        "mbist_reset": run_mbist_reset();
         default: fail($sformatf("unknown run %s", test_name));
     endcase
 endtask
@@ -672,5 +677,188 @@ task automatic run_sparse();
     wait_crossings(probe_count);
     stream_mode = MODE_FULL;
     wait_words(cfg_read_delay + 10);
+    check_counters();
+endtask
+
+// One register clock low phase longer by a quarter of a core cycle, so that the next access is
+// executed a quarter cycle later against the slot.
+task automatic step_register_phase();
+    reg_clk_stretch = core_period / 4.0;
+    wait (reg_clk_stretch == 0.0);
+endtask
+
+// READ_DELAY and OFFSET written with the values they hold, in full traffic at D = 6. Each write
+// is executed a quarter cycle later against the slot than the one before, so both kinds reach
+// every slot phase. Every write must clear the flags once, with one read, after which every
+// crossing checked before the clear reads empty and every crossing checked after it normally.
+task automatic run_read_delay_write();
+    int address;
+    int value;
+    watchdog_cycles = 6000;
+
+    // at D = 6 the reads follow the reference link by 18 cycles, so no link may trail it by more
+    // than about 16
+    link_skew[7] = 11;
+    bring_up(1000, MODE_FULL, 6, 1, 4);
+    wait_words(30);
+    exact_clears = 1'b1;
+
+    for (int k = 0; k < 24; k++) begin
+        step_register_phase();
+        if (k % 2 == 0) begin
+            address = REG_READ_DELAY;
+            value = cfg_read_delay;
+        end else begin
+            address = REG_OFFSET + 4 * ((k / 2) % LINKS);
+            value = cfg_offset[(k / 2) % LINKS];
+        end
+        reg_write(address, value);
+        wait_words(14);
+    end
+    wait_words(cfg_read_delay + 10);
+    check_registers();
+    check_counters();
+endtask
+
+// OFFSET[1] moved between 2188 and 2193 while link b0 keeps numbering its crossings for 2188, in
+// full traffic at D = 30 with every link filled. No flag of a crossing checked under the old
+// offset may outlive the write's clear, and crossings checked after it read with their new IDs.
+// The writes step through every slot phase as in read_delay_write.
+task automatic run_offset_write();
+    watchdog_cycles = 9000;
+    link_sent_offset[1] = 2188;
+    bring_up(1400, MODE_FULL, 30, 1, 4);
+    wait_words(cfg_read_delay + 10);
+    exact_clears = 1'b1;
+    reg_write(REG_OFFSET + 4, 2188);
+    wait_words(cfg_read_delay + 10);
+
+    for (int k = 0; k < 36; k++) begin
+        step_register_phase();
+        reg_write(REG_OFFSET + 4, k % 2 == 0 ? 2193 : 2188);
+        wait_words(cfg_read_delay + 8);
+    end
+    reg_check(REG_OFFSET + 4);
+    check_counters();
+endtask
+
+// edge at which the banks read crossing xing, while the sequencer stays locked
+function automatic int read_edge_of(int xing);
+    return seq_next_slot + 3 * wrap(xing + cfg_read_delay - next_id(seq_t)) + 2;
+endfunction
+
+// A link sends a committed crossing again, as the previous crossing, the crossing and the next
+// one, just before the crossing's read: the copy's header from E0 - 7 to E0 - 2 and every pair of
+// gaps of 0 to 2 cycles before its bitmap beats, so that its macro writes fall before, on and
+// after the read of each beat. Links 1 to 7 take turns. The copy carries the bitmaps first sent,
+// so the read must return them whatever the copy does, and the macro model stops the run on a
+// write and a read of one address at one edge.
+task automatic run_resend_in_read();
+    int episode;
+    watchdog_cycles = 9000;
+    bring_up(2600, MODE_FULL, 32, 1, 4);
+    wait_words(40);
+
+    episode = 0;
+    for (int delta = -3; delta <= 2; delta++)
+        for (int gap0 = 0; gap0 <= 2; gap0++)
+            for (int gap1 = 0; gap1 <= 2; gap1++) begin
+                int link;
+                int ahead;
+                int xing;
+                int at;
+                link = 1 + episode % (LINKS - 1);
+                ahead = (cyc + 45 - 2 - seq_next_slot + 2) / 3;
+                xing = wrap(next_id(seq_t) + ahead - cfg_read_delay);
+                at = read_edge_of(xing) - 4 + delta;
+                if (!resend(link, wrap(xing - link_sent_offset[link]), at, gap0, gap1))
+                    fail($sformatf("bench: crossing %0d was not sent filled on link %0d", xing, link));
+                if (trace)
+                    $display("trace %0d: link %0d sends crossing %0d again, header at %0d, read at %0d, gaps %0d %0d",
+                             cyc, link, xing, at, read_edge_of(xing), gap0, gap1);
+                episode++;
+                wait_cycles(15);
+            end
+    wait_words(cfg_read_delay + 20);
+    $display("%0d crossings sent again, %0d same-address writes and reads at the macros", episode,
+             macro_pin_events::conflicts);
+    check_counters();
+endtask
+
+// MBIST in full traffic. The status bit of every word loaded in the 60 cycles after the release of
+// hold is checked against the end of the bit, exactly.
+task automatic run_mbist_tail();
+    int start;
+    watchdog_cycles = MBIST_LIMIT + 6000;
+    bring_up(500, MODE_FULL, 32, 1, 4);
+    wait_words(45);
+    exact_mbist_tail = 1'b1;
+
+    start = cyc;
+    reg_write(REG_MBIST_CONTROL, 1);
+    while (mbist_state != 3 && cyc < start + MBIST_LIMIT) begin
+        if (cyc < start + MBIST_OPERATIONS - 1500)
+            wait_cycles(2000);
+        reg_check(REG_MBIST_CONTROL);
+    end
+    if (mbist_state != 3)
+        fail($sformatf("MBIST not done %0d cycles after its start", cyc - start));
+    wait_words(cfg_read_delay + 40);
+    if (mbist_release_edge < start)
+        fail("bench: the macros never left BIST mode");
+    else if (tail_words < 18)
+        fail($sformatf("bench: only %0d words after the release of hold", tail_words));
+    else
+        $display("hold released at edge %0d, %0d cycles after the start was requested; %0d words after it judged",
+                 mbist_release_edge, mbist_release_edge - start, tail_words);
+    reg_check(REG_MBIST_FAIL);
+    reg_check(REG_MBIST_CONTROL);
+    check_counters();
+endtask
+
+// Core resets in the middle of MBIST runs in full traffic, at several points of the March and at
+// several offsets from the clock edge. Every macro must keep the BIST_EN rule, MBIST must be idle
+// after each reset, traffic must be read normally, and a whole run at the end must pass.
+task automatic run_mbist_reset();
+    int  delays [6];
+    real offsets [6];
+    int  start;
+    watchdog_cycles = MBIST_LIMIT + 22000;
+    delays = '{1, 100, 377, 820, 1391, 2000};
+    offsets = '{0.4, 1.9, 3.3, 4.9, 6.2, 7.8};
+    bring_up(700, MODE_FULL, 32, 1, 4);
+    wait_words(45);
+
+    for (int k = 0; k < 6; k++) begin
+        reg_write(REG_MBIST_CONTROL, 1);
+        wait_cycles(delays[k]);
+        if (macro_pin_events::bist_ports != 4 * LINKS)
+            fail($sformatf("bench: %0d macro ports in BIST mode before reset %0d", macro_pin_events::bist_ports, k));
+        @(posedge core_clk);
+        #(offsets[k]);
+        assert_core_reset();
+        wait_cycles(3);
+        release_core_reset_at(cyc + 1);
+        wait_cycles(12);
+        if (macro_pin_events::bist_ports != 0)
+            fail($sformatf("%0d macro ports still in BIST mode after the core reset", macro_pin_events::bist_ports));
+        configure(32, 1, 4);
+        wait_words(cfg_read_delay + 10);
+        reg_check(REG_MBIST_CONTROL);
+        reg_check(REG_MBIST_FAIL);
+    end
+
+    start = cyc;
+    reg_write(REG_MBIST_CONTROL, 1);
+    while (mbist_state != 3 && cyc < start + MBIST_LIMIT) begin
+        if (cyc < start + MBIST_OPERATIONS - 1500)
+            wait_cycles(2000);
+        reg_check(REG_MBIST_CONTROL);
+    end
+    if (mbist_state != 3)
+        fail($sformatf("MBIST not done %0d cycles after its start", cyc - start));
+    reg_check(REG_MBIST_FAIL);
+    wait_words(cfg_read_delay + 40);
+    check_registers();
     check_counters();
 endtask

@@ -1,4 +1,19 @@
 // Behavioural model of the two-port 512x32 macro, with the BIST_EN access rule and planted faults
+
+// Pin events of all macro instances, read by the benches
+package macro_pin_events;
+
+    // ports that sample BIST_EN high, two per macro
+    int bist_ports = 0;
+
+    // ports that have sampled a falling BIST_EN
+    int bist_falls = 0;
+
+    // same-address write and read at one edge, through the two ports
+    int conflicts = 0;
+
+endpackage
+
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
     input  logic        A_CLK,
     input  logic        A_MEN,
@@ -239,6 +254,14 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             $error("%m: port A access in the cycle before or at a change of A_BIST_EN");
         if (a_edges >= SETTLE_EDGES && a_after_change && a_access)
             $error("%m: port A access in the cycle after a change of A_BIST_EN");
+        if (a_edges >= SETTLE_EDGES && A_BIST_EN !== a_bist_last) begin
+            if (A_BIST_EN === 1'b1)
+                macro_pin_events::bist_ports++;
+            else if (a_bist_last === 1'b1) begin
+                macro_pin_events::bist_ports--;
+                macro_pin_events::bist_falls++;
+            end
+        end
         a_after_change <= (A_BIST_EN != a_bist_last);
         a_bist_last <= A_BIST_EN;
         a_access_last <= a_access;
@@ -250,10 +273,13 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             if (a_ren)
                 a_dout <= stored((memory[a_addr] & ~a_bm) | (a_din & a_bm));
         end else if (a_men && a_ren) begin
-            // no conflict handling in the macro: a read meeting a write of the other port is undefined
-            if (b_men && b_wen && b_addr == a_addr && B_BIST_EN == A_BIST_EN)
+            // No conflict handling in the macro: a read meeting a write of the other port is
+            // undefined, so the model returns corrupt data and stops the run.
+            if (b_men && b_wen && b_addr == a_addr && B_BIST_EN == A_BIST_EN) begin
                 a_dout <= sensed(~memory[a_addr], sense_a_mask, sense_a_value);
-            else
+                macro_pin_events::conflicts++;
+                $error("%m: port A read and port B write of address %0d at one edge", a_addr);
+            end else
                 a_dout <= sensed(memory[a_addr], sense_a_mask, sense_a_value);
         end
     end
@@ -279,6 +305,14 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             $error("%m: port B access in the cycle before or at a change of B_BIST_EN");
         if (b_edges >= SETTLE_EDGES && b_after_change && b_access)
             $error("%m: port B access in the cycle after a change of B_BIST_EN");
+        if (b_edges >= SETTLE_EDGES && B_BIST_EN !== b_bist_last) begin
+            if (B_BIST_EN === 1'b1)
+                macro_pin_events::bist_ports++;
+            else if (b_bist_last === 1'b1) begin
+                macro_pin_events::bist_ports--;
+                macro_pin_events::bist_falls++;
+            end
+        end
         b_after_change <= (B_BIST_EN != b_bist_last);
         b_bist_last <= B_BIST_EN;
         b_access_last <= b_access;
@@ -290,9 +324,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             if (b_ren)
                 b_dout <= stored((memory[b_addr] & ~b_bm) | (b_din & b_bm));
         end else if (b_men && b_ren) begin
-            if (a_men && a_wen && a_addr == b_addr && A_BIST_EN == B_BIST_EN)
+            if (a_men && a_wen && a_addr == b_addr && A_BIST_EN == B_BIST_EN) begin
                 b_dout <= sensed(~memory[b_addr], sense_b_mask, sense_b_value);
-            else
+                macro_pin_events::conflicts++;
+                $error("%m: port B read and port A write of address %0d at one edge", b_addr);
+            end else
                 b_dout <= sensed(memory[b_addr], sense_b_mask, sense_b_value);
         end
     end
