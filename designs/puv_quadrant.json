@@ -67,12 +67,7 @@
       "+test=mbist_fault +fault_macro=u_quad0.u_bank_a.u_ram0 +fault_kind=readB_stuck0_bit12 +fault_macro2=u_quad1.u_bank_a.u_ram1 +fault_kind2=stuck1_bit7 +fault_macro3=u_quad2.u_bank_b.u_ram0 +fault_kind3=short_bits4_5 +fault_macro4=u_quad3.u_bank_b.u_ram1 +fault_kind4=readA_stuck1_bit25",
       "+test=mbist_traffic",
       "+test=resync",
-      "+test=sparse_quadrants",
-      "+test=read_delay_write",
-      "+test=offset_write",
-      "+test=resend_in_read",
-      "+test=mbist_tail",
-      "+test=mbist_reset"
+      "+test=sparse_quadrants"
     ],
     "instance": "dut.u_quad0"
   },

@@ -106,11 +106,6 @@ task automatic run_test();
         "mbist_traffic": run_mbist(1'b0, MODE_FULL);
         "resync": run_resync();
         "sparse_quadrants": run_sparse();
-        "read_delay_write": run_read_delay_write();
-        "offset_write": run_offset_write();
-        "resend_in_read": run_resend_in_read();
-        "mbist_tail": run_mbist_tail();
-        "mbist_reset": run_mbist_reset();
         default: fail($sformatf("unknown run %s", test_name));
     endcase
 endtask
@@ -400,6 +395,10 @@ task automatic run_link_errors();
     check_counters();
     wait_words(cfg_read_delay + 20);
     check_counters();
+
+    // committed crossings sent again around their own reads
+    resend_around_reads();
+    check_counters();
     check_registers();
 endtask
 
@@ -512,6 +511,9 @@ task automatic run_reg_hazards();
     reg_check(16'h00FC);
     reg_check(16'hFFFC);
     reg_check(16'h0180);
+
+    // READ_DELAY and OFFSET writes, each clear taken at one read
+    exact_clear_writes();
     wait_words(cfg_read_delay + 10);
     check_registers();
     check_counters();
@@ -543,12 +545,17 @@ task automatic run_mbist(bit faults, int mode_during);
     // a planted fault would show in traffic too, so that run has no beam
     bring_up(500, faults ? MODE_IDLE : MODE_FULL, 32, 1, 4);
     wait_words(45);
+
+    // in traffic, runs cut short by core resets come before the whole run
+    if (mode_during == MODE_FULL)
+        mbist_core_resets();
     reg_check(REG_MBIST_CONTROL);
     reg_check(REG_MBIST_FAIL);
     stream_mode = mode_during;
     wait_crossings(3);
 
     start = cyc;
+    exact_mbist_tail = mode_during == MODE_FULL;
     reg_write(REG_MBIST_CONTROL, 1);
     reg_check(REG_MBIST_CONTROL);
     reg_check(REG_MBIST_FAIL);
@@ -582,6 +589,19 @@ task automatic run_mbist(bit faults, int mode_during);
     wait_words(cfg_read_delay + 40);
     if (!faults && mode_during == MODE_IDLE)
         check_registers();
+
+    // end of the status bit, then the registers and counters after the run in traffic
+    if (mode_during == MODE_FULL) begin
+        if (mbist_release_edge < start)
+            fail("bench: the macros never left BIST mode");
+        else if (tail_words < 18)
+            fail($sformatf("bench: only %0d words after the release of hold", tail_words));
+        else
+            $display("hold released at edge %0d, %0d cycles after the start was requested; %0d words after it judged",
+                     mbist_release_edge, mbist_release_edge - start, tail_words);
+        check_registers();
+        check_counters();
+    end
 endtask
 
 function automatic logic [15:0] fail_bit(string name);
@@ -687,22 +707,33 @@ task automatic step_register_phase();
     wait (reg_clk_stretch == 0.0);
 endtask
 
-// READ_DELAY and OFFSET written with the values they hold, in full traffic at D = 6. Each write
-// is executed a quarter cycle later against the slot than the one before, so both kinds reach
-// every slot phase. Every write must clear the flags once, with one read, after which every
-// crossing checked before the clear reads empty and every crossing checked after it normally.
-task automatic run_read_delay_write();
+// READ_DELAY and OFFSET written in full traffic, with every clear taken at one read: every
+// crossing checked before that read must read empty and every crossing checked after it
+// normally, so a second clear or a commit that outlives the clear fails a word. Each write is
+// executed a quarter cycle later against the slot than the one before, so every kind of write
+// reaches every slot phase.
+task automatic exact_clear_writes();
     int address;
     int value;
-    watchdog_cycles = 6000;
+    watchdog_cycles += 6500;
 
-    // at D = 6 the reads follow the reference link by 18 cycles, so no link may trail it by more
-    // than about 16
-    link_skew[7] = 11;
-    bring_up(1000, MODE_FULL, 6, 1, 4);
-    wait_words(30);
+    // From here the events go unturned, so that the model looks their peaks up rather than
+    // computing them for every word.
+    stream_vary = 1'b0;
+
+    // A short read delay lets each write be judged a few words after it. At D = 12 the reads
+    // follow the reference link by 36 cycles, which leaves room for link 7's skew of 29.
+    reg_write(REG_READ_DELAY, 12);
+
+    // link b0 numbers its crossings for offset 2188 from here, so they are early until OFFSET[1]
+    // follows
+    link_sent_offset[1] = 2188;
+    wait_words(cfg_read_delay + 10);
     exact_clears = 1'b1;
+    reg_write(REG_OFFSET + 4, 2188);
+    wait_words(cfg_read_delay + 10);
 
+    // READ_DELAY and every OFFSET written with the values they hold
     for (int k = 0; k < 24; k++) begin
         step_register_phase();
         if (k % 2 == 0) begin
@@ -713,33 +744,17 @@ task automatic run_read_delay_write();
             value = cfg_offset[(k / 2) % LINKS];
         end
         reg_write(address, value);
-        wait_words(14);
+        wait_words(cfg_read_delay + 8);
     end
-    wait_words(cfg_read_delay + 10);
-    check_registers();
-    check_counters();
-endtask
 
-// OFFSET[1] moved between 2188 and 2193 while link b0 keeps numbering its crossings for 2188, in
-// full traffic at D = 30 with every link filled. No flag of a crossing checked under the old
-// offset may outlive the write's clear, and crossings checked after it read with their new IDs.
-// The writes step through every slot phase as in read_delay_write.
-task automatic run_offset_write();
-    watchdog_cycles = 9000;
-    link_sent_offset[1] = 2188;
-    bring_up(1400, MODE_FULL, 30, 1, 4);
-    wait_words(cfg_read_delay + 10);
-    exact_clears = 1'b1;
-    reg_write(REG_OFFSET + 4, 2188);
-    wait_words(cfg_read_delay + 10);
-
+    // OFFSET[1] moved between 2188 and 2193 while link b0 keeps numbering for 2188, so no flag of
+    // a crossing checked under the old offset may outlive the clear, and crossings checked after
+    // it read with their new IDs
     for (int k = 0; k < 36; k++) begin
         step_register_phase();
         reg_write(REG_OFFSET + 4, k % 2 == 0 ? 2193 : 2188);
         wait_words(cfg_read_delay + 8);
     end
-    reg_check(REG_OFFSET + 4);
-    check_counters();
 endtask
 
 // edge at which the banks read crossing xing, while the sequencer stays locked
@@ -752,13 +767,12 @@ endfunction
 // gaps of 0 to 2 cycles before its bitmap beats, so that its macro writes fall before, on and
 // after the read of each beat. Links 1 to 7 take turns. The copy carries the bitmaps first sent,
 // so the read must return them whatever the copy does, and the macro model stops the run on a
-// write and a read of one address at one edge.
-task automatic run_resend_in_read();
+// write and a read of one address at one edge. The links must send without shifts here, and the
+// events go unturned, as in exact_clear_writes.
+task automatic resend_around_reads();
     int episode;
-    watchdog_cycles = 9000;
-    bring_up(2600, MODE_FULL, 32, 1, 4);
-    wait_words(40);
-
+    watchdog_cycles += 1500;
+    stream_vary = 1'b0;
     episode = 0;
     for (int delta = -3; delta <= 2; delta++)
         for (int gap0 = 0; gap0 <= 2; gap0++)
@@ -782,52 +796,17 @@ task automatic run_resend_in_read();
     wait_words(cfg_read_delay + 20);
     $display("%0d crossings sent again, %0d same-address writes and reads at the macros", episode,
              macro_pin_events::conflicts);
-    check_counters();
-endtask
-
-// MBIST in full traffic. The status bit of every word loaded in the 60 cycles after the release of
-// hold is checked against the end of the bit, exactly.
-task automatic run_mbist_tail();
-    int start;
-    watchdog_cycles = MBIST_LIMIT + 6000;
-    bring_up(500, MODE_FULL, 32, 1, 4);
-    wait_words(45);
-    exact_mbist_tail = 1'b1;
-
-    start = cyc;
-    reg_write(REG_MBIST_CONTROL, 1);
-    while (mbist_state != 3 && cyc < start + MBIST_LIMIT) begin
-        if (cyc < start + MBIST_OPERATIONS - 1500)
-            wait_cycles(2000);
-        reg_check(REG_MBIST_CONTROL);
-    end
-    if (mbist_state != 3)
-        fail($sformatf("MBIST not done %0d cycles after its start", cyc - start));
-    wait_words(cfg_read_delay + 40);
-    if (mbist_release_edge < start)
-        fail("bench: the macros never left BIST mode");
-    else if (tail_words < 18)
-        fail($sformatf("bench: only %0d words after the release of hold", tail_words));
-    else
-        $display("hold released at edge %0d, %0d cycles after the start was requested; %0d words after it judged",
-                 mbist_release_edge, mbist_release_edge - start, tail_words);
-    reg_check(REG_MBIST_FAIL);
-    reg_check(REG_MBIST_CONTROL);
-    check_counters();
 endtask
 
 // Core resets in the middle of MBIST runs in full traffic, at several points of the March and at
-// several offsets from the clock edge. Every macro must keep the BIST_EN rule, MBIST must be idle
-// after each reset, traffic must be read normally, and a whole run at the end must pass.
-task automatic run_mbist_reset();
+// several offsets from the clock edge. Every macro must keep the BIST_EN rule, and after each
+// reset MBIST must be idle and traffic must be read normally.
+task automatic mbist_core_resets();
     int  delays [6];
     real offsets [6];
-    int  start;
-    watchdog_cycles = MBIST_LIMIT + 22000;
+    watchdog_cycles += 9000;
     delays = '{1, 100, 377, 820, 1391, 2000};
     offsets = '{0.4, 1.9, 3.3, 4.9, 6.2, 7.8};
-    bring_up(700, MODE_FULL, 32, 1, 4);
-    wait_words(45);
 
     for (int k = 0; k < 6; k++) begin
         reg_write(REG_MBIST_CONTROL, 1);
@@ -847,18 +826,4 @@ task automatic run_mbist_reset();
         reg_check(REG_MBIST_CONTROL);
         reg_check(REG_MBIST_FAIL);
     end
-
-    start = cyc;
-    reg_write(REG_MBIST_CONTROL, 1);
-    while (mbist_state != 3 && cyc < start + MBIST_LIMIT) begin
-        if (cyc < start + MBIST_OPERATIONS - 1500)
-            wait_cycles(2000);
-        reg_check(REG_MBIST_CONTROL);
-    end
-    if (mbist_state != 3)
-        fail($sformatf("MBIST not done %0d cycles after its start", cyc - start));
-    reg_check(REG_MBIST_FAIL);
-    wait_words(cfg_read_delay + 40);
-    check_registers();
-    check_counters();
 endtask
