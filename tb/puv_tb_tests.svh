@@ -765,35 +765,44 @@ endfunction
 // A link sends a committed crossing again, as the previous crossing, the crossing and the next
 // one, just before the crossing's read: the copy's header from E0 - 7 to E0 - 2 and every pair of
 // gaps of 0 to 2 cycles before its bitmap beats, so that its macro writes fall before, on and
-// after the read of each beat. Links 1 to 7 take turns. The copy carries the bitmaps first sent,
-// so the read must return them whatever the copy does, and the macro model stops the run on a
-// write and a read of one address at one edge. The links must send without shifts here, and the
-// events go unturned, as in exact_clear_writes.
+// after the read of each beat. Links 1 to 7 take turns, and a second sweep gives every case the
+// neighbouring link, so that each case meets an A link and a B link. The copy carries the
+// bitmaps first sent, so the read must return them whatever the copy does, and the macro model
+// stops the run on a write and a read of one address at one edge. A copy whose commit check
+// meets the read is not committed, so each link skips the crossing one lap later: a flag set
+// after the read would then be read with the old hits. The links must send without shifts
+// here, and the events go unturned, as in exact_clear_writes.
 task automatic resend_around_reads();
     int episode;
-    watchdog_cycles += 1500;
+    int skipped;
+    watchdog_cycles += 3500;
     stream_vary = 1'b0;
     episode = 0;
-    for (int delta = -3; delta <= 2; delta++)
-        for (int gap0 = 0; gap0 <= 2; gap0++)
-            for (int gap1 = 0; gap1 <= 2; gap1++) begin
-                int link;
-                int ahead;
-                int xing;
-                int at;
-                link = 1 + episode % (LINKS - 1);
-                ahead = (cyc + 45 - 2 - seq_next_slot + 2) / 3;
-                xing = wrap(next_id(seq_t) + ahead - cfg_read_delay);
-                at = read_edge_of(xing) - 4 + delta;
-                if (!resend(link, wrap(xing - link_sent_offset[link]), at, gap0, gap1))
-                    fail($sformatf("bench: crossing %0d was not sent filled on link %0d", xing, link));
-                if (trace)
-                    $display("trace %0d: link %0d sends crossing %0d again, header at %0d, read at %0d, gaps %0d %0d",
-                             cyc, link, xing, at, read_edge_of(xing), gap0, gap1);
-                episode++;
-                wait_cycles(15);
-            end
-    wait_words(cfg_read_delay + 20);
+    for (int sweep = 0; sweep < 2; sweep++)
+        for (int delta = -3; delta <= 2; delta++)
+            for (int gap0 = 0; gap0 <= 2; gap0++)
+                for (int gap1 = 0; gap1 <= 2; gap1++) begin
+                    int link;
+                    int ahead;
+                    int xing;
+                    int at;
+                    link = 1 + (episode + sweep) % (LINKS - 1);
+                    ahead = (cyc + 45 - 2 - seq_next_slot + 2) / 3;
+                    xing = wrap(next_id(seq_t) + ahead - cfg_read_delay);
+                    at = read_edge_of(xing) - 4 + delta;
+                    if (!resend(link, wrap(xing - link_sent_offset[link]), at, gap0, gap1))
+                        fail($sformatf("bench: crossing %0d was not sent filled on link %0d", xing, link));
+                    skipped = wrap(xing + 256);
+                    add_action(link, skipped, ACT_SKIP, 0);
+                    if (trace)
+                        $display("trace %0d: link %0d sends crossing %0d again, header at %0d, read at %0d, gaps %0d %0d",
+                                 cyc, link, xing, at, read_edge_of(xing), gap0, gap1);
+                    episode++;
+                    wait_cycles(15);
+                end
+
+    // until the word of the last skipped crossing
+    wait_cycles(read_edge_of(skipped) - cyc + 20);
     $display("%0d crossings sent again, %0d same-address writes and reads at the macros", episode,
              macro_pin_events::conflicts);
 endtask
