@@ -24,8 +24,13 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+
+# The port budgets count from the register whose clock arrives nearest the mean (at_mean_arrival),
+# chosen when the constraints are read, so the extraction goes in first, as in sign-off. Read
+# the other way round, the quadrant's rounds took another reference register and saw the enable
+# of the MBIST pins' clock gate (fed from mbist_op) at +0.006 ns, where sign-off read -0.037 ns.
 foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF_$corner) }
+read_sdc $::env(ECO_SDC)
 set block [ord::get_db_block]
 set start_setup [expr {1e9 * [sta::worst_slack_cmd max]}]
 set start_hold [expr {1e9 * [sta::worst_slack_cmd min]}]
