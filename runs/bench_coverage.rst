@@ -159,3 +159,79 @@ The MBIST bench of the netlists also runs on the RTL with the kit's macro model
 (``make netlist-mbist-rtl``). On the change set it gave ``MBIST PASS puv_top: March C- done
 within 61664 core cycles of its start, MBIST_FAIL 0000, passed bit set``. Not run: gate-level
 simulation and the other netlist benches, since the change set has no netlist yet.
+
+Checks for the five RTL mends of commit ce424b4
+-----------------------------------------------
+
+Five defects of the RTL of commit 0b24219 were found by simulation against the specification:
+two clears for one ``READ_DELAY`` or ``OFFSET`` write (``xing_seq``), a commit decided in the
+cycle of a clear (``link_rx``), a macro write meeting the read of its address for a crossing
+sent again (``align_bank``), an MBIST tail of 35 cycles instead of 27 (``mbist_ctrl``) and
+``BIST_EN`` falling with the access enables at a core reset (``bist_slice``). Sign-off allows
+twelve bench runs, so the checks went into three of the existing runs:
+
+* ``reg_hazards`` ends with 24 writes of ``READ_DELAY`` and every ``OFFSET`` with the values
+  they hold, and 36 moves of ``OFFSET[1]`` between 2,188 and 2,193 while link b0 numbers its
+  crossings for 2,188. ``reg_clk`` is stretched before each write, so the clears land 10, 11 and
+  12 edges after the request's sample, in every phase of the slot. The model takes each write's
+  clear at exactly one read: crossings checked before it must read empty and crossings checked
+  after it as committed.
+* ``link_errors`` then sends committed crossings again in sequence around their own reads (the
+  copy's header from E0 - 7 to E0 - 2, gaps of 0 to 2 cycles before each bitmap beat, 108
+  cases on A and B links), and each read must return the first bitmaps. The macro model stops a
+  run on a port-A write and a port-B read of one address at one edge.
+* ``mbist_traffic`` first starts MBIST six times and resets the core 1 to 2,000 cycles into
+  each run, 0.4 to 7.8 ns after an edge, then runs MBIST to its end. Every macro must keep the
+  ``BIST_EN`` rule, the status must read idle after each reset, and status bit 5 must be on
+  exactly the words loaded up to 27 edges after the release.
+
+On the RTL of commit 1113d89 (before the mends) the runs fail with::
+
+    reg_hazards    ERROR at core edge 3973: veto word of crossing 3301 loaded at edge 3973:
+                   fields 00000001, expected 00000000 (filled links 00, either 00)
+                   ERROR at core edge 4468: veto word of crossing 3466 loaded at edge 4468:
+                   fields 34042605, expected 17056613 (filled links 7e, either 81)
+                   BENCH FAIL: 104 errors in run reg_hazards
+    link_errors    %Error: RM_IHPSG13_2P_512x32_c2_bm_bist.sv:330: ... u_quad3.u_bank_a.u_ram1.
+                   u_macro: port B read and port A write of address 437 at one edge
+    mbist_traffic  %Error: RM_IHPSG13_2P_512x32_c2_bm_bist.sv:254: ... u_quad0.u_bank_a.u_ram1.
+                   u_macro: port A access in the cycle before or at a change of A_BIST_EN
+
+With errors allowed to continue, ``link_errors`` finds 66 same-address meetings in 108 copies
+and 19 wrong words, and ``mbist_traffic`` 96 ``BIST_EN`` errors over the six resets and the
+status bit at 29, 32 and 35 cycles after the release. Five builds of the mended RTL with one
+mend taken out each fail only in the run that carries that defect (22 and 120 errors in
+``reg_hazards`` for the clear and the commit, the macro stop in ``link_errors`` and in
+``mbist_traffic``, 3 errors in ``mbist_traffic`` for the tail); the other eleven runs pass.
+
+On the mended RTL all twelve runs pass. Sign-off (``--only lock,design,bench,mutants,coverage``,
+4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``puv_top``
+     - ``puv_quadrant``
+   * - bench
+     - 16 of 16 items
+     - 15 of 15 items
+   * - mutants, all / control
+     - 30 of 30 / 17 of 20
+     - 29 of 30 / 20 of 20
+   * - lines / branches
+     - 100% (734) / 100% (260)
+     - 100% (354) / 100% (107)
+   * - bench, simulated / wall
+     - 2,127 us / 40.9 s (1,977 us / 38.7 s before)
+     - same runs
+
+Two quadrant mutants in ``link_rx`` survived the first fold (the window terms of
+``commit_now`` stuck at 1). ``link_errors`` now sends each copy case on an A and on a B link and
+skips the crossing one bank lap later, so that a flag left set after the read returns old hits,
+and both are caught. No mutant in the mended code survives: the write guard of ``align_bank``
+stuck at 1 is caught by ``link_errors``, and ``clear_owed`` never cleared was proved equivalent
+by sign-off. The survivors are the four listed above (the quadrant's reset synchroniser stage
+2, ``reg_if``'s ``respond``, ``link_rx``'s window below -3,563 and the hit buffer's write
+enable). The runs together take just over sign-off's 40 s aim, mostly the three full MBIST
+runs (about 30 s).

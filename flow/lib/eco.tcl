@@ -391,6 +391,7 @@ proc eco_setting {name default} {
 set_max_transition [eco_setting ECO_SWEEP_SLEW 2.25] [current_design]
 set_max_capacitance [eco_setting ECO_SWEEP_CAP 0.27] [current_design]
 trim_port_clocks 0.4 0.15
+pad_gate_clocks [eco_setting ECO_GATE_MARGIN 0.03]
 electrical_sweep 0
 size_paths [eco_setting ECO_SETUP_MARGIN 0.1] 6
 repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN 0.04] -skip_buffer_removal

@@ -155,3 +155,36 @@ proc trim_port_clocks {limit aim {dry 0}} {
   return $trimmed
 }
 
+
+# Clock gates sit ahead of the registers' mean on the tree, while an enable that comes straight
+# from an input port has the port budget, which counts from the mean. A gate whose enable misses
+# setup by margin (ns) on a path from an input port gets sg13g2_buf_2 stages in front of its
+# clock pin, one a pass, three at most. The round's hold repair then sees the registers behind
+# the gate. On the quadrant of the mended RTL the MBIST pins' gate, clocked 0.50 ns before the
+# mean, missed by 0.037 ns at sign-off, and no cell on the path had a larger size that helped.
+proc pad_gate_clocks {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set padded 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set found 0
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      if {![regexp {/GATE$} [get_full_name [$end pin]]]} continue
+      if {![[lindex [[$end path] pins] end] is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [[$end pin] instance]]
+      set iterm [$inst findITerm CLK]
+      lassign [$inst getLocation] x y
+      set index 0
+      while {[$block findInst eco_gate_clock_$index] ne "NULL"} { incr index }
+      set output [::branch_buffer sg13g2_buf_2 [$iterm getNet] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] eco_gate_clock_$index]
+      $iterm disconnect
+      $iterm connect $output
+      utl::info FLW 93 [format "ECO: clock gate %s, enable %.3f ns from a port, one more buffer in front of its clock." [$inst getName] [get_property $end slack]]
+      incr padded
+      set found 1
+    }
+    if {!$found} break
+  }
+  utl::info FLW 94 "ECO: $padded buffers in front of clock gates with enables from ports."
+  return $padded
+}
