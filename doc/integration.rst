@@ -9,10 +9,14 @@ it. Ports and registers are specified in the interface description, and the func
 timing in the specification.
 
 **The block is not signed off.** Every figure below names the run that produced it. The
-hand-off is built from the final layouts of release 1.0: the quadrant after its three ECO
-rounds (flow of commit df7d1a7) and the top's layout of the tenth closure pass (commit
-76627a9; ``eco9``, the eight rounds of ``make eco-top`` and its antenna stage), variant ``eco``
-of each, RTL of commit 0b24219. What is open is listed at the end and in the release notes.
+committed hand-off views (``views/puv_top``) and the figures below are of the final layouts of
+release 1.0: the quadrant after its three ECO rounds (flow of commit df7d1a7) and the top's
+layout of the tenth closure pass (commit 76627a9; ``eco9``, the eight rounds of ``make eco-top``
+and its antenna stage), variant ``eco`` of each, RTL of commit 0b24219. That RTL has five
+defects that commit ce424b4 mends (release notes, "The RTL mends after release 1.0"); none
+changes a port, a register of the register map or a timing budget. ``make handoff`` at this
+commit builds the mended RTL, whose top has not been laid out yet. What is open is listed at
+the end and in the release notes.
 
 Hand-off files
 --------------

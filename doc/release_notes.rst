@@ -17,6 +17,33 @@ the flow of commit 76627a9, the quadrant's layout of the third pass, the top's l
 antenna stage) and the hand-off views under ``views/puv_top`` (rebuilt from ``eco9``; sign-off's
 rebuilt check passes on them). Later commits change only records and text.
 
+The RTL mends after release 1.0
+-------------------------------
+
+Five defects of the RTL of release 1.0 were found by simulation against the specification and
+are mended at commit ce424b4, which is now the RTL of record:
+
+- ``xing_seq``: a ``READ_DELAY`` or ``OFFSET`` write whose clear request met a slot load put
+  ``rd_clear`` on two reads, and crossings committed between them were read empty.
+- ``link_rx``: a commit decided in the cycle of a clear reached the flags after it, so a
+  crossing framed with the old offset survived the clear under its old label.
+- ``align_bank``: a crossing sent again in sequence could have its beats written at the edges at
+  which its own read took the same addresses, and the read returned undefined data.
+- ``mbist_ctrl``: status bit 5 stayed set 35 cycles after the release of an MBIST run instead
+  of 27.
+- ``bist_slice``: a core reset during MBIST dropped ``BIST_EN`` together with the access
+  enables, against the macros' rule of an idle cycle on each side of its change.
+
+The bench checks each mend in ``reg_hazards``, ``link_errors`` and ``mbist_traffic``, which fail
+on the RTL of commit 0b24219 and pass on the mended RTL, and mutants and coverage pass at both
+levels (``runs/bench_coverage.rst``). The specification and the interface description state
+the mended behaviour. On the mended RTL the quadrant was laid out again (eleventh closure
+pass, flow of commit 54865be), and every check of its whole run that had ended when that pass
+landed passed, timing, electrical, clocks, LVS, IR and gate-level simulation among them. Its DRC
+had not ended, so that run gave no verdict (``runs/closure.rst``, "Eleventh closure pass"). The top has not been laid out on the mended RTL yet, so
+the top's figures below and the hand-off views under ``views/puv_top`` are those of ``eco9``,
+whose RTL (commit 0b24219) still has the five defects.
+
 What the block does
 -------------------
 

@@ -252,5 +252,27 @@ run did not reach.
      - 616,622 (standard cells, sign-off's figures), 74.8% with the quadrants
      - closure.rst, signoff.rst
 
+   * - puv_quadrant
+     - ECO round 3, GDS (eleventh closure pass, flow 8312f5d: ECO read the constraints before
+       the extraction)
+     - ce424b4
+     - -0.037 (sign-off, ``--only slack``)
+     - -0.037 (1 endpoint)
+     - +0.046 (sign-off)
+     - 0
+     - -
+     - -
+     - closure.rst
+   * - puv_quadrant
+     - ECO round 3, GDS (eleventh closure pass, flow 54865be)
+     - ce424b4
+     - pass (sign-off, 63 of 63 slack items; whole run without DRC's end)
+     - 0
+     - pass
+     - 0
+     - not ended
+     - -
+     - closure.rst
+
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
 runs and figures; the last row is the eighth pass's layout of record.

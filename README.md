@@ -9,45 +9,58 @@ times) and `puv_top` (the quadrants and the band logic).
 
 ![puv_top routed](runs/puv_top_routed.png)
 
-**Status: `puv_quadrant` is signed off; `puv_top` and release 1.0 are not.** The quadrant's
-whole run (`signoff run signoff/puv_quadrant.toml --record`, third closure pass, flow of commit
-df7d1a7) gives `SIGNOFF PASS` with 29 checks passed, and its release run (`signoff run
---release`, tenth pass) gives `SIGNOFF PASS` with 30. The top's whole run of the tenth closure
-pass (`signoff run signoff/puv_top.toml --record` on the tree of commit 76627a9, on that
-quadrant, layout `eco9`) gives `SIGNOFF OPEN` with 30 checks passed and one open: the locked
+**Status: the RTL of record is commit ce424b4, which mends five defects of the RTL of release
+1.0. On it `puv_quadrant` has been laid out again, and every check of its whole run that had
+ended when this pass landed passed; `puv_top` has not been laid out on it yet, so neither level
+of the mended RTL is signed off.** The mends (`xing_seq`: one clear for each
+`READ_DELAY` or `OFFSET` write; `link_rx`: no commit in a clear's cycle; `align_bank`: no macro
+write against a read of its address; `mbist_ctrl`: the MBIST tail counted from the release;
+`bist_slice`: `BIST_EN` reset at an edge) each have a check in `reg_hazards`, `link_errors` or
+`mbist_traffic` that fails on the RTL of commit 0b24219 and passes on the mended RTL, and the
+bench, mutants and coverage pass at both levels (`runs/bench_coverage.rst`, "Checks for the
+five RTL mends").
+
+The quadrant was built again from synthesis on the mended RTL (eleventh closure pass, flow of
+commit 54865be, three ECO rounds). Its whole run (`signoff run signoff/puv_quadrant.toml
+--record`, 12 threads, from 12:55) passed lock, design, size, structure, placement, crossings,
+antenna, equivalence, bench (15 of 15), grid, macros, parasitics, electrical (28 of 28), coverage,
+slack (63 of 63), corners, exceptions, constrained, clocks (15 of 15), sdc, routing, power,
+gate-level simulation (24 of 24), rtl, mutants, IR and LVS (10 of 10). DRC, with the kit's extra
+decks, was still running after 38 minutes, and levels, goals and faults wait for it, when the
+pass had to land, so the run gave no verdict and wrote no record; `runs/signoff.csv` still holds
+the third pass's quadrant run. Two flow fixes closed the MBIST pins' clock-gate enable, which
+had missed by 0.037 ns: the ECO now reads sign-off's extraction before the constraints, so that
+its port budgets count from sign-off's reference register, and a clock gate whose enable
+misses setup from an input port gets a buffer in front of its clock (`runs/closure.rst`,
+"Eleventh closure pass").
+
+The top's layout of record is still `eco9` of the tenth closure pass (tree of commit 76627a9),
+built on the RTL of commit 0b24219 and the quadrant of the third pass, so it carries the five
+defects. Its whole run gives `SIGNOFF OPEN` with 30 checks passed and one open: the locked
 outline-aspect goal, which divides figures that sign-off does not measure and so ends as an
-error of the tool (`tool:` row). Sign-off's own goal `die_aspect` on the figures that it does
-measure passes (4.4988, inside 4.45 to 4.55), as does our floorplan check. Setup (+0.125 ns at
-slow) and hold at every corner, clocks, slew and capacitance, the rebuilt hand-off views, LVS,
-levels, DRC on the routine decks, routing, antennas, IR, power, bench, gate-level simulation,
-mutants and the rest pass (`runs/signoff.rst` and `runs/closure.rst`, "Tenth closure pass").
-`eco9` is what `make eco-top` builds at this commit: eight ECO rounds from the routed database
-(`eco8`; one run of all eight in a second checkout of commit 000bfe8 gave each round's DEF byte
-for byte), then the antenna stage (`flow/puv_top/eco_antenna.tcl`), which puts back the 561
-diodes at the quadrants' pins that the rounds' buffers had taken off. The stricter antenna deck
-that sign-off's closing notes give found three gates over the limit on `eco8` (218.6 to 221.6
-against 200, on quadrant outputs that reach their driver only through Metal5), which sign-off's
-antenna check and the kit's deck both pass; on `eco9` it finds none over its allowance of 220
-(`make antenna-strict-top`). Every timing and electrical figure of `eco9` equals `eco8`'s.
-`make signoff` has run to its verdicts from an empty `build/` in two sessions: in the ninth pass
-a clean checkout of commit 9d886a8 built both levels to `eco8` byte for byte, and in the tenth
-the same checkout, brought to commit 76627a9, ran the antenna stage (`eco9` byte for byte), both
-whole runs and every own check to the figures of record (`runs/closure.rst`, "Tenth closure
-pass").
+error of the tool (`tool:` row). Sign-off's own goal `die_aspect` passes (4.4988, inside 4.45
+to 4.55), as does our floorplan check. The top's rows below and the hand-off views in
+`views/puv_top` are of that layout. Building the top again on the mended RTL (`make eco-top`,
+eight ECO rounds and the antenna stage; in the ninth pass both levels took 5 h 48 min to `eco8`
+from an empty build folder) did not fit in this pass after the quadrant's three ECO runs.
 Every open item stands in `signoff/pending` with its figure and in the list below. The
 release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
-**RTL freeze: commit 0b24219** (the change set after the first full pass: clock gating for
-idle, registered paths across the top). `rtl/` has not changed since.
+**RTL of record: commit ce424b4** (the five mends on the change set of commit 0b24219, which
+added clock gating for idle and registered paths across the top).
 
 ## Targets against results
 
-The quadrant's figures come from its whole run `signoff run signoff/puv_quadrant.toml --record`
-of the third closure pass, on the layout of its third ECO round (variant `eco`, flow of commit
-df7d1a7). The top's sign-off figures come from the whole run `signoff run signoff/puv_top.toml
---record` of the tenth pass (tree of commit 76627a9, layout `eco9`), and `runs/signoff.csv`
-holds that run's figures. The own measurements (the rows that name a make target) were run on
-the same two layouts in the tenth pass.
+The quadrant's rows come from its whole run `signoff run signoff/puv_quadrant.toml --record` of
+the third closure pass (flow of commit df7d1a7, RTL of commit 0b24219), since the eleventh
+pass's run on the mended RTL had not ended (its passed checks are listed above). The mutant and
+coverage rows are of the mended RTL, from `signoff run --only lock,design,bench,mutants,coverage`
+at both levels (`runs/bench_coverage.rst`). The top's sign-off figures come
+from the whole run `signoff run signoff/puv_top.toml --record` of the tenth pass (tree of commit
+76627a9, layout `eco9`, RTL of commit 0b24219). `runs/signoff.csv` holds the figures of those
+two whole runs. The own measurements (the rows that name a make target) were run in the tenth
+pass on `eco9` and the quadrant of the third pass, and have not been run on the mended RTL's
+layouts.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -88,12 +101,18 @@ the same two layouts in the tenth pass.
 
 ## Open
 
-- **The top is not signed off only for the outline-aspect goal** (`tool:` row below): the
+- **The top on the mended RTL** (commit ce424b4) has not been laid out, so it has no sign-off,
+  no own measurements and no hand-off views of its own; everything below about the top is of
+  `eco9`, whose RTL (commit 0b24219) has the five defects. The quadrant's views of the mended
+  RTL, the top's flow, its whole run and the own measurements (flat timing, IR, power, clock
+  gating, netlist checks, floorplan, antennas) are the next work. The quadrant's release run
+  (`--release`) has not been run on the mended RTL either.
+- **The top (`eco9`) is not signed off only for the outline-aspect goal** (`tool:` row below): the
   locked goal's formula names `width_um` and `height_um`, which sign-off does not measure (it
   measures `die_width_um` and `die_height_um`), so the item ends as an error in every run.
   Sign-off's own `die_aspect` goal on those figures passes, and so does our floorplan check.
-- **Release**: `signoff run --release` in the tenth pass: `puv_quadrant` gives `SIGNOFF PASS`
-  (30 passed); `puv_top` on `eco9` gives `SIGNOFF FAIL` with 31 passed, failing only `goals` on the locked outline-aspect item, since a release run allows nothing open
+- **Release**: `signoff run --release` in the tenth pass, on the RTL of commit 0b24219:
+  `puv_quadrant` gives `SIGNOFF PASS` (30 passed); `puv_top` on `eco9` gives `SIGNOFF FAIL` with 31 passed, failing only `goals` on the locked outline-aspect item, since a release run allows nothing open
   (`runs/signoff.rst`, "Tenth closure pass"). Release 1.0 is therefore not signed off.
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
