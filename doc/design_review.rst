@@ -30,8 +30,11 @@ it. Bench runs are named by their ``+test=`` argument. The status of every run i
      - Every accepted header writes its flag, a read clears it, headers are accepted only 1 to
        235 crossings ahead of the read, ``rd_clear`` on D, offset and MBIST end, hits are zero
        with the flag clear.
-     - ``reg_hazards`` (D and offsets written in traffic, no word may carry old hits),
-       ``link_errors`` (early and late headers), model check of the bank rules
+     - ``reg_hazards`` (D and offsets written in traffic, no word may carry old hits; each
+       write of ``READ_DELAY`` or ``OFFSET``, in every phase of the slot, clears at exactly one
+       read), ``link_errors`` (early and late headers; committed crossings sent again around
+       their own reads, which must return the first bitmaps, with a macro model that stops on a
+       write and a read of one address at one edge), model check of the bank rules
    * - DR-3
      - T had no reference. After a core reset alone T restarts at 0 while the links carry other
        IDs, the read falls outside the bank and every word carries a wrong ID.
@@ -59,8 +62,9 @@ it. Bench runs are named by their ``+test=`` argument. The status of every run i
      - serious
      - Hold stops functional enables and flag writes, two idle cycles before and after each
        ``BIST_EN`` change, flags cleared at the end, words blanked with status bit 5.
-     - ``mbist_traffic`` with a macro model that fails on a forbidden access; MBIST on the final
-       netlist
+     - ``mbist_traffic`` with a macro model that fails on a forbidden access, six core resets
+       during MBIST runs, and status bit 5 on exactly the words loaded up to 27 edges after the
+       release; MBIST on the final netlist
    * - DR-7
      - The band was sized from too few nets at the wrong pitch, and the outline could not give it
        300 um.

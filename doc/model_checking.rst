@@ -182,3 +182,16 @@ about once in 3,564 restarts, and far less often for hit patterns (a bitmap beat
 would make a lookalike beat rarer still. A bench test pins the behaviour: b0 sends filled
 crossing X, loses its beat 1, restarts at X with an empty crossing and goes on with X + 1. X is
 committed with the header of the restarted X as its beat 1, and nothing is counted.
+
+Outside the models
+------------------
+
+Five defects of the RTL of commit 0b24219 lay outside what the models check, and were found by
+simulation; the bench runs named in the design review now cover them. The crossing sequencer's
+clear bookkeeping is not modelled: both models issue exactly one ``rd_clear`` for each write,
+which is the rule, so a second clear for one write cannot occur in them. The pipeline model
+leaves offsets out, and the message model has no cycles, so neither can place a commit in the
+cycle of the clear that follows an offset write. The pipeline model's sender never jumps back,
+so a crossing sent again in the cycles of its own read, whose beats then meet the read at one
+address, is not reached, although the model checks port collisions. MBIST, its tail and its
+``BIST_EN`` rule are not modelled. The models have not been changed for the mends.
