@@ -3,18 +3,18 @@ puv_quadrant,bench_cycles_per_crossing,3
 puv_quadrant,bench_latency_cycles,17
 puv_quadrant,bench_steady_from_ns,3110
 puv_quadrant,bench_steady_to_ns,28058
-puv_quadrant,cell_area_um2,563150
+puv_quadrant,cell_area_um2,559849
 puv_quadrant,core_area_um2,1.87145e+06
 puv_quadrant,die_area_um2,1.91436e+06
 puv_quadrant,excepted_endpoints,0
 puv_quadrant,exceptions,3
-puv_quadrant,hold_slack_ns,0.043579
+puv_quadrant,hold_slack_ns,0.031647
 puv_quadrant,period_ns,8.3167
-puv_quadrant,power_mw,42.6203
-puv_quadrant,setup_slack_ns,0.030483
-puv_quadrant,synth_cells,25047
-puv_quadrant,timed_endpoints,29374
-puv_quadrant,wire_length_um,2.72537e+06
+puv_quadrant,power_mw,42.3615
+puv_quadrant,setup_slack_ns,0.011497
+puv_quadrant,synth_cells,25102
+puv_quadrant,timed_endpoints,29371
+puv_quadrant,wire_length_um,2.77287e+06
 puv_top,bench_cycles_per_crossing,3
 puv_top,bench_latency_cycles,17
 puv_top,bench_steady_from_ns,3110
