@@ -264,15 +264,15 @@ run did not reach.
      - -
      - closure.rst
    * - puv_quadrant
-     - ECO round 3, GDS (eleventh closure pass, flow 54865be)
+     - ECO round 3, GDS (eleventh closure pass, flow 54865be; layout of record)
      - ce424b4
-     - pass (sign-off, 63 of 63 slack items; whole run without DRC's end)
+     - +0.011 (sign-off, whole run: ``SIGNOFF PASS``)
+     - 0 (sign-off)
+     - +0.107 / +0.032 (sign-off)
      - 0
-     - pass
-     - 0
-     - not ended
-     - -
-     - closure.rst
+     - 0 (862 rules with the extra decks)
+     - 559,849 (standard cells, sign-off's figures)
+     - closure.rst, signoff.rst
 
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
 runs and figures; the last row is the eighth pass's layout of record.

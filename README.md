@@ -70,12 +70,12 @@ layouts.
 | gate-level simulation | pass | 24 of 24 at the quadrant, 24 of 24 at the top | same |
 | mutants | 85% of 30 and 70% of 20 | quadrant 29 of 30 and 20 of 20, top 30 of 30 and 17 of 20 | whole runs, `runs/bench_coverage.rst` |
 | coverage, lines and branches | 90% | 100% and 100% with reasoned exclusions | whole runs, `make ci` |
-| quadrant cells at synthesis | 34,000 locked (sign-off's bar 1.5 times) | 25,047 | quadrant run, `size` |
+| quadrant cells at synthesis | 34,000 locked (sign-off's bar 1.5 times) | 25,102 | quadrant run, `size` |
 | top cells at synthesis | 24,000 locked (sign-off's bar 1.5 times) | 32,214 (`size` passes) | top run, `size` |
-| quadrant setup and hold, 5% OCV | no negative slack | setup +0.030 ns, hold +0.044 ns (pass) | quadrant run |
+| quadrant setup and hold, 5% OCV | no negative slack | setup +0.011 ns (`mbist_addr[6]` to `mbist_addr_q[6]`), hold +0.032 ns at fast (pass) | quadrant run |
 | quadrant slew, capacitance | within Liberty limits | pass | same |
-| quadrant port skew, clock slew | 0.5 ns at most, 150 ps at typ | 0.451 ns at `link_b_valid_q`, 98.0 ps (pass) | same, `clocks` |
-| quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 0 of 862 rules, 2,185 s; IR 0.047%) | same |
+| quadrant port skew, clock slew | 0.5 ns at most, 150 ps at typ | 0.476 ns at `mbist_addr_q[4]`, 145.2 ps at `link_b_valid_q` (pass) | same, `clocks` |
+| quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 0 markers of 862 rules with the kit's extra decks, 4,608 s; IR VDD 0.051%, VSS 0.046%) | same |
 | top setup, slow | no negative slack | +0.125 ns (worst `u_xing_seq.ref_select[0]` to `rd_xing[9]`), pass; +1.708 ns typ, +2.549 ns fast | top run |
 | top hold | no negative slack | pass: +0.042 ns slow, +0.069 ns typ, +0.040 ns fast; output hold +0.102 ns at fast (`veto_word[45]`) | same |
 | top slew, capacitance | within Liberty limits | pass (28 of 28 items; worst capacitance 285.4 of 300 fF, worst slew 2.347 of 2.507 ns) | same |
