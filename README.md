@@ -10,9 +10,9 @@ times) and `puv_top` (the quadrants and the band logic).
 ![puv_top routed](runs/puv_top_routed.png)
 
 **Status: the RTL of record is commit ce424b4, which mends five defects of the RTL of release
-1.0. On it `puv_quadrant` has been laid out again, and every check of its whole run that had
-ended when this pass landed passed; `puv_top` has not been laid out on it yet, so neither level
-of the mended RTL is signed off.** The mends (`xing_seq`: one clear for each
+1.0. On it `puv_quadrant` has been laid out again and gives `SIGNOFF PASS` in its whole run and
+in its release run; `puv_top` is being laid out on it, so the top of the mended RTL is not
+signed off yet.** The mends (`xing_seq`: one clear for each
 `READ_DELAY` or `OFFSET` write; `link_rx`: no commit in a clear's cycle; `align_bank`: no macro
 write against a read of its address; `mbist_ctrl`: the MBIST tail counted from the release;
 `bist_slice`: `BIST_EN` reset at an edge) each have a check in `reg_hazards`, `link_errors` or
@@ -22,17 +22,13 @@ five RTL mends").
 
 The quadrant was built again from synthesis on the mended RTL (eleventh closure pass, flow of
 commit 54865be, three ECO rounds). Its whole run (`signoff run signoff/puv_quadrant.toml
---record`, 12 threads, from 12:55) passed lock, design, size, structure, placement, crossings,
-antenna, equivalence, bench (15 of 15), grid, macros, parasitics, electrical (28 of 28), coverage,
-slack (63 of 63), corners, exceptions, constrained, clocks (15 of 15), sdc, routing, power,
-gate-level simulation (24 of 24), rtl, mutants, IR and LVS (10 of 10). DRC, with the kit's extra
-decks, was still running after 38 minutes, and levels, goals and faults wait for it, when the
-pass had to land, so the run gave no verdict and wrote no record; `runs/signoff.csv` still holds
-the third pass's quadrant run. Two flow fixes closed the MBIST pins' clock-gate enable, which
-had missed by 0.037 ns: the ECO now reads sign-off's extraction before the constraints, so that
-its port budgets count from sign-off's reference register, and a clock gate whose enable
-misses setup from an input port gets a buffer in front of its clock (`runs/closure.rst`,
-"Eleventh closure pass").
+--record`) gives `SIGNOFF PASS`, 29 passed (setup +0.011 ns, hold +0.032 ns, DRC with the kit's
+extra decks clean), and its release run `SIGNOFF PASS`, 30 passed (`runs/signoff.rst`,
+"Eleventh closure pass"); `make netlist-checks-quadrant` passes on it. Two flow fixes closed the
+MBIST pins' clock-gate enable, which had missed by 0.037 ns: the ECO now reads sign-off's
+extraction before the constraints, so that its port budgets count from sign-off's reference
+register, and a clock gate whose enable misses setup from an input port gets a buffer in front
+of its clock (`runs/closure.rst`, "Eleventh closure pass").
 
 The top's layout of record is still `eco9` of the tenth closure pass (tree of commit 76627a9),
 built on the RTL of commit 0b24219 and the quadrant of the third pass, so it carries the five
@@ -52,8 +48,7 @@ added clock gating for idle and registered paths across the top).
 ## Targets against results
 
 The quadrant's rows come from its whole run `signoff run signoff/puv_quadrant.toml --record` of
-the third closure pass (flow of commit df7d1a7, RTL of commit 0b24219), since the eleventh
-pass's run on the mended RTL had not ended (its passed checks are listed above). The mutant and
+the eleventh closure pass (flow of commit 54865be, RTL of commit ce424b4). The mutant and
 coverage rows are of the mended RTL, from `signoff run --only lock,design,bench,mutants,coverage`
 at both levels (`runs/bench_coverage.rst`). The top's sign-off figures come
 from the whole run `signoff run signoff/puv_top.toml --record` of the tenth pass (tree of commit
