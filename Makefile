@@ -122,6 +122,9 @@ $(Q)/final.done: $(Q)/route.done
 # have run; the variant "eco" is then a link to the last layout. Each round's layout must pass
 # sign-off's routing check (no open, no short) before the next starts or the stage ends: the
 # top's second pass ended with two open nets that only the whole run found.
+# A round that passed that check leaves round.key, a checksum of the stage's stamp and of the
+# layout it started from (scripts/eco_round_key.sh); a rerun of the stage keeps each round whose
+# key still matches, so that an interrupted stage goes on from its last whole round.
 ECO_ROUNDS ?= 3
 # The top's rounds take 35 to 50 minutes each. With one round, the second top of flow 024f7cc
 # ended at hold -0.268 ns at slow on sign-off's extraction; a second round on that layout took
@@ -145,9 +148,16 @@ T_ECO_INPUT_ROUNDS ?= 5
 T_ECO_OUTPUT_HOLD_FROM ?= 5
 T_ECO_OUTPUT_HOLD_MARGIN ?= 0.2
 define eco_rounds
-	rm -rf $(1)/eco_parasitics_* $(2)/eco $(2)/eco[0-9]
+	rm -f $(2)/eco
 	prev=base; \
 	for round in $$(seq 1 $(7)); do \
+	  key=$$(sh scripts/eco_round_key.sh $(1)/stamp/eco.hash $$round $(2)/$$prev) || exit 1; \
+	  if [ -f $(2)/eco$$round/round.key ] && [ "$$(cat $(2)/eco$$round/round.key)" = "$$key" ]; then \
+	    echo "ECO: round $$round is up to date"; \
+	    if [ -f $(2)/eco$$round/clean ]; then break; fi; \
+	    prev=eco$$round; continue; \
+	  fi; \
+	  rm -rf $(2)/eco$$round $(1)/eco_parasitics_$$round $(1)/eco_routing_$$round; \
 	  signoff run $(3) -D variant=$$prev --only parasitics --out $(1)/eco_parasitics_$$round || exit 1; \
 	  mkdir -p $(2)/eco$$round $(1)/logs/ihp-sg13g2/$(4)/eco$$round; \
 	  ECO_DB=$(2)/$$prev/6_final.odb ECO_SDC=constraints/$(4)/flow.sdc \
@@ -156,13 +166,14 @@ define eco_rounds
 	    ECO_OUT=$(2)/eco$$round ECO_ROUND=$$round PUV_ROOT=$(PUV_ROOT) FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" $(5) \
 	    $(OPENROAD) flow/lib/eco.tcl > $(1)/logs/ihp-sg13g2/$(4)/eco$$round/6_0_eco.log 2>&1 || exit 1; \
 	  grep "FLW-004[0-8]" $(1)/logs/ihp-sg13g2/$(4)/eco$$round/6_0_eco.log; \
-	  if [ -f $(2)/eco$$round/clean ]; then break; fi; \
+	  if [ -f $(2)/eco$$round/clean ]; then echo $$key > $(2)/eco$$round/round.key; break; fi; \
 	  cp $(2)/eco$$round/6_1_fill.sdc $(2)/eco$$round/5_route.sdc; \
 	  $(6) FLOW_VARIANT=eco$$round do-6_final.sdc do-6_report || exit 1; \
 	  $(6) FLOW_VARIANT=eco$$round do-gds || exit 1; \
 	  signoff run $(3) -D variant=eco$$round --only routing --out $(1)/eco_routing_$$round \
 	    > $(1)/eco_routing_$$round.log 2>&1; \
 	  python3 scripts/signoff_status.py $(1)/eco_routing_$$round/report.json routing || exit 1; \
+	  echo $$key > $(2)/eco$$round/round.key; \
 	  prev=eco$$round; \
 	done; \
 	echo "ECO: the variant eco is $$prev"; \
