@@ -12,6 +12,9 @@ source $::env(PUV_ROOT)/flow/puv_top/useful_skew.tcl
 # Later clocks at the registers that capture the last setup misses, where their hold and the
 # paths that they launch allow it, ahead of the repeaters, which
 # the round after eco8 showed slower on those paths (runs/closure.rst, "Sixth closure pass")
+# A clock gate whose registers capture setup misses first moves its whole branch later, which
+# keeps the holds between the branch's own registers (flow/puv_top/useful_skew.tcl)
+skew_late_gates 0.05 0.08
 skew_late_captures 0.05 0.1
 # Repeaters every 500 um on nets with a load over 600 um from the driver. A fourth round at
 # 300 and 400 um was tried (runs/closure.rst, "Fifth closure pass"). Nets on paths that miss
