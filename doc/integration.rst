@@ -14,9 +14,11 @@ release 1.0: the quadrant after its three ECO rounds (flow of commit df7d1a7) an
 layout of the tenth closure pass (commit 76627a9; ``eco9``, the eight rounds of ``make eco-top``
 and its antenna stage), variant ``eco`` of each, RTL of commit 0b24219. That RTL has five
 defects that commit ce424b4 mends (release notes, "The RTL mends after release 1.0"); none
-changes a port, a register of the register map or a timing budget. ``make handoff`` at this
-commit builds the mended RTL, whose top has not been laid out yet. What is open is listed at
-the end and in the release notes.
+changes a port, a register of the register map or a timing budget. On the mended RTL the
+quadrant has been laid out again and signed off (``SIGNOFF PASS`` in its whole and release
+runs, eleventh closure pass, flow of commit 54865be); the top was still in its ECO rounds when
+that pass ended, so there are no views or figures of the mended top yet. ``make handoff`` at
+this commit builds the mended RTL. What is open is listed at the end and in the release notes.
 
 Hand-off files
 --------------
@@ -426,10 +428,12 @@ its pin group (the table above). The veto word's receiver should sit north of th
 Open items
 ----------
 
-- ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` gives
-  ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew 0.451 ns, clock slew
-  98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the tenth pass; the top
-  figures below are of the tenth pass's ``eco9``, whose whole run gives ``SIGNOFF OPEN`` (30
+- ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` of
+  release 1.0 gives ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew
+  0.451 ns, clock slew 98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the
+  tenth pass, and the quadrant of the mended RTL in both runs of the eleventh (port skew 0.476
+  ns, clock slew 145.2 ps, setup +0.011 ns, hold +0.032 ns). The top of the mended RTL was in
+  its ECO rounds when that pass ended. The top figures below are of the tenth pass's ``eco9``, whose whole run gives ``SIGNOFF OPEN`` (30
   passed), open only on the locked outline-aspect goal, whose formula names figures that
   sign-off does not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988 and
   our floorplan check 4.499:1, both inside the bounds).

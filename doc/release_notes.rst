@@ -15,7 +15,8 @@ What is open stands in ``signoff/pending`` and below. Release 1.0 is the RTL of 
 the flow of commit 76627a9, the quadrant's layout of the third pass, the top's layout ``eco9``
 (what ``make eco-top`` builds at that commit: eight ECO rounds from the routed database, then the
 antenna stage) and the hand-off views under ``views/puv_top`` (rebuilt from ``eco9``; sign-off's
-rebuilt check passes on them). Later commits change only records and text.
+rebuilt check passes on them). Later commits mend five defects of that RTL and change the flow
+to lay the mended RTL out (next section).
 
 The RTL mends after release 1.0
 -------------------------------
@@ -37,12 +38,20 @@ are mended at commit ce424b4, which is now the RTL of record:
 The bench checks each mend in ``reg_hazards``, ``link_errors`` and ``mbist_traffic``, which fail
 on the RTL of commit 0b24219 and pass on the mended RTL, and mutants and coverage pass at both
 levels (``runs/bench_coverage.rst``). The specification and the interface description state
-the mended behaviour. On the mended RTL the quadrant was laid out again (eleventh closure
-pass, flow of commit 54865be), and every check of its whole run that had ended when that pass
-landed passed, timing, electrical, clocks, LVS, IR and gate-level simulation among them. Its DRC
-had not ended, so that run gave no verdict (``runs/closure.rst``, "Eleventh closure pass"). The top has not been laid out on the mended RTL yet, so
-the top's figures below and the hand-off views under ``views/puv_top`` are those of ``eco9``,
-whose RTL (commit 0b24219) still has the five defects.
+the mended behaviour.
+
+On the mended RTL the quadrant was laid out again (eleventh closure pass, flow of commit
+54865be): its whole run gives ``SIGNOFF PASS``, 29 passed (setup +0.011 ns at slow, hold
++0.032 ns at fast, port skew 0.476 ns, clock slew 145.2 ps, DRC clean with the kit's extra
+decks, IR 0.051%), and its release run ``SIGNOFF PASS``, 30 passed (``runs/signoff.rst``,
+"Eleventh closure pass"); the scan and reset checks on its netlist pass. The top was built
+again on it to a routed database without routing violations, and was in its ECO rounds when
+that pass ended, still missing setup at ``u_xing_seq.rd_xing``, for which the ECO gained a
+step at commit f89e4da (``runs/closure.rst``, "Eleventh closure pass"). So the top of the mended RTL
+has no sign-off run, no own measurements and no hand-off views yet: the top's figures below
+and the views under ``views/puv_top`` are those of ``eco9``, whose RTL (commit 0b24219) still
+has the five defects. None of the mends changes a port, a register of the register map or a
+timing budget.
 
 What the block does
 -------------------
@@ -146,6 +155,9 @@ measurements were run by their make targets on those two layouts (``runs/closure
 Open, and why
 -------------
 
+- The top of the mended RTL (commit ce424b4) has no layout that has passed its ECO rounds yet,
+  so no sign-off run, own measurements or views of its own (section "The RTL mends after
+  release 1.0").
 - Power ratios: the clock tree above the gates runs without beam.
 - The locked outline-aspect goal cannot be measured by sign-off (``tool:`` row); sign-off's own
   ``die_aspect`` goal and our floorplan check stand in.

@@ -273,6 +273,19 @@ run did not reach.
      - 0 (862 rules with the extra decks)
      - 559,849 (standard cells, sign-off's figures)
      - closure.rst, signoff.rst
+   * - puv_top
+     - ``make eco-top`` from the routed database, stopped in ECO round 4 (eleventh closure pass,
+       flow 54865be); its round starts led to the gated-branch skew of commit f89e4da
+     - ce424b4
+     - -0.394 (start of round 4, sign-off's extraction)
+     - -
+     - +0.041 (start of round 4)
+     - 0
+     - -
+     - -
+     - closure.rst
 
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
-runs and figures; the last row is the eighth pass's layout of record.
+runs and figures. The top's layout of record is the tenth pass's ``eco9`` (RTL 0b24219; its
+rows are in ``closure.rst`` and ``signoff.rst``), and the quadrant's the eleventh pass's
+``eco3`` of the mended RTL.

@@ -11,8 +11,8 @@ times) and `puv_top` (the quadrants and the band logic).
 
 **Status: the RTL of record is commit ce424b4, which mends five defects of the RTL of release
 1.0. On it `puv_quadrant` has been laid out again and gives `SIGNOFF PASS` in its whole run and
-in its release run; `puv_top` is being laid out on it, so the top of the mended RTL is not
-signed off yet.** The mends (`xing_seq`: one clear for each
+in its release run. `puv_top` has been routed on it and was in its ECO rounds when this pass
+ended, with setup still missing, so the top of the mended RTL is not signed off yet.** The mends (`xing_seq`: one clear for each
 `READ_DELAY` or `OFFSET` write; `link_rx`: no commit in a clear's cycle; `align_bank`: no macro
 write against a read of its address; `mbist_ctrl`: the MBIST tail counted from the release;
 `bist_slice`: `BIST_EN` reset at an edge) each have a check in `reg_hazards`, `link_errors` or
@@ -30,15 +30,31 @@ extraction before the constraints, so that its port budgets count from sign-off'
 register, and a clock gate whose enable misses setup from an input port gets a buffer in front
 of its clock (`runs/closure.rst`, "Eleventh closure pass").
 
-The top's layout of record is still `eco9` of the tenth closure pass (tree of commit 76627a9),
-built on the RTL of commit 0b24219 and the quadrant of the third pass, so it carries the five
-defects. Its whole run gives `SIGNOFF OPEN` with 30 checks passed and one open: the locked
-outline-aspect goal, which divides figures that sign-off does not measure and so ends as an
-error of the tool (`tool:` row). Sign-off's own goal `die_aspect` passes (4.4988, inside 4.45
-to 4.55), as does our floorplan check. The top's rows below and the hand-off views in
-`views/puv_top` are of that layout. Building the top again on the mended RTL (`make eco-top`,
-eight ECO rounds and the antenna stage; in the ninth pass both levels took 5 h 48 min to `eco8`
-from an empty build folder) did not fit in this pass after the quadrant's three ECO runs.
+The top was built again on the mended RTL (`make eco-top`, flow of commit 54865be): synthesis
+32,314 cells, global route without overflow, detailed route without violations, then the ECO
+rounds on sign-off's extraction, whose starts were setup -1.083, -0.663, -0.433 and -0.394 ns.
+The misses all end at `u_xing_seq.rd_xing`, behind the slot clock gate, on paths from
+`ref_select` that start 1.0 ns late on the clock tree and cross long wires; the rounds gained
+less each time. The ECO now moves the whole branch of such a clock gate later while its holds
+allow (commit f89e4da; in a scratch session on the round-3 layout, five buffers took the miss
+from -0.394 to +0.049 ns with 0.086 ns of hold left), and `make eco-top` started the rounds
+again from the routed database with it: in round 1 it moved seven gated branches (14
+buffers, four of them at the slot gate), and the round's own reading after sizing was +0.055 ns
+against -0.399 ns without the step; on sign-off's extraction of round 1, round 2 started at
+setup -0.230 ns and hold -0.162 ns (-0.663 and -0.241 ns without the step) and was running when
+the pass ended (`runs/closure.rst`, "Eleventh closure
+pass", "The top on the mended RTL"). The rounds (30 to 45 minutes each), the antenna stage,
+the top's whole run and its own measurements did not fit in this pass. The ECO stage now keeps
+every finished round whose inputs are unchanged (commit afbdb50), so `make eco-top` goes on from
+the last whole round on the same build folder.
+
+So the top's layout of record is still `eco9` of the tenth closure pass (tree of commit
+76627a9), built on the RTL of commit 0b24219 and the quadrant of the third pass, so it carries
+the five defects. Its whole run gives `SIGNOFF OPEN` with 30 checks passed and one open: the
+locked outline-aspect goal, which divides figures that sign-off does not measure and so ends
+as an error of the tool (`tool:` row). Sign-off's own goal `die_aspect` passes (4.4988, inside
+4.45 to 4.55), as does our floorplan check. The top's rows below and the hand-off views in
+`views/puv_top` are of that layout.
 Every open item stands in `signoff/pending` with its figure and in the list below. The
 release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
@@ -54,8 +70,9 @@ at both levels (`runs/bench_coverage.rst`). The top's sign-off figures come
 from the whole run `signoff run signoff/puv_top.toml --record` of the tenth pass (tree of commit
 76627a9, layout `eco9`, RTL of commit 0b24219). `runs/signoff.csv` holds the figures of those
 two whole runs. The own measurements (the rows that name a make target) were run in the tenth
-pass on `eco9` and the quadrant of the third pass, and have not been run on the mended RTL's
-layouts.
+pass on `eco9` and the quadrant of the third pass; on the mended RTL only `make
+netlist-checks-quadrant` has run (eleventh pass, the quadrant rows of the scan and reset
+checks).
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -96,19 +113,22 @@ layouts.
 
 ## Open
 
-- **The top on the mended RTL** (commit ce424b4) has not been laid out, so it has no sign-off,
-  no own measurements and no hand-off views of its own; everything below about the top is of
-  `eco9`, whose RTL (commit 0b24219) has the five defects. The quadrant's views of the mended
-  RTL, the top's flow, its whole run and the own measurements (flat timing, IR, power, clock
-  gating, netlist checks, floorplan, antennas) are the next work. The quadrant's release run
-  (`--release`) has not been run on the mended RTL either.
+- **The top on the mended RTL** (commit ce424b4) is routed and was in its ECO rounds when the
+  pass ended, with setup missing at `u_xing_seq.rd_xing` (see Status); it has no sign-off, no
+  own measurements and no hand-off views of its own, and everything below about the top is of
+  `eco9`, whose RTL (commit 0b24219) has the five defects. Next: the remaining rounds and the
+  antenna stage (`make eco-top`, which keeps the finished rounds), `make handoff-views
+  views-commit`, the top's whole and release runs and the own measurements (flat timing, IR,
+  power, clock gating, netlist checks, floorplan, metal area, strict antennas).
 - **The top (`eco9`) is not signed off only for the outline-aspect goal** (`tool:` row below): the
   locked goal's formula names `width_um` and `height_um`, which sign-off does not measure (it
   measures `die_width_um` and `die_height_um`), so the item ends as an error in every run.
   Sign-off's own `die_aspect` goal on those figures passes, and so does our floorplan check.
 - **Release**: `signoff run --release` in the tenth pass, on the RTL of commit 0b24219:
   `puv_quadrant` gives `SIGNOFF PASS` (30 passed); `puv_top` on `eco9` gives `SIGNOFF FAIL` with 31 passed, failing only `goals` on the locked outline-aspect item, since a release run allows nothing open
-  (`runs/signoff.rst`, "Tenth closure pass"). Release 1.0 is therefore not signed off.
+  (`runs/signoff.rst`, "Tenth closure pass"). Release 1.0 is therefore not signed off. On the
+  mended RTL, the quadrant's release run gives `SIGNOFF PASS` (30 passed; eleventh pass); the
+  top's has not been run.
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
 - **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`) has
@@ -142,6 +162,10 @@ layouts.
   fast (+0.040 ns), the same on `eco9` as on `eco8`. The hold margin at the functional outputs rests on the difference between
   the port budgets' reference register on the views and in the flat netlist, about 0.125 ns at
   fast on `eco4` (`runs/closure.rst`, "Eighth closure pass").
+- The quadrant of the mended RTL passes with small margins: setup +0.011 ns at slow
+  (`mbist_addr[6]` to `mbist_addr_q[6]`), port skew 0.476 ns against 0.5 at `mbist_addr_q[4]`
+  (the MBIST pin registers behind the padded clock gate) and clock slew 145.2 ps against 150
+  at `link_b_valid_q`.
 - Every sign-off item that fails and every own measurement that misses stands in
   `signoff/pending` with its figure; the extra-rules DRC, which has not ended, is listed here
   only.
