@@ -200,7 +200,8 @@ here), which alone signs the design off. `make model` also needs Debian's `rumur
                                  # the quadrant's flow through placement with its checks, early runs
     make eco-quadrant            # quadrant: synthesis to GDS, then three ECO rounds (variant eco)
     make eco-top                 # views of the quadrant, then the top to GDS, eight ECO rounds and
-                                 # the antenna stage (variant eco)
+                                 # the antenna stage (variant eco); a rerun keeps each finished
+                                 # round whose inputs are unchanged (its round.key)
     make VIEW_STAGE=cts place-top   # the top early, on views of the quadrant after its tree
     signoff run signoff/puv_quadrant.toml   # whole sign-off of a level (then puv_top.toml)
     signoff run signoff/puv_top_extra.toml  # the top with the kit's extra DRC rules (latch-up)
