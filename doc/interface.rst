@@ -377,9 +377,10 @@ Where requests meet
    * - flag commit and ``rd_clear`` in one cycle
      - the clear wins, the crossing reads as empty
    * - flag commit and read of the same entry
-     - a commit decided one crossing ahead in the last cycle of a slot can meet the read of the
-       next slot. The commit is passed straight to the read, which returns the crossing's data
-       and leaves the flag clear
+     - a filled crossing's commit decided one crossing ahead in the last cycle of a slot can
+       meet the read of the next slot. It is passed straight to the read, which returns the
+       crossing's data and leaves the flag clear. An empty crossing's commit is not passed, so
+       the read sees the flag as it was, and the flag is left clear
    * - counter clear (a write) and an increment in one cycle (two cycles after the pulse at the
        quadrant's pins)
      - the clear wins and that event is not counted; events in later cycles count

@@ -133,19 +133,20 @@ every flag clear and no flag committed against an old read crossing or an old of
 It also issues it at the end of an MBIST run. A commit in the same cycle as a clear is lost, and
 a read in the same cycle as a clear sees a clear flag.
 
-A commit decided one crossing ahead in the last cycle of a slot can meet the read of that
-crossing at the next edge. The commit is passed straight to the read, so the crossing is read
-with its hits and its flag is left clear.
+A filled crossing's commit decided one crossing ahead in the last cycle of a slot can meet the
+read of that crossing at the next edge. It is passed straight to the read, so the crossing is
+read with its hits and its flag is left clear. An empty crossing's commit is not passed, so the
+read sees the flag as it was.
 
 The framing rules leave two known limits. A link that jumps back and sends again, in sequence,
 crossings whose flags are already committed but not yet read has the new bitmaps written over
 the old entries while the old flags stay set, so those crossings are read with the bitmaps sent
-last, except for a beat whose write meets the read of its address, which keeps the earlier
-beat. Both copies carry the same crossing ID, so this matters only for a link that sends
-different bitmaps under one ID. After a lost bitmap beat, a beat of the next crossing
-that carries the marker, zero reserved bits and exactly the next ID would be taken as a good
-header, and the crossing would be committed with a wrong beat. This needs 63 bits of a bitmap to
-match by chance.
+last, except for a beat whose write meets the read of its address, which keeps the earlier beat,
+and a copy sent empty whose commit meets the read, which leaves the earlier bitmaps. Both copies
+carry the same crossing ID, so this matters only for a link that sends different bitmaps under
+one ID. After a lost bitmap beat, a beat of the next crossing that carries the marker, zero
+reserved bits and exactly the next ID would be taken as a good header, and the crossing would be
+committed with a wrong beat. This needs 63 bits of a bitmap to match by chance.
 
 Crossing sequencer
 ------------------
