@@ -297,7 +297,7 @@ T_ECO_SETUP_MARGIN ?=
 T_ECO_HOLD_MARGIN ?=
 T_ECO_TCL := flow/puv_top/eco_hook.tcl flow/puv_top/route_layers.tcl flow/puv_top/long_nets.tcl \
   flow/puv_top/macro_port_clocks.tcl flow/puv_top/useful_skew.tcl flow/puv_top/quadrant_inputs.tcl \
-  flow/puv_top/output_hold.tcl
+  flow/puv_top/output_hold.tcl flow/puv_top/weak_drivers.tcl
 $(T)/stamp/eco.hash: $(T)/final.done FORCE
 	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS) $(T_ECO_SWEEP_SLEW) $(T_ECO_SWEEP_CAP) $(T_ECO_SETUP_MARGIN) $(T_ECO_HOLD_MARGIN) \
 	  $(T_ECO_INPUT_ROUNDS) $(T_ECO_OUTPUT_HOLD_FROM) $(T_ECO_OUTPUT_HOLD_MARGIN) $(T_ECO_BUFFER_REGISTERS_FROM))

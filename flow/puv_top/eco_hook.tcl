@@ -1,6 +1,7 @@
 # The top's additions to the ECO (flow/lib/eco.tcl sources ECO_ROUTE_TCL before its repairs):
 # the top's routing layers, repeaters on its long nets (flow/puv_top/long_nets.tcl), and the
 # clocks of the registers that drive the quadrants' inputs (flow/puv_top/macro_port_clocks.tcl),
+# buffers behind weak drivers on near-critical paths (flow/puv_top/weak_drivers.tcl)
 # and useful skew at the last setup misses (flow/puv_top/useful_skew.tcl); in the rounds that
 # ECO_INPUT_ROUNDS lists, repeaters on slow quadrant inputs (flow/puv_top/quadrant_inputs.tcl),
 # and from round ECO_OUTPUT_HOLD_FROM on, a hold margin at the functional outputs
@@ -9,6 +10,11 @@ source $::env(PUV_ROOT)/flow/puv_top/route_layers.tcl
 source $::env(PUV_ROOT)/flow/puv_top/long_nets.tcl
 source $::env(PUV_ROOT)/flow/puv_top/macro_port_clocks.tcl
 source $::env(PUV_ROOT)/flow/puv_top/useful_skew.tcl
+source $::env(PUV_ROOT)/flow/puv_top/weak_drivers.tcl
+# A driver that can't grow, at over 0.6 ns of slew on a path within 0.1 ns of setup, first gets
+# a buffer at its output, on sign-off's extraction (flow/puv_top/weak_drivers.tcl)
+set weak [buffer_weak_drivers 0.1 0.6 sg13g2_buf_8]
+utl::info FLW 99 "ECO: $weak drivers that can't grow on paths within 0.1 ns of setup buffered at their outputs."
 # Later clocks at the registers that capture the last setup misses, where their hold and the
 # paths that they launch allow it, ahead of the repeaters, which
 # the round after eco8 showed slower on those paths (runs/closure.rst, "Sixth closure pass")
