@@ -16,8 +16,10 @@ and its antenna stage), variant ``eco`` of each, RTL of commit 0b24219. That RTL
 defects that commit ce424b4 mends (release notes, "The RTL mends after release 1.0"); none
 changes a port, a register of the register map or a timing budget. On the mended RTL the
 quadrant has been laid out again and signed off (``SIGNOFF PASS`` in its whole and release
-runs, eleventh closure pass, flow of commit 54865be); the top was still in its ECO rounds when
-that pass ended, so there are no views or figures of the mended top yet. ``make handoff`` at
+runs, eleventh closure pass, flow of commit 54865be); the top meets setup and hold on sign-off's
+extraction from its third ECO round on (twelfth closure pass), but its ECO rounds had not
+ended when that pass's work stopped, so there are no
+views or whole-run figures of the mended top yet. ``make handoff`` at
 this commit builds the mended RTL. What is open is listed at the end and in the release notes.
 
 Hand-off files
@@ -432,8 +434,9 @@ Open items
   release 1.0 gives ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew
   0.451 ns, clock slew 98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the
   tenth pass, and the quadrant of the mended RTL in both runs of the eleventh (port skew 0.476
-  ns, clock slew 145.2 ps, setup +0.011 ns, hold +0.032 ns). The top of the mended RTL was in
-  its ECO rounds when that pass ended. The top figures below are of the tenth pass's ``eco9``, whose whole run gives ``SIGNOFF OPEN`` (30
+  ns, clock slew 145.2 ps, setup +0.011 ns, hold +0.032 ns). The top of the mended RTL meets setup
+  and hold on sign-off's extraction from its third ECO round on (setup +0.199 ns, hold +0.036
+  ns at slow and +0.040 ns at fast on round 4), but has no whole run yet. The top figures below are of the tenth pass's ``eco9``, whose whole run gives ``SIGNOFF OPEN`` (30
   passed), open only on the locked outline-aspect goal, whose formula names figures that
   sign-off does not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988 and
   our floorplan check 4.499:1, both inside the bounds).

@@ -45,10 +45,14 @@ On the mended RTL the quadrant was laid out again (eleventh closure pass, flow o
 +0.032 ns at fast, port skew 0.476 ns, clock slew 145.2 ps, DRC clean with the kit's extra
 decks, IR 0.051%), and its release run ``SIGNOFF PASS``, 30 passed (``runs/signoff.rst``,
 "Eleventh closure pass"); the scan and reset checks on its netlist pass. The top was built
-again on it to a routed database without routing violations, and was in its ECO rounds when
-that pass ended, still missing setup at ``u_xing_seq.rd_xing``, for which the ECO gained a
-step at commit f89e4da (``runs/closure.rst``, "Eleventh closure pass"). So the top of the mended RTL
-has no sign-off run, no own measurements and no hand-off views yet: the top's figures below
+again on it to a routed database without routing violations. Its ECO rounds, with a step at
+commit 0bd660c that buffers gates that cannot grow where they drive long wires on near-critical
+paths, meet setup and hold on sign-off's extraction from round 3 on (setup +0.199 ns at slow
+on round 4, sign-off's ``--only slack,electrical``), and sign-off's DRC, LVS, IR, power, clock
+and antenna checks pass on round 3's layout (``runs/closure.rst``, "Twelfth closure pass"), but
+its ECO rounds had not ended when that pass's work stopped (round 6 of eight had started at setup
++0.122 ns). So the top of the mended RTL
+has no whole run, no own measurements and no hand-off views yet: the top's figures below
 and the views under ``views/puv_top`` are those of ``eco9``, whose RTL (commit 0b24219) still
 has the five defects. None of the mends changes a port, a register of the register map or a
 timing budget.
@@ -155,8 +159,8 @@ measurements were run by their make targets on those two layouts (``runs/closure
 Open, and why
 -------------
 
-- The top of the mended RTL (commit ce424b4) has no layout that has passed its ECO rounds yet,
-  so no sign-off run, own measurements or views of its own (section "The RTL mends after
+- The top of the mended RTL (commit ce424b4) has not ended its ECO rounds and antenna stage
+  yet, so it has no whole run, own measurements or views of its own (section "The RTL mends after
   release 1.0").
 - Power ratios: the clock tree above the gates runs without beam.
 - The locked outline-aspect goal cannot be measured by sign-off (``tool:`` row); sign-off's own

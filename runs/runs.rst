@@ -284,7 +284,28 @@ run did not reach.
      - -
      - -
      - closure.rst
-
+   * - puv_top
+     - ``make eco-top`` going on from the eleventh pass's round 1 with the gated-branch skew,
+       stopped in round 3 (twelfth closure pass, flow f89e4da)
+     - ce424b4
+     - -0.344 (start of round 3, sign-off's extraction)
+     - -
+     - -0.007 (start of round 3)
+     - 0
+     - -
+     - -
+     - closure.rst
+   * - puv_top
+     - ``make eco-top`` from the routed database with buffers behind weak drivers (twelfth
+       closure pass, flow 0bd660c), round 4 (``eco4``)
+     - ce424b4
+     - +0.199 (sign-off, ``--only slack,electrical``)
+     - 0 (sign-off)
+     - +0.036 / +0.040 (sign-off)
+     - 0
+     - 0 on ``eco3`` (routine decks, sign-off ``--only``)
+     - -
+     - closure.rst, signoff.rst
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
 runs and figures. The top's layout of record is the tenth pass's ``eco9`` (RTL 0b24219; its
 rows are in ``closure.rst`` and ``signoff.rst``), and the quadrant's the eleventh pass's

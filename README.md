@@ -11,8 +11,10 @@ times) and `puv_top` (the quadrants and the band logic).
 
 **Status: the RTL of record is commit ce424b4, which mends five defects of the RTL of release
 1.0. On it `puv_quadrant` has been laid out again and gives `SIGNOFF PASS` in its whole run and
-in its release run. `puv_top` has been routed on it and was in its ECO rounds when this pass
-ended, with setup still missing, so the top of the mended RTL is not signed off yet.** The mends (`xing_seq`: one clear for each
+in its release run. `puv_top` has been laid out on it and meets setup and hold on sign-off's
+extraction from its third ECO round on, but its rounds had not ended when this pass's work
+stopped, so it has no whole run, no hand-off views and no own measurements yet: the top of the
+mended RTL is not signed off.** The mends (`xing_seq`: one clear for each
 `READ_DELAY` or `OFFSET` write; `link_rx`: no commit in a clear's cycle; `align_bank`: no macro
 write against a read of its address; `mbist_ctrl`: the MBIST tail counted from the release;
 `bist_slice`: `BIST_EN` reset at an edge) each have a check in `reg_hazards`, `link_errors` or
@@ -30,23 +32,22 @@ extraction before the constraints, so that its port budgets count from sign-off'
 register, and a clock gate whose enable misses setup from an input port gets a buffer in front
 of its clock (`runs/closure.rst`, "Eleventh closure pass").
 
-The top was built again on the mended RTL (`make eco-top`, flow of commit 54865be): synthesis
-32,314 cells, global route without overflow, detailed route without violations, then the ECO
-rounds on sign-off's extraction, whose starts were setup -1.083, -0.663, -0.433 and -0.394 ns.
-The misses all end at `u_xing_seq.rd_xing`, behind the slot clock gate, on paths from
-`ref_select` that start 1.0 ns late on the clock tree and cross long wires; the rounds gained
-less each time. The ECO now moves the whole branch of such a clock gate later while its holds
-allow (commit f89e4da; in a scratch session on the round-3 layout, five buffers took the miss
-from -0.394 to +0.049 ns with 0.086 ns of hold left), and `make eco-top` started the rounds
-again from the routed database with it: in round 1 it moved seven gated branches (14
-buffers, four of them at the slot gate), and the round's own reading after sizing was +0.055 ns
-against -0.399 ns without the step; on sign-off's extraction of round 1, round 2 started at
-setup -0.230 ns and hold -0.162 ns (-0.663 and -0.241 ns without the step) and was running when
-the pass ended (`runs/closure.rst`, "Eleventh closure
-pass", "The top on the mended RTL"). The rounds (30 to 45 minutes each), the antenna stage,
-the top's whole run and its own measurements did not fit in this pass. The ECO stage now keeps
-every finished round whose inputs are unchanged (commit afbdb50), so `make eco-top` goes on from
-the last whole round on the same build folder.
+The top was built again on the mended RTL (`make eco-top`): synthesis 32,314 cells, global
+route without overflow, detailed route without violations. Its ECO rounds missed setup at
+`u_xing_seq.rd_xing`, on paths from `ref_select` through the report multiplexer, and lost
+ground from round to round (-1.083, -0.230, -0.344 ns at the starts of rounds 1 to 3 with the
+gated-branch skew of commit f89e4da). The cause was a gate that cannot grow (`sg13g2_o21ai_1`)
+driving 115 fF of wire at 1.73 ns of slew, which the ECO's buffer behind such drivers left
+alone because the round's own session read the path as passing. The top's ECO now buffers such
+drivers first, on sign-off's extraction (commit 0bd660c, `flow/puv_top/weak_drivers.tcl`), and
+the rounds started again from the routed database: round 1 buffered 38 of them, and the rounds'
+starts on sign-off's extraction read setup -1.083, -0.229, +0.211, +0.199 and +0.199 ns
+(rounds 1 to 5). On round 4's layout sign-off's own timing checks pass (`--only
+slack,electrical`: setup +0.199 ns at slow, hold +0.036 ns at slow and +0.040 ns at fast), and
+on round 3's its DRC (routine decks), LVS, IR, power, clock and antenna checks pass
+(`runs/closure.rst`, "Twelfth closure pass"). When this pass's work stopped, round 6 had started at setup +0.122 ns and hold +0.034 ns, and rounds 6 to 8 and the antenna stage had not ended. The ECO stage keeps every finished
+round whose inputs are unchanged, so `make eco-top` goes on from the last whole round on the
+same build folder.
 
 So the top's layout of record is still `eco9` of the tenth closure pass (tree of commit
 76627a9), built on the RTL of commit 0b24219 and the quadrant of the third pass, so it carries
@@ -113,13 +114,15 @@ checks).
 
 ## Open
 
-- **The top on the mended RTL** (commit ce424b4) is routed and was in its ECO rounds when the
-  pass ended, with setup missing at `u_xing_seq.rd_xing` (see Status); it has no sign-off, no
-  own measurements and no hand-off views of its own, and everything below about the top is of
-  `eco9`, whose RTL (commit 0b24219) has the five defects. Next: the remaining rounds and the
-  antenna stage (`make eco-top`, which keeps the finished rounds), `make handoff-views
-  views-commit`, the top's whole and release runs and the own measurements (flat timing, IR,
-  power, clock gating, netlist checks, floorplan, metal area, strict antennas).
+- **The top on the mended RTL** (commit ce424b4) meets setup and hold on sign-off's
+  extraction from its third ECO round on, and sign-off's DRC, LVS, IR, power, clock, antenna and
+  electrical checks pass on the rounds' layouts (each with `--only`, not a whole run), but
+  its ECO rounds had not ended when this pass's work stopped (round 6 of eight had started at setup +0.122 ns); it has no whole run, no own measurements and no hand-off views of its own, and
+  everything below about the top is of `eco9`, whose RTL (commit 0b24219) has the five defects.
+  Next: the rest of `make eco-top` (which keeps the finished rounds) and its antenna stage,
+  `make handoff-views views-commit`, the top's whole and release runs and the own measurements
+  (flat timing, IR, power, clock gating, netlist checks, floorplan, metal area, strict
+  antennas).
 - **The top (`eco9`) is not signed off only for the outline-aspect goal** (`tool:` row below): the
   locked goal's formula names `width_um` and `height_um`, which sign-off does not measure (it
   measures `die_width_um` and `die_height_um`), so the item ends as an error in every run.
