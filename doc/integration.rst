@@ -17,7 +17,7 @@ defects that commit ce424b4 mends (release notes, "The RTL mends after release 1
 changes a port, a register of the register map or a timing budget. On the mended RTL the
 quadrant has been laid out again and signed off (``SIGNOFF PASS`` in its whole and release
 runs, eleventh closure pass, flow of commit 54865be); the top meets setup and hold on sign-off's
-extraction from its third ECO round on (twelfth closure pass), but its ECO rounds had not
+extraction on the layouts of its third ECO round and after (twelfth closure pass), but its ECO rounds had not
 ended when that pass's work stopped, so there are no
 views or whole-run figures of the mended top yet. ``make handoff`` at
 this commit builds the mended RTL. What is open is listed at the end and in the release notes.
@@ -435,7 +435,7 @@ Open items
   0.451 ns, clock slew 98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the
   tenth pass, and the quadrant of the mended RTL in both runs of the eleventh (port skew 0.476
   ns, clock slew 145.2 ps, setup +0.011 ns, hold +0.032 ns). The top of the mended RTL meets setup
-  and hold on sign-off's extraction from its third ECO round on (setup +0.199 ns, hold +0.036
+  and hold on sign-off's extraction on the layouts of its third ECO round and after (setup +0.199 ns, hold +0.036
   ns at slow and +0.040 ns at fast on round 4), but has no whole run yet. The top figures below are of the tenth pass's ``eco9``, whose whole run gives ``SIGNOFF OPEN`` (30
   passed), open only on the locked outline-aspect goal, whose formula names figures that
   sign-off does not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988 and

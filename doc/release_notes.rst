@@ -47,11 +47,11 @@ decks, IR 0.051%), and its release run ``SIGNOFF PASS``, 30 passed (``runs/signo
 "Eleventh closure pass"); the scan and reset checks on its netlist pass. The top was built
 again on it to a routed database without routing violations. Its ECO rounds, with a step at
 commit 0bd660c that buffers gates that cannot grow where they drive long wires on near-critical
-paths, meet setup and hold on sign-off's extraction from round 3 on (setup +0.199 ns at slow
+paths, meet setup and hold on sign-off's extraction on the layouts of round 3 and after (setup +0.199 ns at slow
 on round 4, sign-off's ``--only slack,electrical``), and sign-off's DRC, LVS, IR, power, clock
 and antenna checks pass on round 3's layout (``runs/closure.rst``, "Twelfth closure pass"), but
-its ECO rounds had not ended when that pass's work stopped (round 6 of eight had started at setup
-+0.122 ns). So the top of the mended RTL
+its ECO rounds had not ended when that pass's work stopped (round 7 of eight had started at setup
++0.116 ns). So the top of the mended RTL
 has no whole run, no own measurements and no hand-off views yet: the top's figures below
 and the views under ``views/puv_top`` are those of ``eco9``, whose RTL (commit 0b24219) still
 has the five defects. None of the mends changes a port, a register of the register map or a

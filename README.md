@@ -12,7 +12,7 @@ times) and `puv_top` (the quadrants and the band logic).
 **Status: the RTL of record is commit ce424b4, which mends five defects of the RTL of release
 1.0. On it `puv_quadrant` has been laid out again and gives `SIGNOFF PASS` in its whole run and
 in its release run. `puv_top` has been laid out on it and meets setup and hold on sign-off's
-extraction from its third ECO round on, but its rounds had not ended when this pass's work
+extraction on the layouts of its third ECO round and after, but its rounds had not ended when this pass's work
 stopped, so it has no whole run, no hand-off views and no own measurements yet: the top of the
 mended RTL is not signed off.** The mends (`xing_seq`: one clear for each
 `READ_DELAY` or `OFFSET` write; `link_rx`: no commit in a clear's cycle; `align_bank`: no macro
@@ -45,7 +45,7 @@ starts on sign-off's extraction read setup -1.083, -0.229, +0.211, +0.199 and +0
 (rounds 1 to 5). On round 4's layout sign-off's own timing checks pass (`--only
 slack,electrical`: setup +0.199 ns at slow, hold +0.036 ns at slow and +0.040 ns at fast), and
 on round 3's its DRC (routine decks), LVS, IR, power, clock and antenna checks pass
-(`runs/closure.rst`, "Twelfth closure pass"). When this pass's work stopped, round 6 had started at setup +0.122 ns and hold +0.034 ns, and rounds 6 to 8 and the antenna stage had not ended. The ECO stage keeps every finished
+(`runs/closure.rst`, "Twelfth closure pass"). Rounds 6 and 7 started at setup +0.122 and +0.116 ns (hold +0.034 and +0.041 ns); when this pass's work stopped, rounds 7 and 8 and the antenna stage had not ended. The ECO stage keeps every finished
 round whose inputs are unchanged, so `make eco-top` goes on from the last whole round on the
 same build folder.
 
@@ -115,9 +115,9 @@ checks).
 ## Open
 
 - **The top on the mended RTL** (commit ce424b4) meets setup and hold on sign-off's
-  extraction from its third ECO round on, and sign-off's DRC, LVS, IR, power, clock, antenna and
+  extraction on the layouts of its third ECO round and after, and sign-off's DRC, LVS, IR, power, clock, antenna and
   electrical checks pass on the rounds' layouts (each with `--only`, not a whole run), but
-  its ECO rounds had not ended when this pass's work stopped (round 6 of eight had started at setup +0.122 ns); it has no whole run, no own measurements and no hand-off views of its own, and
+  its ECO rounds had not ended when this pass's work stopped (round 7 of eight had started at setup +0.116 ns); it has no whole run, no own measurements and no hand-off views of its own, and
   everything below about the top is of `eco9`, whose RTL (commit 0b24219) has the five defects.
   Next: the rest of `make eco-top` (which keeps the finished rounds) and its antenna stage,
   `make handoff-views views-commit`, the top's whole and release runs and the own measurements
