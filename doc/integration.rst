@@ -8,19 +8,19 @@ along its north edge. These notes give what the chip needs to place, connect, ti
 it. Ports and registers are specified in the interface description, and the function and its
 timing in the specification.
 
-**The block is not signed off.** Every figure below names the run that produced it. The
-committed hand-off views (``views/puv_top``) and the figures below are of the final layouts of
-release 1.0: the quadrant after its three ECO rounds (flow of commit df7d1a7) and the top's
-layout of the tenth closure pass (commit 76627a9; ``eco9``, the eight rounds of ``make eco-top``
-and its antenna stage), variant ``eco`` of each, RTL of commit 0b24219. That RTL has five
-defects that commit ce424b4 mends (release notes, "The RTL mends after release 1.0"); none
-changes a port, a register of the register map or a timing budget. On the mended RTL the
-quadrant has been laid out again and signed off (``SIGNOFF PASS`` in its whole and release
-runs, eleventh closure pass, flow of commit 54865be); the top meets setup and hold on sign-off's
-extraction on the layouts of its third ECO round and after (twelfth closure pass), but its ECO rounds had not
-ended when that pass's work stopped, so there are no
-views or whole-run figures of the mended top yet. ``make handoff`` at
-this commit builds the mended RTL. What is open is listed at the end and in the release notes.
+**The block is not signed off, for one item of the tool.** Every figure below names the run
+that produced it. The committed hand-off views (``views/puv_top``) and the figures below are of
+the final layouts of the mended RTL (commit ce424b4): the quadrant of the eleventh closure pass
+(flow of commit 54865be, three ECO rounds; ``SIGNOFF PASS`` in its whole and release runs) and
+the top's layout of the twelfth closure pass (flow of commit 0bd660c; ``eco9``, the eight
+rounds of ``make eco-top`` and its antenna stage), variant ``eco`` of each. The top's whole run
+gives ``SIGNOFF OPEN``, 30 passed, with only the locked outline-aspect goal open, which
+sign-off cannot evaluate (``tool:`` row; its own ``die_aspect`` passes), and its release run
+``SIGNOFF FAIL`` on that item alone. The mends (release notes, "The RTL mends after release
+1.0") change no port, register of the register map or timing budget; against release 1.0's
+views, the top's Liberty views changed in their figures only and its LEF not at all. ``make
+handoff`` at this commit builds these layouts. What is open is listed at the end and in the
+release notes.
 
 Hand-off files
 --------------
@@ -99,7 +99,7 @@ The outermost straps on the south edge are only 5 um high (VSS from 3.5 um and V
 11.5 um above the edge), so the south taps are 20 x 5 um, against 20 x 20 um on the north
 edge.
 
-Full-load power is 208.4 mW at the typical corner (below), 174 mA a rail. Spread evenly over
+Full-load power is 207.9 mW at the typical corner (below), 173 mA a rail. Spread evenly over
 six taps that is 29 mA a tap, and 36 mA at 1.25 times full load. The split between the taps
 has not been measured.
 
@@ -189,6 +189,24 @@ has not been measured.
      - 0.640% (top 0.515%, quadrant 0.125%)
      - 0.782% (top 0.499%, quadrant 0.284%)
      - 2%
+   * - ``puv_quadrant`` whole sign-off run, eleventh closure pass (mended RTL), fed at the
+       top's strap crossings
+     - workload
+     - 0.051%
+     - 0.046%
+     - 0.6% (sign-off), 0.4% (plan's split)
+   * - ``puv_top`` whole sign-off run, twelfth closure pass (``eco9``, mended RTL), fed at the
+       six taps
+     - workload
+     - 0.435%
+     - 0.423%
+     - 1.2%
+   * - ``make ir-drop``, the mended RTL's layouts (eleventh-pass quadrant, twelfth-pass top),
+       both levels added
+     - 1.25 x full
+     - 0.670% (top 0.512%, quadrant 0.158%)
+     - 0.778% (top 0.496%, quadrant 0.281%)
+     - 2%
 
 The earlier rows are kept for comparison. The grid and tap changes between them are in the run
 record "IR of the top".
@@ -197,8 +215,8 @@ Power
 -----
 
 Power is taken at the typical corner (1.20 V, 25 C) with the bench's activity on the final
-netlists of the tenth closure pass's layouts (the third pass's quadrant, the top's ``eco9``;
-the eighth pass's ``eco8`` gave the same figures),
+netlists of the mended RTL's layouts (the eleventh pass's quadrant, the twelfth pass's
+``eco9``; release 1.0's layouts gave 208.6, 92.2 and 30.8 mW in all),
 with the flow's extraction of those databases (``make power-ratios``). SRAM power is that of the 16 macros in the
 same run.
 
@@ -211,23 +229,23 @@ same run.
      - SRAMs, 16 (mW)
      - total (mW)
    * - full (every crossing filled)
-     - 28.1
-     - 112.4
-     - 68.1
-     - 208.6
+     - 28.4
+     - 111.4
+     - 68.2
+     - 207.9
    * - partial (40% filled)
-     - 15.9
-     - 64.3
+     - 16.1
+     - 63.4
      - 12.0
-     - 92.2
+     - 91.5
    * - idle (empty headers, register port polled)
-     - 6.2
-     - 24.5
+     - 6.4
+     - 23.7
      - 0.02
-     - 30.8
+     - 30.1
 
-Standard-cell power at idle is 21.9% and at partial load 57.1% of full load (140.43 mW,
-``make power-ratios`` on the eighth pass's layouts),
+Standard-cell power at idle is 21.5% and at partial load 56.9% of full load (139.78 mW,
+``make power-ratios`` on the mended RTL's layouts),
 against 15% and 55%. Most of the idle power is the clock tree above the gates, which keeps
 running without beam (run record "Idle power breakdown").
 
@@ -258,7 +276,7 @@ and is timed as one synchronous path. The core's function does not depend on ``r
 may stop between accesses.
 
 The block's registers see ``core_clk`` well after its pin. The mean arrival at the top's
-registers is 4.789 ns at the slow corner, and the port registers lie within 0.300 ns of it
+registers is 5.402 ns at the slow corner, and the port registers lie within 0.386 ns of it
 (the top's whole run on the layout of record, its clocks check). The quadrants' clock pins hang on a trunk of their
 own from the ``core_clk`` pin, padded so that their registers meet the top's mean. The timing models carry this delay in their arcs. Sign-off
 assumed 250 ps of setup uncertainty on ``core_clk`` and 750 ps on ``reg_clk``, 50 ps of hold
@@ -430,36 +448,41 @@ its pin group (the table above). The veto word's receiver should sit north of th
 Open items
 ----------
 
-- ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` of
-  release 1.0 gives ``SIGNOFF PASS`` in its whole run of the third closure pass (port skew
-  0.451 ns, clock slew 98.0 ps, setup +0.030 ns, hold +0.044 ns) and in its release run of the
-  tenth pass, and the quadrant of the mended RTL in both runs of the eleventh (port skew 0.476
-  ns, clock slew 145.2 ps, setup +0.011 ns, hold +0.032 ns). The top of the mended RTL meets setup
-  and hold on sign-off's extraction on the layouts of its third ECO round and after (setup +0.199 ns, hold +0.036
-  ns at slow and +0.040 ns at fast on round 4), but has no whole run yet. The top figures below are of the tenth pass's ``eco9``, whose whole run gives ``SIGNOFF OPEN`` (30
-  passed), open only on the locked outline-aspect goal, whose formula names figures that
-  sign-off does not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988 and
-  our floorplan check 4.499:1, both inside the bounds).
-- The top's setup (+0.125 ns at slow) and hold pass at every corner (output hold +0.102 ns at
-  fast on ``veto_word``), and so do slew, capacitance, port skew (0.300 ns at slow) and clock
-  slew (112.2 ps). Its LVS, levels, routing and DRC on the routine decks pass. Its timing models
-  carry this layout as it is.
-- The kit's extra DRC decks have not run to their end on a top GDS (on ``eco8`` the front end of
-  the maximum rule set and one latch-up part had not ended after 7 h 8 min; on ``eco9`` the
-  same two were stopped after 1 h 53 min, every other deck clean but for the four M4.d markers).
-  The
-  Metal4-area markers of the decks that ended come from sign-off's black-box copy of the
-  quadrant (``make metal-area-top`` measures 0.1459 um2 at that point in the layout, against
-  0.144).
-- Idle and partial-load power miss their limits (21.9% and 57.1%).
+- ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` of the
+  mended RTL gives ``SIGNOFF PASS`` in its whole and release runs of the eleventh closure pass
+  (port skew 0.476 ns, clock slew 145.2 ps, setup +0.011 ns, hold +0.032 ns). The top's whole
+  run on the twelfth pass's ``eco9`` gives ``SIGNOFF OPEN`` (30 passed), open only on the
+  locked outline-aspect goal, whose formula names figures that sign-off does not measure
+  (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988 and our floorplan check
+  4.499:1, both inside the bounds).
+- The top's setup (+0.103 ns at slow) and hold pass at every corner (+0.040 ns at slow and
+  fast; output hold +0.153 ns at fast on ``reg_rdata``), and so do slew, capacitance, port
+  skew (0.386 ns at slow) and clock slew (111.2 ps). Its LVS, levels, routing and DRC on the
+  routine decks pass. Its timing models carry this layout as it is.
+- The kit's extra DRC decks have not run to their end on a top GDS, and not at all on the
+  mended RTL's (on release 1.0's ``eco8`` the front end of the maximum rule set and one
+  latch-up part had not ended after 7 h 8 min; on its ``eco9`` the same two were stopped after
+  1 h 53 min, every other deck clean but for four M4.d markers). Those Metal4-area markers came
+  from sign-off's black-box copy of the old quadrant, and ``make metal-area-top`` measured
+  0.1459 um2 at that point in that layout, against 0.144. The mended quadrant has no Metal4 at
+  that point, so the check fails as written, and where the extra rules would flag the new copy
+  is not known; the quadrant's own extra-rules DRC is clean.
+- Idle and partial-load power miss their limits (21.5% and 56.9%).
 - Antennas across the block's edge: the quadrant's LEF has no antenna values, so sign-off's
   antenna check does not cover the quadrants' inputs. Some quadrant outputs reach their driver
   only through Metal5 (``stat_hdr_id[2]`` runs 769 um on Metal4 from its pin), so each quadrant
-  pin at the top has a diode on its net, and the strict antenna deck passes ``eco9``
-  (``make antenna-strict-top``; two band gates at 200.3 and 200.2, within its 220). The same
+  pin at the top has a diode on its net, and the strict antenna deck passes the twelfth pass's
+  ``eco9`` (``make antenna-strict-top``; 7 gates at 200.1 to 211.4, within its 220). The same
   holds for ``puv_top``'s own pins in the chip: its LEF carries no antenna values either, so
   the chip should put a diode on each net that meets a ``puv_top`` input.
-- Flat timing over both levels passes on ``eco9`` (setup +0.125 ns at slow, hold +0.040 ns at fast, the same as on ``eco8``; ``make flat-timing``). The quadrant's timing view gives its input pins scalar
+- Flat timing over both levels (``make flat-timing``) on the twelfth pass's ``eco9`` misses
+  hold by 0.072 ns at slow, in every mode, at one endpoint: ``scan_in[16]`` into the scan data
+  pin of ``g_status[0].g_link[1].last[7]``, measured against the flat netlist's reference
+  register for the port budgets, whose clock is earlier than the top's own mean. The quadrants'
+  registers arrive 0.41 to 0.44 ns before the top's mean ``core_clk`` arrival at slow (5.402 ns),
+  so a chip that times ``scan_in`` against the views' latency sees the top's reference; the
+  rest passes (setup +0.103 ns at slow, hold +0.040 ns at fast, boundary setup +0.436 ns and
+  hold +0.035 ns at slow). The quadrant's timing view gives its input pins scalar
   constraints, so a top that drives a quadrant input with a slow slew can miss inside the
   quadrant while the view-based timing passes: keep the slew at quadrant inputs under 1.0 ns,
   as the top's ECO does, or check the flat netlist.

@@ -1,22 +1,27 @@
 Varna-PUV release 1.0
 =====================
 
-**Release 1.0 is not signed off.** ``puv_quadrant`` gives ``SIGNOFF PASS`` (its whole run of
-the third closure pass, flow of commit df7d1a7, and its release run of the tenth pass;
-``runs/signoff.rst``); ``puv_top`` does not: the whole run of the tenth closure pass (tree of
-commit 76627a9, layout ``eco9``, on that quadrant) gives ``SIGNOFF OPEN``, 30 passed, with only
-the locked outline-aspect goal open, whose formula names figures that sign-off does not
-measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988, inside the bounds, and
-so does our floorplan check). Sign-off's timing, the electrical and clock checks, DRC on the
-routine decks, LVS, antennas and the rest pass, and so do our flat timing over both levels and
-the strict antenna deck across the quadrants' edges. ``signoff run --release`` in the tenth
-pass: the quadrant passes; the top gives ``SIGNOFF FAIL`` with 31 passed, failing only ``goals`` on the locked outline-aspect item (``runs/signoff.rst``, "Tenth closure pass").
-What is open stands in ``signoff/pending`` and below. Release 1.0 is the RTL of commit 0b24219,
-the flow of commit 76627a9, the quadrant's layout of the third pass, the top's layout ``eco9``
-(what ``make eco-top`` builds at that commit: eight ECO rounds from the routed database, then the
-antenna stage) and the hand-off views under ``views/puv_top`` (rebuilt from ``eco9``; sign-off's
-rebuilt check passes on them). Later commits mend five defects of that RTL and change the flow
-to lay the mended RTL out (next section).
+**The layouts of record are those of the mended RTL (commit ce424b4), and they are not signed
+off, for one item of the tool.** ``puv_quadrant`` (eleventh closure pass, flow of commit
+54865be) gives ``SIGNOFF PASS`` in its whole run and in its release run. ``puv_top`` (twelfth
+closure pass, flow of commit 0bd660c, layout ``eco9`` of that pass: eight ECO rounds from the
+routed database, then the antenna stage) gives ``SIGNOFF OPEN`` in its whole run, 30 passed,
+with only the locked outline-aspect goal open, whose formula names figures that sign-off does
+not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988, inside the bounds,
+and so does our floorplan check). Its release run gives ``SIGNOFF FAIL`` with 31 passed,
+failing only ``goals`` on that item (``runs/signoff.rst``, "Twelfth closure pass"). Sign-off's
+timing, the electrical and clock checks, DRC on the routine decks, LVS, antennas and the rest
+pass, and so does the strict antenna deck across the quadrants' edges; our flat timing over
+both levels misses hold at one port endpoint, the power ratios miss, and our Metal4-area check
+fails as written (below).
+The hand-off views under ``views/puv_top`` are rebuilt from the top's ``eco9`` of the twelfth
+pass, and sign-off's rebuilt check passes on them. What is open stands in ``signoff/pending``
+and below.
+
+Release 1.0 was the RTL of commit 0b24219, the flow of commit 76627a9, the quadrant's layout of
+the third pass and the top's ``eco9`` of the tenth pass; it was not signed off for the same
+outline-aspect item (``runs/signoff.rst``, "Tenth closure pass"), and it carries the five
+defects that the next section lists.
 
 The RTL mends after release 1.0
 -------------------------------
@@ -45,17 +50,12 @@ On the mended RTL the quadrant was laid out again (eleventh closure pass, flow o
 +0.032 ns at fast, port skew 0.476 ns, clock slew 145.2 ps, DRC clean with the kit's extra
 decks, IR 0.051%), and its release run ``SIGNOFF PASS``, 30 passed (``runs/signoff.rst``,
 "Eleventh closure pass"); the scan and reset checks on its netlist pass. The top was built
-again on it to a routed database without routing violations. Its ECO rounds, with a step at
-commit 0bd660c that buffers gates that cannot grow where they drive long wires on near-critical
-paths, meet setup and hold on sign-off's extraction on the layouts of round 3 and after (setup +0.199 ns at slow
-on round 4, sign-off's ``--only slack,electrical``), and sign-off's DRC, LVS, IR, power, clock
-and antenna checks pass on round 3's layout (``runs/closure.rst``, "Twelfth closure pass"), but
-its ECO rounds had not ended when that pass's work stopped (round 7 of eight had started at setup
-+0.116 ns). So the top of the mended RTL
-has no whole run, no own measurements and no hand-off views yet: the top's figures below
-and the views under ``views/puv_top`` are those of ``eco9``, whose RTL (commit 0b24219) still
-has the five defects. None of the mends changes a port, a register of the register map or a
-timing budget.
+again on it (twelfth closure pass): a routed database without routing violations, then eight
+ECO rounds, with a step at commit 0bd660c that buffers gates that cannot grow where they drive
+long wires on near-critical paths, and the antenna stage. Its whole run gives ``SIGNOFF OPEN``
+as above (setup +0.103 ns at slow, hold +0.040 ns at slow and fast). None of the mends changes
+a port, a register of the register map or a timing budget; the top's Liberty views changed in
+their figures only, and its LEF not at all.
 
 What the block does
 -------------------
@@ -70,17 +70,18 @@ give the function and the pins; the integration notes give what the chip needs.
 Figures against the targets
 ---------------------------
 
-Runs: the quadrant's sign-off figures are those of its third-pass whole run; the top's are of
-the tenth pass's whole run on ``eco9`` (``runs/signoff.rst``, "Tenth closure pass"); the own
-measurements were run by their make targets on those two layouts (``runs/closure.rst``,
-"Tenth closure pass").
+Runs: the quadrant's sign-off figures are those of its whole run of the eleventh closure pass,
+and the top's of its whole run of the twelfth on ``eco9`` (``runs/signoff.rst``, "Eleventh
+closure pass" and "Twelfth closure pass"); the own measurements were run by their make targets
+on those two layouts (``runs/closure.rst``, "Twelfth closure pass"). All are of the RTL of
+commit ce424b4; release 1.0's figures stand in the tenth pass's records.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - limit
-     - release 1.0
+     - mended RTL (ce424b4)
      - run
    * - throughput and latency
      - 3.0 cycles per crossing, 24 cycles
@@ -96,48 +97,49 @@ measurements were run by their make targets on those two layouts (``runs/closure
      - both whole runs
    * - quadrant setup / hold, OCV
      - no negative slack
-     - +0.030 ns / +0.044 ns (pass)
-     - quadrant run, third pass
+     - +0.011 ns / +0.032 ns (pass)
+     - quadrant run, eleventh pass
    * - quadrant slew, port skew, clock slew
      - Liberty limits, 0.5 ns, 150 ps at typ
-     - pass; 0.451 ns; 98.0 ps (pass)
-     - quadrant run, third pass
+     - pass; 0.476 ns; 145.2 ps (pass)
+     - quadrant run, eleventh pass
    * - quadrant DRC, LVS, IR (0.4%)
      - pass
-     - pass
-     - quadrant run
+     - pass (DRC with the kit's extra decks; IR 0.051%)
+     - quadrant run, eleventh pass
    * - top setup / hold
      - no negative slack
-     - +0.125 ns at slow / pass at every corner (+0.042 ns slow, +0.040 ns fast, +0.102 ns
+     - +0.103 ns at slow / pass at every corner (+0.040 ns slow, +0.040 ns fast, +0.153 ns
        output hold at fast)
-     - top run, tenth pass
+     - top run, twelfth pass
    * - top slew, capacitance, port skew, clock slew
      - Liberty limits, 0.5 ns, 150 ps at typ
-     - pass; 0.300 ns; 112.2 ps
-     - top run, tenth pass
+     - pass; 0.386 ns; 111.2 ps
+     - top run, twelfth pass
    * - top IR at the workload's power
      - 1.2%
-     - VDD 0.437%, VSS 0.426%
-     - top run, tenth pass
+     - VDD 0.435%, VSS 0.423%
+     - top run, twelfth pass
    * - top DRC, LVS, levels
      - clean
      - clean on the routine decks; LVS 10 of 10; levels pass
-     - top run, tenth pass
+     - top run, twelfth pass
    * - top die area and outline
      - 11,125,000 um2, 4.45 to 4.55
      - 11,124,000 um2; ``die_aspect`` 4.4988, 4.499:1 (the locked aspect item: ``tool:``)
      - top run (area, ``die_aspect``), ``make floorplan-check-final`` (aspect)
    * - flat timing
      - no negative slack
-     - pass in every mode: setup +0.125 ns at slow, hold +0.063 ns at slow and +0.040 ns at fast
+     - miss: hold -0.072 ns at slow in every mode at one endpoint (``scan_in[16]`` to a scan
+       data pin); setup +0.103 ns at slow, hold +0.040 ns at fast
      - ``make flat-timing``
    * - power ratios
      - idle 15%, partial 55%
-     - 21.9%, 57.1% of 140.43 mW
+     - 21.5%, 56.9% of 139.78 mW (miss)
      - ``make power-ratios``
    * - IR at 1.25 times full load
      - 2% summed
-     - VDD 0.640%, VSS 0.782%
+     - VDD 0.670%, VSS 0.778%
      - ``make ir-drop``
    * - clock-gated flops
      - 92%
@@ -145,42 +147,58 @@ measurements were run by their make targets on those two layouts (``runs/closure
      - ``make clock-gating``
    * - utilization, channels
      - 46% within 2 points, 40 um
-     - 47.1%, 39.84 um
+     - 46.9%, 39.84 um
      - ``make floorplan-check-final``
    * - antenna ratios across the quadrants' edges
      - 200 (220 on the strict copy of the kit's deck)
-     - two band gates at 200.3 and 200.2, none over 220
+     - 7 gates over 200, worst 211.4, none over 220
      - ``make antenna-strict-top``
    * - scan, reset, MBIST on the final netlists
      - every chain, no unknown output, 16 fail bits clear
      - pass at both levels; ``MBIST_FAIL`` 0000
      - ``make netlist-checks``
+   * - Metal4 area at the point that the extra rules flagged in sign-off's copy of the old
+       quadrant
+     - 0.144 um2
+     - fails as written: no Metal4 at that point in the mended quadrant
+     - ``make metal-area-top``
 
 Open, and why
 -------------
 
-- The top of the mended RTL (commit ce424b4) has not ended its ECO rounds and antenna stage
-  yet, so it has no whole run, own measurements or views of its own (section "The RTL mends after
-  release 1.0").
+- Flat timing over both levels misses hold by 0.072 ns at slow, in every mode, from the port
+  ``scan_in[16]`` to the scan data pin of ``g_status[0].g_link[1].last[7]``, whose clock arrives
+  0.647 ns after the flat netlist's reference register; sign-off on the views passes it. The
+  quadrants' registers arrive 0.41 to 0.44 ns before the top's mean at slow (4.964 to
+  4.995 ns against 5.402 ns, a scratch session on the flat files): the trunk was balanced to
+  the top's mean at the tree step, on placement estimates, and not again after routing and
+  the ECO rounds; the boundary paths still pass in flat timing.
 - Power ratios: the clock tree above the gates runs without beam.
 - The locked outline-aspect goal cannot be measured by sign-off (``tool:`` row); sign-off's own
   ``die_aspect`` goal and our floorplan check stand in.
-- The extra DRC decks have not run to their end on any top GDS. On ``eco9``'s every deck but
+- ``make metal-area-top`` measures the Metal4 at one point of the quadrant, where sign-off's
+  black-box copy of the old quadrant kept a wire piece without its via landing (M4.d of the
+  extra rules); the mended quadrant was laid out anew and has no Metal4 there, so the check
+  fails. Where the extra rules would flag the new copy is not known: the top's extra DRC decks
+  have not run on its GDS. The quadrant's own extra-rules DRC is clean.
+- The extra DRC decks have not run to their end on any top GDS, nor at all on the mended
+  RTL's. On the tenth pass's ``eco9`` every deck but
   the front end of the maximum rule set and the fourth latch-up part ended, with only the four
   M4.d markers below, before the run was stopped after 1 h 53 min. On ``eco8`` (ninth closure pass) the routine decks, three of the four latch-up parts and the
   back end of the maximum rule set ended; the front end of the maximum rule set and the fourth
   latch-up part, flat and single-threaded, had not ended after 7 h 8 min. The decks that ended
   report only four Metal4-area markers, which come from sign-off's black-box copy of the
   quadrant, not from the layout (``make metal-area-top``; README, "Open").
-- The strict antenna deck flags two band gates at 200.3 and 200.2 against 200, within the 220
-  that sign-off's closing notes allow on that copy; they are driven by band registers, whose
-  diffusion the copy does not credit.
+- The strict antenna deck flags 7 gates of the top at 200.1 to 211.4 against 200, within the
+  220 that sign-off's closing notes allow on that copy; they were located by coordinates only,
+  not traced to their nets.
 
 Known limits
 ------------
 
 - The timing models of ``puv_top`` carry the routed top's clock insertion (sign-off's mean clock
-  arrival is 4.789 ns at slow on ``eco8`` and ``eco9``).
+  arrival for ``core_clk`` is 5.402 ns at slow, 3.299 ns at typ and 2.106 ns at fast on the
+  twelfth pass's ``eco9``; 4.789 ns at slow on release 1.0's).
 - The flow's repair at global route still makes detoured nets, which its ECO routes again (30
   and 83 in the fourth pass's two tops, 92 in the first round of ``make eco-top``, ``runs/closure.rst``).
 - The quadrant view's input constraints are scalar (one value whatever the input slew), so the
@@ -202,5 +220,6 @@ Known limits
   runs and every own check to the figures of record in 1 h 35 min (``runs/closure.rst``, "Tenth
   closure pass"); at commit 76627a9 it ran the antenna stage (``eco9`` byte for byte), the
   hand-off, both whole runs and every own check to the verdicts of record in 2 h 6 min.
-- The smallest margins are the top's ``u_xing_seq`` setup paths (+0.125 ns at slow) and its hold
-  at fast (+0.040 ns, ``reg_wdata[10]`` to ``u_reg_if.held_wdata[10]``, and in flat timing).
+- The smallest margins are the top's setup at slow (+0.103 ns, ``u_reg_if.access_word[1]`` to
+  ``u_reg_if.offset_pick[0]``) and its hold at slow and fast (+0.040 ns; at fast
+  ``reg_wdata[11]`` to ``u_reg_if.held_wdata[11]``).

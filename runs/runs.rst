@@ -306,7 +306,18 @@ run did not reach.
      - 0 on ``eco3`` (routine decks, sign-off ``--only``)
      - -
      - closure.rst, signoff.rst
+   * - puv_top
+     - ``make eco-top``: eight ECO rounds and the antenna stage, ``eco9``, GDS (twelfth closure
+       pass, flow 0bd660c; layout of record)
+     - ce424b4
+     - +0.103 (sign-off, whole run: ``SIGNOFF OPEN``, only the ``tool:`` goal)
+     - 0 (sign-off)
+     - +0.040 / +0.040, output hold +0.153 at fast (sign-off)
+     - 0
+     - 0 (routine decks)
+     - 626,868 (standard cells, sign-off's figures), 74.9% with the quadrants
+     - closure.rst, signoff.rst
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
-runs and figures. The top's layout of record is the tenth pass's ``eco9`` (RTL 0b24219; its
-rows are in ``closure.rst`` and ``signoff.rst``), and the quadrant's the eleventh pass's
-``eco3`` of the mended RTL.
+runs and figures. The layouts of record are those of the mended RTL (ce424b4): the top's
+twelfth-pass ``eco9`` and the quadrant's eleventh-pass ``eco3``. Release 1.0's top was the
+tenth pass's ``eco9`` (RTL 0b24219).

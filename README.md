@@ -10,11 +10,14 @@ times) and `puv_top` (the quadrants and the band logic).
 ![puv_top routed](runs/puv_top_routed.png)
 
 **Status: the RTL of record is commit ce424b4, which mends five defects of the RTL of release
-1.0. On it `puv_quadrant` has been laid out again and gives `SIGNOFF PASS` in its whole run and
-in its release run. `puv_top` has been laid out on it and meets setup and hold on sign-off's
-extraction on the layouts of its third ECO round and after, but its rounds had not ended when this pass's work
-stopped, so it has no whole run, no hand-off views and no own measurements yet: the top of the
-mended RTL is not signed off.** The mends (`xing_seq`: one clear for each
+1.0, and both levels have been laid out on it (flow of commit 0bd660c). `puv_quadrant` gives
+`SIGNOFF PASS` in its whole run and in its release run. `puv_top` gives `SIGNOFF OPEN` in its
+whole run: 30 checks pass, and the one open item is the locked outline-aspect goal, which
+divides figures that sign-off does not measure and so ends as an error of the tool (`tool:`
+row); sign-off's own goal `die_aspect` on the measured outline passes (4.4988, inside 4.45 to
+4.55), as does our floorplan check. Its release run gives `SIGNOFF FAIL` on that item alone,
+since a release run allows nothing open. So the top is not signed off, for that item only.**
+The mends (`xing_seq`: one clear for each
 `READ_DELAY` or `OFFSET` write; `link_rx`: no commit in a clear's cycle; `align_bank`: no macro
 write against a read of its address; `mbist_ctrl`: the MBIST tail counted from the release;
 `bist_slice`: `BIST_EN` reset at an edge) each have a check in `reg_hazards`, `link_errors` or
@@ -32,32 +35,24 @@ extraction before the constraints, so that its port budgets count from sign-off'
 register, and a clock gate whose enable misses setup from an input port gets a buffer in front
 of its clock (`runs/closure.rst`, "Eleventh closure pass").
 
-The top was built again on the mended RTL (`make eco-top`): synthesis 32,314 cells, global
-route without overflow, detailed route without violations. Its ECO rounds missed setup at
-`u_xing_seq.rd_xing`, on paths from `ref_select` through the report multiplexer, and lost
-ground from round to round (-1.083, -0.230, -0.344 ns at the starts of rounds 1 to 3 with the
-gated-branch skew of commit f89e4da). The cause was a gate that cannot grow (`sg13g2_o21ai_1`)
-driving 115 fF of wire at 1.73 ns of slew, which the ECO's buffer behind such drivers left
-alone because the round's own session read the path as passing. The top's ECO now buffers such
-drivers first, on sign-off's extraction (commit 0bd660c, `flow/puv_top/weak_drivers.tcl`), and
-the rounds started again from the routed database: round 1 buffered 38 of them, and the rounds'
-starts on sign-off's extraction read setup -1.083, -0.229, +0.211, +0.199 and +0.199 ns
-(rounds 1 to 5). On round 4's layout sign-off's own timing checks pass (`--only
-slack,electrical`: setup +0.199 ns at slow, hold +0.036 ns at slow and +0.040 ns at fast), and
-on round 3's its DRC (routine decks), LVS, IR, power, clock and antenna checks pass
-(`runs/closure.rst`, "Twelfth closure pass"). Rounds 6 and 7 started at setup +0.122 and +0.116 ns (hold +0.034 and +0.041 ns); when this pass's work stopped, rounds 7 and 8 and the antenna stage had not ended. The ECO stage keeps every finished
-round whose inputs are unchanged, so `make eco-top` goes on from the last whole round on the
-same build folder.
+The top was built again on the mended RTL (`make eco-top`, twelfth closure pass): synthesis
+32,310 cells, global route without overflow, detailed route without violations, eight ECO
+rounds and the antenna stage (layout `eco9` of that pass, the top's layout of record). Its
+first rounds missed setup at `u_xing_seq.rd_xing`, on paths from `ref_select` through the
+report multiplexer, where a gate that cannot grow (`sg13g2_o21ai_1`) drove 115 fF of wire at
+1.73 ns of slew; the top's ECO now buffers such drivers first, on sign-off's extraction (commit
+0bd660c, `flow/puv_top/weak_drivers.tcl`), and from round 3 on every round started with setup
+met. The whole run (`signoff run signoff/puv_top.toml --record`) reads setup +0.103 ns at slow,
+hold +0.040 ns at slow and at fast, DRC clean on the routine decks, LVS 10 of 10, IR 0.435%,
+198.0 mW (`runs/signoff.rst`, "Twelfth closure pass"). The hand-off views in `views/puv_top`
+were rebuilt from that layout before the run. Of the own measurements on it, the power ratios
+miss as before and the Metal4-area check fails as written, since its point belongs to the old
+quadrant's layout (see Open); the rest pass.
 
-So the top's layout of record is still `eco9` of the tenth closure pass (tree of commit
-76627a9), built on the RTL of commit 0b24219 and the quadrant of the third pass, so it carries
-the five defects. Its whole run gives `SIGNOFF OPEN` with 30 checks passed and one open: the
-locked outline-aspect goal, which divides figures that sign-off does not measure and so ends
-as an error of the tool (`tool:` row). Sign-off's own goal `die_aspect` passes (4.4988, inside
-4.45 to 4.55), as does our floorplan check. The top's rows below and the hand-off views in
-`views/puv_top` are of that layout.
 Every open item stands in `signoff/pending` with its figure and in the list below. The
 release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
+Figures below come from the runs named with them, on the layouts built by the flow of commit
+0bd660c (top) and 54865be (quadrant) from the RTL of commit ce424b4.
 
 **RTL of record: commit ce424b4** (the five mends on the change set of commit 0b24219, which
 added clock gating for idle and registered paths across the top).
@@ -67,13 +62,12 @@ added clock gating for idle and registered paths across the top).
 The quadrant's rows come from its whole run `signoff run signoff/puv_quadrant.toml --record` of
 the eleventh closure pass (flow of commit 54865be, RTL of commit ce424b4). The mutant and
 coverage rows are of the mended RTL, from `signoff run --only lock,design,bench,mutants,coverage`
-at both levels (`runs/bench_coverage.rst`). The top's sign-off figures come
-from the whole run `signoff run signoff/puv_top.toml --record` of the tenth pass (tree of commit
-76627a9, layout `eco9`, RTL of commit 0b24219). `runs/signoff.csv` holds the figures of those
-two whole runs. The own measurements (the rows that name a make target) were run in the tenth
-pass on `eco9` and the quadrant of the third pass; on the mended RTL only `make
-netlist-checks-quadrant` has run (eleventh pass, the quadrant rows of the scan and reset
-checks).
+at both levels (`runs/bench_coverage.rst`); the whole runs give the same counts. The top's
+sign-off figures come from its whole run `signoff run signoff/puv_top.toml --record` of the
+twelfth closure pass (flow of commit 0bd660c, layout `eco9` of that pass, RTL of commit
+ce424b4). `runs/signoff.csv` holds the figures of those two whole runs. The own measurements
+(the rows that name a make target) were run in the twelfth pass on those two layouts, with
+`make netlist-checks-quadrant` from the eleventh (`runs/closure.rst`, "Twelfth closure pass").
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -84,58 +78,69 @@ checks).
 | mutants | 85% of 30 and 70% of 20 | quadrant 29 of 30 and 20 of 20, top 30 of 30 and 17 of 20 | whole runs, `runs/bench_coverage.rst` |
 | coverage, lines and branches | 90% | 100% and 100% with reasoned exclusions | whole runs, `make ci` |
 | quadrant cells at synthesis | 34,000 locked (sign-off's bar 1.5 times) | 25,102 | quadrant run, `size` |
-| top cells at synthesis | 24,000 locked (sign-off's bar 1.5 times) | 32,214 (`size` passes) | top run, `size` |
+| top cells at synthesis | 24,000 locked (sign-off's bar 1.5 times) | 32,310 (`size` passes) | top run, `size` |
 | quadrant setup and hold, 5% OCV | no negative slack | setup +0.011 ns (`mbist_addr[6]` to `mbist_addr_q[6]`), hold +0.032 ns at fast (pass) | quadrant run |
 | quadrant slew, capacitance | within Liberty limits | pass | same |
 | quadrant port skew, clock slew | 0.5 ns at most, 150 ps at typ | 0.476 ns at `mbist_addr_q[4]`, 145.2 ps at `link_b_valid_q` (pass) | same, `clocks` |
 | quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 0 markers of 862 rules with the kit's extra decks, 4,608 s; IR VDD 0.051%, VSS 0.046%) | same |
-| top setup, slow | no negative slack | +0.125 ns (worst `u_xing_seq.ref_select[0]` to `rd_xing[9]`), pass; +1.708 ns typ, +2.549 ns fast | top run |
-| top hold | no negative slack | pass: +0.042 ns slow, +0.069 ns typ, +0.040 ns fast; output hold +0.102 ns at fast (`veto_word[45]`) | same |
-| top slew, capacitance | within Liberty limits | pass (28 of 28 items; worst capacitance 285.4 of 300 fF, worst slew 2.347 of 2.507 ns) | same |
-| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.300 ns at slow (`u_veto_out.word_id_q[8]`), clock slew 112.2 ps | same, `clocks` |
+| top setup, slow | no negative slack | +0.103 ns (worst `u_reg_if.access_word[1]` to `u_reg_if.offset_pick[0]`), pass; +1.748 ns typ, +2.603 ns fast | top run |
+| top hold | no negative slack | pass: +0.040 ns slow, +0.084 ns typ, +0.040 ns fast; output hold +0.153 ns at fast (`reg_rdata[14]`) | same |
+| top slew, capacitance | within Liberty limits | pass (28 of 28 items; worst capacitance 285.9 of 300 fF, worst slew 2.348 of 2.507 ns) | same |
+| top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.386 ns at slow (`u_hist_sum.g_group[5].group_total[11]`), clock slew 111.2 ps | same, `clocks` |
 | top routing, antennas | no opens, no violations | pass (sign-off notes that it cannot check the quadrants' inputs, whose LEF has no antenna values) | same |
-| antenna ratios across the quadrants' edges, strict copy of the kit's deck | 200, up to 220 on this copy | pass: two band gates at 200.3 and 200.2, none over 220 (`eco8` had three quadrant-driven gates at 218.6 to 221.6) | `make antenna-strict-top` |
-| top IR at the workload's power | 1.2% | VDD 0.437%, VSS 0.426% (pass) | same |
-| top power at the workload, typ | recorded | 198.7 mW, each quadrant counted with its own run's 42.62 mW | same, `power` |
-| top DRC | clean | clean on the routine decks (590 rules, 1,471 s); the kit's extra decks: see Open | same |
+| antenna ratios across the quadrants' edges, strict copy of the kit's deck | 200, up to 220 on this copy | pass: 7 gates over 200, worst 211.4, none over 220 | `make antenna-strict-top` |
+| top IR at the workload's power | 1.2% | VDD 0.435%, VSS 0.423% (pass) | same |
+| top power at the workload, typ | recorded | 198.0 mW, each quadrant counted with its own run's 42.36 mW | same, `power` |
+| top DRC | clean | clean on the routine decks (590 rules, 4,173 s); the kit's extra decks: see Open | same |
 | top LVS and levels | clean | pass (the top's ten LVS items; levels finds the quadrant's run passing on the same GDS) | same |
-| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco9` before the run; each pin's timing groups put in one order by `scripts/handoff/lib_order.py` since the ninth pass) | same, `rebuilt` |
-| top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,000 um2 (pass); `die_aspect` 4.4988 (pass); the locked aspect item ends as an error (`tool:` row); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check | top run, `goals`; `make floorplan-check-final` |
-| flat timing over both levels | no negative slack | pass in `func`, `mbist` and `shift` at slow and fast: setup +0.125 ns at slow, hold +0.063 ns at slow and +0.040 ns at fast; across the quadrant boundaries setup +0.280 ns, hold +0.104 ns at slow and +0.130 ns at fast | `make flat-timing` |
-| partition utilization (final) | 46% within 2 points | 47.1% (563,150 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
+| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco9` before the run; each pin's timing groups put in one order by `scripts/handoff/lib_order.py`) | same, `rebuilt` |
+| top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,101 um2 (pass); `die_aspect` 4.4988 (pass); the locked aspect item ends as an error (`tool:` row); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check | top run, `goals`; `make floorplan-check-final` |
+| flat timing over both levels | no negative slack | miss: hold -0.072 ns at slow in `func`, `mbist` and `shift` at one endpoint, `scan_in[16]` to the scan data pin of `g_status[0].g_link[1].last[7]` (see Open); the rest passes: setup +0.103 ns at slow, hold +0.040 ns at fast; across the quadrant boundaries setup +0.436 ns, hold +0.035 ns at slow and +0.084 ns at fast | `make flat-timing` |
+| partition utilization (final) | 46% within 2 points | 46.9% (559,849 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
 | plain channels between partitions | 40 um at most | 39.84 um, band 444.78 um (pass) | same |
 | flops behind clock gates | 92% at least | 97.83% of 19,315 flops (pass) | `make clock-gating` |
-| static IR at 1.25 x full load, both levels | 2% | VDD 0.640% (top 0.515%, quadrant 0.125%), VSS 0.782% (top 0.499%, quadrant 0.284%), pass | `make ir-drop` |
-| idle / partial power against full load | 15% / 55% at most | 21.9% / 57.1% of 140.43 mW (miss) | `make power-ratios` |
+| static IR at 1.25 x full load, both levels | 2% | VDD 0.670% (top 0.512%, quadrant 0.158%), VSS 0.778% (top 0.496%, quadrant 0.281%), pass | `make ir-drop` |
+| idle / partial power against full load | 15% / 55% at most | 21.5% / 56.9% of 139.78 mW (miss) | `make power-ratios` |
 | scan shift through every chain | no broken or misordered chain | quadrant 4 chains (3,877 flops) pass; top 20 chains (19,315 flops) pass | `make netlist-checks` |
 | no control output unknown after reset | none | quadrant pass (7 outputs, 21 bits); top pass (5 outputs, 102 bits) | same |
 | MBIST on the final netlist | 16 fail bits clear | pass, `MBIST_FAIL` 0000 within 61,680 core cycles; a stuck bit planted in one macro gives 0040 | `make netlist-mbist-top` |
-| Metal4 area where the extra rules flag sign-off's copy | 0.144 um2 | 0.1459 um2 in the quadrant's GDS and in each of the four copies in the top's (pass) | `make metal-area-top` |
+| Metal4 area where the extra rules flag sign-off's copy | 0.144 um2 | fails as written: no Metal4 at its point (1022.40, 3.00) in the mended quadrant's GDS, a point of the old quadrant's layout; where the extra rules would flag the new copy is not known (see Open) | `make metal-area-top` |
 
 ## Open
 
-- **The top on the mended RTL** (commit ce424b4) meets setup and hold on sign-off's
-  extraction on the layouts of its third ECO round and after, and sign-off's DRC, LVS, IR, power, clock, antenna and
-  electrical checks pass on the rounds' layouts (each with `--only`, not a whole run), but
-  its ECO rounds had not ended when this pass's work stopped (round 7 of eight had started at setup +0.116 ns); it has no whole run, no own measurements and no hand-off views of its own, and
-  everything below about the top is of `eco9`, whose RTL (commit 0b24219) has the five defects.
-  Next: the rest of `make eco-top` (which keeps the finished rounds) and its antenna stage,
-  `make handoff-views views-commit`, the top's whole and release runs and the own measurements
-  (flat timing, IR, power, clock gating, netlist checks, floorplan, metal area, strict
-  antennas).
-- **The top (`eco9`) is not signed off only for the outline-aspect goal** (`tool:` row below): the
+- **The top is not signed off only for the outline-aspect goal** (`tool:` row below): the
   locked goal's formula names `width_um` and `height_um`, which sign-off does not measure (it
-  measures `die_width_um` and `die_height_um`), so the item ends as an error in every run.
-  Sign-off's own `die_aspect` goal on those figures passes, and so does our floorplan check.
-- **Release**: `signoff run --release` in the tenth pass, on the RTL of commit 0b24219:
-  `puv_quadrant` gives `SIGNOFF PASS` (30 passed); `puv_top` on `eco9` gives `SIGNOFF FAIL` with 31 passed, failing only `goals` on the locked outline-aspect item, since a release run allows nothing open
-  (`runs/signoff.rst`, "Tenth closure pass"). Release 1.0 is therefore not signed off. On the
-  mended RTL, the quadrant's release run gives `SIGNOFF PASS` (30 passed; eleventh pass); the
-  top's has not been run.
+  measures `die_width_um` and `die_height_um`), so the item ends as an error in every run, and
+  again in the twelfth pass's whole run on the mended RTL. Sign-off's own `die_aspect` goal on
+  those figures passes, and so does our floorplan check.
+- **Release**: `signoff run --release` on the mended RTL: `puv_quadrant` gives `SIGNOFF PASS`
+  (30 passed; eleventh pass); `puv_top` on `eco9` of the twelfth pass gives `SIGNOFF FAIL` with
+  31 passed, failing only `goals` on the locked outline-aspect item, since a release run allows
+  nothing open (`runs/signoff.rst`, "Twelfth closure pass"). The release is therefore not
+  signed off.
+- **Metal4 area check** (`make metal-area-top`) fails on the mended layout: it measures the
+  Metal4 at one point of the quadrant, where sign-off's black-box copy of the old quadrant kept
+  a wire piece without its via landing and the kit's extra rules flagged M4.d; the mended
+  quadrant was laid out anew and has no Metal4 at that point. Where the extra rules would flag
+  the new copy is not known, since the top's extra-rules DRC has not run on its GDS (below); the
+  quadrant's own extra-rules DRC is clean.
+- **Flat timing** misses hold by 0.072 ns at slow in `func`, `mbist` and `shift` at one
+  endpoint: the port `scan_in[16]` into the scan data pin of `g_status[0].g_link[1].last[7]`,
+  whose clock arrives 0.647 ns after the port budgets' reference register of the flat netlist.
+  Sign-off, which times the top on the quadrants' views, passes the same path. The two
+  references differ because the quadrants' registers now arrive before the top's: in a
+  scratch session on the flat files the mean `core_clk` arrival at slow was 5.402 ns over the
+  top's 3,755 registers (sign-off's figure) and 4.964 to 4.995 ns over each quadrant's 3,885,
+  where the tree step had put them within 0.053 ns of each other on placement estimates; the
+  top's mean read 5.262 ns at the start of the ECO rounds and 5.402 ns after them, and the
+  quadrants' trunk is not balanced again after the tree step. Boundary paths pass in flat
+  timing (setup +0.436 ns, hold +0.035 ns at slow). Not mended in this pass: padding the
+  quadrants' trunk to the top's routed mean, or a hold buffer on that port, needs new ECO
+  rounds and new whole runs.
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
 - **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`) has
-  never run to its end on a top GDS. On `eco9`'s (tenth pass) every deck but two ended with only
+  never run to its end on a top GDS, and has not run on the mended RTL's. On `eco9`'s (tenth pass) every deck but two ended with only
   the four M4.d markers below, and it was stopped after 1 h 53 min to land the pass. In the ninth pass it ran on
   `eco8`'s GDS from 08:34: the routine decks, three of the four latch-up parts and the back end
   of the maximum rule set ended, and the front end of the maximum rule set and the fourth
@@ -148,23 +153,24 @@ checks).
   0.146 um2 in the layout); `make metal-area-top` stands in (`runs/closure.rst`, "Seventh
   closure pass").
 - **`make signoff` from a clean checkout** has not run from an empty `build/` in one session
-  (about 7 h 30 min at eight threads). A clean checkout built both levels to `eco8` byte for
+  (about 7 h 30 min at eight threads), and not at all on the mended RTL. A clean checkout built both levels to `eco8` byte for
   byte from an empty `build/` in the ninth pass; in the tenth, brought to commit 76627a9, its
   `make signoff` ran the antenna stage (giving `eco9` byte for byte), the hand-off (views equal
   to the committed ones), both whole runs (`runs/signoff.csv` equal to the record) and every
   own check to the verdicts of record in 2 h 6 min (`runs/closure.rst`, "Tenth closure pass").
-- **Antennas**: the strict deck still flags two band gates at 200.3 and 200.2 (`wire25714` and
-  `_32003_`, driven by band registers, whose diffusion the strict copy does not credit; how
-  their wires reach the drivers was not traced), within its allowance of 220; OpenROAD's and sign-off's antenna checks pass
+- **Antennas**: the strict deck flags 7 gates of the top at ratios from 200.1 to 211.4
+  (worst at 4638.4, 1187.7 um), within its allowance of 220; they were located by coordinates
+  only, not traced to their nets or drivers. OpenROAD's and sign-off's antenna checks pass
   them.
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
   port's `respond` without reset, a link-timing term and the hit buffer's write enable at the
   top (`runs/bench_coverage.rst`).
-- The smallest margins are the top's `u_xing_seq` setup paths (+0.125 ns at slow), its hold at
-  fast (+0.040 ns, `reg_wdata[10]` to `u_reg_if.held_wdata[10]`) and the flat timing's hold at
-  fast (+0.040 ns), the same on `eco9` as on `eco8`. The hold margin at the functional outputs rests on the difference between
-  the port budgets' reference register on the views and in the flat netlist, about 0.125 ns at
-  fast on `eco4` (`runs/closure.rst`, "Eighth closure pass").
+- The smallest margins are the top's setup at slow (+0.103 ns, `u_reg_if.access_word[1]` to
+  `u_reg_if.offset_pick[0]`), its hold at slow and fast (+0.040 ns, at fast `reg_wdata[11]` to
+  `u_reg_if.held_wdata[11]`) and the flat timing's hold (see the table). The hold margin at the
+  functional outputs rests on the difference between the port budgets' reference register on
+  the views and in the flat netlist, about 0.125 ns at fast on the old RTL's `eco4`
+  (`runs/closure.rst`, "Eighth closure pass").
 - The quadrant of the mended RTL passes with small margins: setup +0.011 ns at slow
   (`mbist_addr[6]` to `mbist_addr_q[6]`), port skew 0.476 ns against 0.5 at `mbist_addr_q[4]`
   (the MBIST pin registers behind the padded clock gate) and clock slew 145.2 ps against 150
