@@ -150,7 +150,7 @@ ce424b4). `runs/signoff.csv` holds the figures of those two whole runs. The own 
   (Metal4 area 0.144 um2 at least), one at the same place in each quadrant (quadrant
   coordinates 1022.30, 2.79). They come from sign-off's black-box copy of the quadrant, which
   keeps a Metal4 wire piece there but not the Via3/Via4 landing that it joins (0.114 um2 alone,
-  0.146 um2 in the layout); `make metal-area-top` stands in (`runs/closure.rst`, "Seventh
+  0.146 um2 in the layout); `make metal-area-top` stood in for them on those layouts (on the mended one see the Metal4 area item above) (`runs/closure.rst`, "Seventh
   closure pass").
 - **`make signoff` from a clean checkout** has not run from an empty `build/` in one session
   (about 7 h 30 min at eight threads), and not at all on the mended RTL. A clean checkout built both levels to `eco8` byte for
