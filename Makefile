@@ -147,11 +147,15 @@ T_ECO_BUFFER_REGISTERS_FROM ?= 8
 T_ECO_INPUT_ROUNDS ?= 5
 T_ECO_OUTPUT_HOLD_FROM ?= 5
 T_ECO_OUTPUT_HOLD_MARGIN ?= 0.2
+# eco_rounds takes the level's build folder, its results folder, its sign-off file, its name, the
+# ECO's settings, the flow's make command and the last round's number; and optionally the
+# layout that the first round starts from (base), that round's number (1) and the stamp that
+# keys the rounds (the ECO stage's). It leaves the last layout's variant in the shell's prev.
 define eco_rounds
-	rm -f $(2)/eco
-	prev=base; \
-	for round in $$(seq 1 $(7)); do \
-	  key=$$(sh scripts/eco_round_key.sh $(1)/stamp/eco.hash $$round $(2)/$$prev) || exit 1; \
+	rm -f $(2)/eco; \
+	prev=$(or $(8),base); \
+	for round in $$(seq $(or $(9),1) $(7)); do \
+	  key=$$(sh scripts/eco_round_key.sh $(or $(10),$(1)/stamp/eco.hash) $$round $(2)/$$prev) || exit 1; \
 	  if [ -f $(2)/eco$$round/round.key ] && [ "$$(cat $(2)/eco$$round/round.key)" = "$$key" ]; then \
 	    echo "ECO: round $$round is up to date"; \
 	    if [ -f $(2)/eco$$round/clean ]; then break; fi; \
@@ -302,9 +306,7 @@ $(T)/stamp/eco.hash: $(T)/final.done FORCE
 	$(call stamp,$(T)/stamp/route.hash $(ECO_TCL) $(T_ECO_TCL) $(T_FLOW_SDC),$(T_ECO_ROUNDS) $(T_ECO_SWEEP_SLEW) $(T_ECO_SWEEP_CAP) $(T_ECO_SETUP_MARGIN) $(T_ECO_HOLD_MARGIN) \
 	  $(T_ECO_INPUT_ROUNDS) $(T_ECO_OUTPUT_HOLD_FROM) $(T_ECO_OUTPUT_HOLD_MARGIN) $(T_ECO_BUFFER_REGISTERS_FROM))
 
-$(T)/eco.done: $(T)/stamp/eco.hash
-	$(call eco_rounds,$(T),$(T)/results/ihp-sg13g2/puv_top,signoff/puv_top.toml,puv_top,\
-	  ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" \
+T_ECO_ENV = ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" \
 	  ECO_LIBS_fast="$(CELLS_fast) $(Q)/views/puv_quadrant_fast.lib" \
 	  PORT_REGISTER_SKIP="core_clk core_rst_n reg_clk reg_rst_n test_mode scan_*" \
 	  ECO_SWEEP_PER_PIN=1 ECO_STUCK_BUFFERS=1 \
@@ -312,8 +314,94 @@ $(T)/eco.done: $(T)/stamp/eco.hash
 	  ECO_SETUP_MARGIN=$(T_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(T_ECO_HOLD_MARGIN) \
 	  ECO_INPUT_ROUNDS="$(T_ECO_INPUT_ROUNDS)" ECO_OUTPUT_HOLD_FROM=$(T_ECO_OUTPUT_HOLD_FROM) \
 	  ECO_OUTPUT_HOLD_MARGIN=$(T_ECO_OUTPUT_HOLD_MARGIN) ECO_BUFFER_REGISTERS_FROM=$(T_ECO_BUFFER_REGISTERS_FROM) \
-	  ECO_ROUTE_TCL=flow/puv_top/eco_hook.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1,$(ORFS_TB),$(T_ECO_ROUNDS))
+	  ECO_ROUTE_TCL=flow/puv_top/eco_hook.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
+
+$(T)/eco.done: $(T)/stamp/eco.hash
+	$(call eco_rounds,$(T),$(T)/results/ihp-sg13g2/puv_top,signoff/puv_top.toml,puv_top,$(T_ECO_ENV),$(ORFS_TB),$(T_ECO_ROUNDS))
 	touch $@
+
+# The quadrants' clock trunk, balanced to the top's mean on sign-off's extraction after the ECO
+# rounds (flow/puv_top/eco_trunk.tcl). The tree step balanced it on placement's estimates and
+# nothing balanced it again, so on eco9 of the twelfth closure pass the quadrants' registers sat
+# 0.41 to 0.44 ns before the top's, and the flat netlist missed hold at scan_in[16].
+# Each pass extracts the last layout and the quadrant's, as sign-off does, and measures each
+# quadrant's registers' mean core_clk arrival against the top's in the flat netlist at slow
+# (scripts/flat_timing.tcl, FLAT_OFFSETS). If one is off by more than T_TRUNK_TOLERANCE, the pass
+# pads or unpads its clock pin as the variant eco<10 x pass>, and ECO rounds from
+# eco<10 x pass + 1> on (the top's settings, up to T_TRUNK_REPAIR_ROUNDS, keyed as the ECO
+# stage's rounds are) mend the boundary paths that the shift moved; the next pass measures
+# again. The stage fails if its last pass still finds a quadrant off balance. It starts from the
+# ECO stage's last round, found as the ECO stage leaves it.
+T_TRUNK_PASSES ?= 3
+T_TRUNK_REPAIR_ROUNDS ?= 4
+T_TRUNK_TOLERANCE ?= 0.06
+T_TRUNK_TCL := flow/puv_top/eco_trunk.tcl flow/lib/clock_procs.tcl flow/lib/layer_rc.tcl scripts/flat_timing.tcl \
+  mk/timing.mk constraints/puv_top/func.sdc constraints/puv_top/ports.sdc
+$(T)/stamp/trunk.hash: $(T)/eco.done FORCE
+	$(call stamp,$(T)/stamp/eco.hash $(Q)/stamp/eco.hash $(T_TRUNK_TCL),$(T_TRUNK_PASSES) $(T_TRUNK_REPAIR_ROUNDS) $(T_TRUNK_TOLERANCE))
+
+$(T)/trunk.done: $(T)/stamp/trunk.hash
+	results=$(T)/results/ihp-sg13g2/puv_top; work=$(T)/trunk; mkdir -p $$work; \
+	prev=base; \
+	for round in $$(seq 1 $(T_ECO_ROUNDS)); do \
+	  if [ -f $$results/eco$$round/clean ] || [ ! -f $$results/eco$$round/round.key ]; then break; fi; \
+	  prev=eco$$round; \
+	done; \
+	echo "Trunk: starts from $$prev"; \
+	if [ ! -f $$work/quadrant.key ] || [ "$$(cat $$work/quadrant.key)" != "$$(cat $(Q)/stamp/eco.hash)" ]; then \
+	  rm -rf $$work/quadrant; \
+	  signoff run signoff/puv_quadrant.toml -D variant=eco --only parasitics --out $$work/quadrant || exit 1; \
+	  cat $(Q)/stamp/eco.hash > $$work/quadrant.key; \
+	fi; \
+	for pass in $$(seq 1 $(T_TRUNK_PASSES)); do \
+	  key=$$(sh scripts/eco_round_key.sh $(T)/stamp/trunk.hash measure$$pass $$results/$$prev) || exit 1; \
+	  if [ ! -f $$work/offsets_$$pass.key ] || [ "$$(cat $$work/offsets_$$pass.key)" != "$$key" ]; then \
+	    rm -rf $$work/top_$$pass $$work/offsets_$$pass $$work/offsets_$$pass.key; \
+	    signoff run signoff/puv_top.toml -D variant=$$prev --only parasitics --out $$work/top_$$pass || exit 1; \
+	    $(call flat_session,func,slow,constraints/puv_top/func.sdc,$$work/flat_$$pass,\
+	      FLAT_OFFSETS=$$work/offsets_$$pass FLAT_BALANCE_TOLERANCE=$(T_TRUNK_TOLERANCE) \
+	      FLAT_TOP_NETLIST=$$work/top_$$pass/layout/final.v FLAT_QUADRANT_NETLIST=$$work/quadrant/layout/final.v \
+	      FLAT_TOP_SPEF=$$work/top_$$pass/parasitics/slow_1p08V_125C.spef \
+	      FLAT_QUADRANT_SPEF=$$work/quadrant/parasitics/slow_1p08V_125C.spef); \
+	    grep "^clock balance" $$work/flat_$$pass.log; \
+	    [ "$$(wc -l < $$work/offsets_$$pass)" -eq 4 ] || { echo "Trunk: no offsets from $$work/flat_$$pass.log"; exit 1; }; \
+	    echo $$key > $$work/offsets_$$pass.key; \
+	  fi; \
+	  echo "Trunk: pass $$pass on $$prev:" $$(cat $$work/offsets_$$pass); \
+	  if awk -v t=$(T_TRUNK_TOLERANCE) '{ if ($$2 > t || $$2 < -t) off = 1 } END { exit off ? 1 : 0 }' $$work/offsets_$$pass; then \
+	    echo "Trunk: balanced on $$prev"; balanced=1; break; \
+	  fi; \
+	  if [ $$pass -eq $(T_TRUNK_PASSES) ]; then echo "Trunk: still off balance after $$pass passes"; exit 1; fi; \
+	  pad=eco$$((10 * pass)); \
+	  key=$$(sh scripts/eco_round_key.sh $(T)/stamp/trunk.hash pad$$pass $$results/$$prev) || exit 1; \
+	  if [ ! -f $$results/$$pad/round.key ] || [ "$$(cat $$results/$$pad/round.key)" != "$$key" ]; then \
+	    rm -rf $$results/$$pad $(T)/logs/ihp-sg13g2/puv_top/$$pad $(T)/eco_routing_$$pad; \
+	    mkdir -p $$results/$$pad $(T)/logs/ihp-sg13g2/puv_top/$$pad; \
+	    ECO_DB=$$results/$$prev/6_final.odb ECO_SDC_IN=$$results/$$prev/6_final.sdc ECO_SDC=constraints/puv_top/flow.sdc \
+	      ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" ECO_OFFSETS=$$work/offsets_$$pass \
+	      ECO_TOLERANCE=$(T_TRUNK_TOLERANCE) ECO_ROUND=$$((10 * pass)) ECO_OUT=$$results/$$pad \
+	      PUV_ROOT=$(PUV_ROOT) FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	      $(OPENROAD) flow/puv_top/eco_trunk.tcl > $(T)/logs/ihp-sg13g2/puv_top/$$pad/6_0_eco.log 2>&1 || exit 1; \
+	    grep "FLW-011[2-5]" $(T)/logs/ihp-sg13g2/puv_top/$$pad/6_0_eco.log; \
+	    cp $$results/$$pad/6_1_fill.sdc $$results/$$pad/5_route.sdc; \
+	    $(ORFS_TB) FLOW_VARIANT=$$pad do-6_final.sdc do-6_report || exit 1; \
+	    $(ORFS_TB) FLOW_VARIANT=$$pad do-gds || exit 1; \
+	    signoff run signoff/puv_top.toml -D variant=$$pad --only routing --out $(T)/eco_routing_$$pad \
+	      > $(T)/eco_routing_$$pad.log 2>&1; \
+	    python3 scripts/signoff_status.py $(T)/eco_routing_$$pad/report.json routing || exit 1; \
+	    echo $$key > $$results/$$pad/round.key; \
+	  fi; \
+	  $(call eco_rounds,$(T),$$results,signoff/puv_top.toml,puv_top,$(T_ECO_ENV),$(ORFS_TB),$$((10 * pass + $(T_TRUNK_REPAIR_ROUNDS))),$$pad,$$((10 * pass + 1)),$(T)/stamp/trunk.hash); \
+	done; \
+	[ "$$balanced" = 1 ] || exit 1; \
+	for dir in results logs reports objects; do \
+	  if [ -d $(T)/$$dir/ihp-sg13g2/puv_top/$$prev ]; then ln -sfn $$prev $(T)/$$dir/ihp-sg13g2/puv_top/eco; fi; \
+	done; \
+	cp $$work/flat_$$pass.log $$work/balance.log; \
+	echo "ECO: the variant eco is $$prev"
+	touch $@
+
+trunk-top: $(T)/trunk.done
 
 # Antenna diodes after the ECO rounds (flow/puv_top/eco_antenna.tcl): the rounds' buffers took
 # the diodes that the flow puts at the quadrants' pins off 561 nets of eco8, and the strict
@@ -321,12 +409,12 @@ $(T)/eco.done: $(T)/stamp/eco.hash
 # round puts the diodes back, as the variant after the last round (its file antenna_from names
 # that round, so that a rerun starts from it again), and the variant "eco" then links to it. It
 # passes sign-off's routing check before the stage ends.
-$(T)/stamp/antenna.hash: $(T)/eco.done FORCE
-	$(call stamp,$(T)/stamp/eco.hash flow/puv_top/eco_antenna.tcl flow/puv_top/route_layers.tcl flow/lib/routing.tcl,)
+$(T)/stamp/antenna.hash: $(T)/trunk.done FORCE
+	$(call stamp,$(T)/stamp/trunk.hash flow/puv_top/eco_antenna.tcl flow/puv_top/route_layers.tcl flow/lib/routing.tcl,)
 
 $(T)/antenna.done: $(T)/stamp/antenna.hash
 	set -e; results=$(T)/results/ihp-sg13g2/puv_top; \
-	  last=$$(readlink $$results/eco); case "$$last" in eco[0-9]) ;; *) echo "eco is $$last, not a round"; exit 1;; esac; \
+	  last=$$(readlink $$results/eco); case "$$last" in eco[0-9]*) ;; *) echo "eco is $$last, not a round"; exit 1;; esac; \
 	  if [ -f $$results/$$last/antenna_from ]; then last=$$(cat $$results/$$last/antenna_from); fi; \
 	  next=eco$$(( $${last#eco} + 1 )); \
 	  rm -rf $$results/$$next $(T)/logs/ihp-sg13g2/puv_top/$$next; \

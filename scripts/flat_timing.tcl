@@ -149,6 +149,55 @@ set clocks {}
 foreach clock [all_clocks] { lappend clocks [get_name $clock] }
 if {![llength $clocks]} { problem "the SDC creates no clock" }
 
+# Clock balance between the levels: the port budgets count from the mean core_clk arrival over
+# every register of the flat netlist, and the integration notes give the top's own mean, so
+# each quadrant's registers must meet the top's registers' mean within FLAT_BALANCE_TOLERANCE
+# (ns; the top's tree step balances to 0.06 ns). The means are those of the SDC's own measure
+# (::clock_arrival::measure), taken by level. FLAT_OFFSETS names a file for each quadrant's
+# offset (ns, its mean minus the top's), which the top's trunk stage reads.
+set tolerance [expr {[info exists ::env(FLAT_BALANCE_TOLERANCE)] ? $::env(FLAT_BALANCE_TOLERANCE) : 0.06}]
+if {$propagated && "core_clk" in $clocks} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set sums {}
+  dict for {pin corners} $pins {
+    set level top
+    regexp {^([^/]+)/} [get_full_name $pin] -> level
+    if {$level ni $quadrants} { set level top }
+    dict lappend sums $level [lindex [dict values $corners] 0]
+  }
+  set level_means {}
+  dict for {level values} $sums {
+    dict set level_means $level [expr {1e9 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set offsets {}
+  if {![dict exists $level_means top]} {
+    problem "no top register on core_clk"
+  } else {
+    set top [dict get $level_means top]
+    puts [format "clock balance: top registers %d, mean core_clk arrival %.3f ns" [llength [dict get $sums top]] $top]
+    foreach inst $quadrants {
+      if {![dict exists $level_means $inst]} {
+        problem "no register of $inst on core_clk"
+        continue
+      }
+      set offset [expr {[dict get $level_means $inst] - $top}]
+      lappend offsets $inst [format %.4f $offset]
+      puts [format "clock balance: %s registers %d, mean %.3f ns, %+.3f ns from the top's" \
+        $inst [llength [dict get $sums $inst]] [dict get $level_means $inst] $offset]
+      if {abs($offset) > $tolerance} {
+        problem [format "%s registers' mean core_clk arrival %+.3f ns from the top's, over %.3f ns" $inst $offset $tolerance]
+      }
+    }
+  }
+  if {[info exists ::env(FLAT_OFFSETS)]} {
+    set file [open $::env(FLAT_OFFSETS) w]
+    foreach {inst offset} $offsets { puts $file "$inst $offset" }
+    close $file
+  }
+} elseif {[info exists ::env(FLAT_OFFSETS)]} {
+  problem "FLAT_OFFSETS needs propagated clocks and core_clk"
+}
+
 # slack: worst and total negative by clock, at every check that the clock captures
 proc slack_of {side args} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
