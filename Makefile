@@ -324,14 +324,17 @@ $(T)/eco.done: $(T)/stamp/eco.hash
 # rounds (flow/puv_top/eco_trunk.tcl). The tree step balanced it on placement's estimates and
 # nothing balanced it again, so on eco9 of the twelfth closure pass the quadrants' registers sat
 # 0.41 to 0.44 ns before the top's, and the flat netlist missed hold at scan_in[16].
-# Each pass extracts the last layout and the quadrant's, as sign-off does, and measures each
-# quadrant's registers' mean core_clk arrival against the top's in the flat netlist at slow
-# (scripts/flat_timing.tcl, FLAT_OFFSETS). If one is off by more than T_TRUNK_TOLERANCE, the pass
-# pads or unpads its clock pin as the variant eco<10 x pass>, and ECO rounds from
-# eco<10 x pass + 1> on (the top's settings, up to T_TRUNK_REPAIR_ROUNDS, keyed as the ECO
-# stage's rounds are) mend the boundary paths that the shift moved; the next pass measures
-# again. The stage fails if its last pass still finds a quadrant off balance. It starts from the
-# ECO stage's last round, found as the ECO stage leaves it.
+# Each measurement extracts the last layout, and once the quadrant, as sign-off does; measures
+# each quadrant's registers' mean core_clk arrival against the top's in the flat netlist at slow
+# (scripts/flat_timing.tcl, FLAT_OFFSETS); and reads the top's worst setup and hold at both
+# corners on that extraction once the trunk has changed (the ECO's own start figures, without
+# its electrical count, which stays at 21 fanout pins that sign-off passes). A quadrant off by more than T_TRUNK_TOLERANCE
+# gets its clock pin padded or unpadded as the variant eco<10 x n> (the n-th such step, at most
+# T_TRUNK_PASSES), and ECO rounds with the top's settings from eco<10 x n + 1> on mend the
+# boundary paths that the shift moved, one round between measurements, until setup and hold
+# are met or T_TRUNK_REPAIR_ROUNDS rounds have run. Steps and rounds are keyed as the ECO
+# stage's rounds are. The stage starts from the ECO stage's last round, found as the ECO stage
+# leaves it, ends on a balanced layout, and fails if its steps run out first.
 T_TRUNK_PASSES ?= 3
 T_TRUNK_REPAIR_ROUNDS ?= 4
 T_TRUNK_TOLERANCE ?= 0.06
@@ -340,7 +343,23 @@ T_TRUNK_TCL := flow/puv_top/eco_trunk.tcl flow/lib/clock_procs.tcl flow/lib/laye
 $(T)/stamp/trunk.hash: $(T)/eco.done FORCE
 	$(call stamp,$(T)/stamp/eco.hash $(Q)/stamp/eco.hash $(T_TRUNK_TCL),$(T_TRUNK_PASSES) $(T_TRUNK_REPAIR_ROUNDS) $(T_TRUNK_TOLERANCE))
 
+# worst setup and hold (ns) of a routed top on its extraction, as the ECO reads them at its start
+define trunk_timing_tcl
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $$::env(ECO_LIBS_$$corner) { read_liberty -corner $$corner $$lib }
+}
+read_db $$::env(ECO_DB)
+foreach corner {slow fast} { read_spef -corner $$corner $$::env(ECO_SPEF_$$corner) }
+set ::clock_tree_built 1
+read_sdc $$::env(ECO_SDC)
+set file [open $$::env(ECO_TIMING) w]
+puts $$file [format "%.4f %.4f" [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
+close $$file
+endef
+
 $(T)/trunk.done: $(T)/stamp/trunk.hash
+	$(file > $(T)/trunk_timing.tcl,$(trunk_timing_tcl))
 	results=$(T)/results/ihp-sg13g2/puv_top; work=$(T)/trunk; mkdir -p $$work; \
 	prev=base; \
 	for round in $$(seq 1 $(T_ECO_ROUNDS)); do \
@@ -353,51 +372,65 @@ $(T)/trunk.done: $(T)/stamp/trunk.hash
 	  signoff run signoff/puv_quadrant.toml -D variant=eco --only parasitics --out $$work/quadrant || exit 1; \
 	  cat $(Q)/stamp/eco.hash > $$work/quadrant.key; \
 	fi; \
-	for pass in $$(seq 1 $(T_TRUNK_PASSES)); do \
-	  key=$$(sh scripts/eco_round_key.sh $(T)/stamp/trunk.hash measure$$pass $$results/$$prev) || exit 1; \
-	  if [ ! -f $$work/offsets_$$pass.key ] || [ "$$(cat $$work/offsets_$$pass.key)" != "$$key" ]; then \
-	    rm -rf $$work/top_$$pass $$work/offsets_$$pass $$work/offsets_$$pass.key; \
-	    signoff run signoff/puv_top.toml -D variant=$$prev --only parasitics --out $$work/top_$$pass || exit 1; \
-	    $(call flat_session,func,slow,constraints/puv_top/func.sdc,$$work/flat_$$pass,\
-	      FLAT_OFFSETS=$$work/offsets_$$pass FLAT_BALANCE_TOLERANCE=$(T_TRUNK_TOLERANCE) \
-	      FLAT_TOP_NETLIST=$$work/top_$$pass/layout/final.v FLAT_QUADRANT_NETLIST=$$work/quadrant/layout/final.v \
-	      FLAT_TOP_SPEF=$$work/top_$$pass/parasitics/slow_1p08V_125C.spef \
+	pads=0; rounds=0; measure=0; \
+	while true; do \
+	  measure=$$((measure + 1)); \
+	  key=$$(sh scripts/eco_round_key.sh $(T)/stamp/trunk.hash measure$$measure $$results/$$prev) || exit 1; \
+	  if [ ! -f $$work/offsets_$$measure.key ] || [ "$$(cat $$work/offsets_$$measure.key)" != "$$key" ]; then \
+	    rm -rf $$work/top_$$measure $$work/offsets_$$measure $$work/offsets_$$measure.key $$work/timing_$$measure; \
+	    signoff run signoff/puv_top.toml -D variant=$$prev --only parasitics --out $$work/top_$$measure || exit 1; \
+	    $(call flat_session,func,slow,constraints/puv_top/func.sdc,$$work/flat_$$measure,\
+	      FLAT_OFFSETS=$$work/offsets_$$measure FLAT_BALANCE_TOLERANCE=$(T_TRUNK_TOLERANCE) \
+	      FLAT_TOP_NETLIST=$$work/top_$$measure/layout/final.v FLAT_QUADRANT_NETLIST=$$work/quadrant/layout/final.v \
+	      FLAT_TOP_SPEF=$$work/top_$$measure/parasitics/slow_1p08V_125C.spef \
 	      FLAT_QUADRANT_SPEF=$$work/quadrant/parasitics/slow_1p08V_125C.spef); \
-	    grep "^clock balance" $$work/flat_$$pass.log; \
-	    [ "$$(wc -l < $$work/offsets_$$pass)" -eq 4 ] || { echo "Trunk: no offsets from $$work/flat_$$pass.log"; exit 1; }; \
-	    echo $$key > $$work/offsets_$$pass.key; \
+	    grep "^clock balance" $$work/flat_$$measure.log; \
+	    [ "$$(wc -l < $$work/offsets_$$measure)" -eq 4 ] || { echo "Trunk: no offsets from $$work/flat_$$measure.log"; exit 1; }; \
+	    echo $$key > $$work/offsets_$$measure.key; \
 	  fi; \
-	  echo "Trunk: pass $$pass on $$prev:" $$(cat $$work/offsets_$$pass); \
-	  if awk -v t=$(T_TRUNK_TOLERANCE) '{ if ($$2 > t || $$2 < -t) off = 1 } END { exit off ? 1 : 0 }' $$work/offsets_$$pass; then \
-	    echo "Trunk: balanced on $$prev"; balanced=1; break; \
+	  if [ $$pads -gt 0 ] && [ ! -f $$work/timing_$$measure ]; then \
+	    ECO_DB=$$results/$$prev/6_final.odb ECO_SDC=constraints/puv_top/flow.sdc \
+	      ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" ECO_LIBS_fast="$(CELLS_fast) $(Q)/views/puv_quadrant_fast.lib" \
+	      ECO_SPEF_slow=$$work/top_$$measure/parasitics/slow_1p08V_125C.spef ECO_SPEF_fast=$$work/top_$$measure/parasitics/fast_1p32V_m40C.spef \
+	      ECO_TIMING=$$work/timing_$$measure.new $(OPENROAD) $(T)/trunk_timing.tcl > $$work/timing_$$measure.log 2>&1 || exit 1; \
+	    mv $$work/timing_$$measure.new $$work/timing_$$measure; \
 	  fi; \
-	  if [ $$pass -eq $(T_TRUNK_PASSES) ]; then echo "Trunk: still off balance after $$pass passes"; exit 1; fi; \
-	  pad=eco$$((10 * pass)); \
-	  key=$$(sh scripts/eco_round_key.sh $(T)/stamp/trunk.hash pad$$pass $$results/$$prev) || exit 1; \
-	  if [ ! -f $$results/$$pad/round.key ] || [ "$$(cat $$results/$$pad/round.key)" != "$$key" ]; then \
-	    rm -rf $$results/$$pad $(T)/logs/ihp-sg13g2/puv_top/$$pad $(T)/eco_routing_$$pad; \
-	    mkdir -p $$results/$$pad $(T)/logs/ihp-sg13g2/puv_top/$$pad; \
-	    ECO_DB=$$results/$$prev/6_final.odb ECO_SDC_IN=$$results/$$prev/6_final.sdc ECO_SDC=constraints/puv_top/flow.sdc \
-	      ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" ECO_OFFSETS=$$work/offsets_$$pass \
-	      ECO_TOLERANCE=$(T_TRUNK_TOLERANCE) ECO_ROUND=$$((10 * pass)) ECO_OUT=$$results/$$pad \
-	      PUV_ROOT=$(PUV_ROOT) FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	      $(OPENROAD) flow/puv_top/eco_trunk.tcl > $(T)/logs/ihp-sg13g2/puv_top/$$pad/6_0_eco.log 2>&1 || exit 1; \
-	    grep "FLW-011[2-5]" $(T)/logs/ihp-sg13g2/puv_top/$$pad/6_0_eco.log; \
-	    cp $$results/$$pad/6_1_fill.sdc $$results/$$pad/5_route.sdc; \
-	    $(ORFS_TB) FLOW_VARIANT=$$pad do-6_final.sdc do-6_report || exit 1; \
-	    $(ORFS_TB) FLOW_VARIANT=$$pad do-gds || exit 1; \
-	    signoff run signoff/puv_top.toml -D variant=$$pad --only routing --out $(T)/eco_routing_$$pad \
-	      > $(T)/eco_routing_$$pad.log 2>&1; \
-	    python3 scripts/signoff_status.py $(T)/eco_routing_$$pad/report.json routing || exit 1; \
-	    echo $$key > $$results/$$pad/round.key; \
+	  setup=-; hold=-; if [ $$pads -gt 0 ]; then read setup hold < $$work/timing_$$measure || exit 1; fi; \
+	  echo "Trunk: measurement $$measure on $$prev: setup $$setup hold $$hold ns;" $$(cat $$work/offsets_$$measure); \
+	  balanced=0; awk -v t=$(T_TRUNK_TOLERANCE) '{ if ($$2 > t || $$2 < -t) off = 1 } END { exit off ? 1 : 0 }' $$work/offsets_$$measure && balanced=1; \
+	  met=0; [ $$pads -gt 0 ] && awk -v s=$$setup -v h=$$hold 'BEGIN { exit (s >= 0 && h >= 0) ? 0 : 1 }' && met=1; \
+	  if [ $$balanced = 1 ] && { [ $$met = 1 ] || [ $$pads = 0 ]; }; then echo "Trunk: balanced on $$prev"; break; fi; \
+	  if [ $$balanced = 0 ]; then \
+	    if [ $$pads -eq $(T_TRUNK_PASSES) ]; then echo "Trunk: still off balance after $$pads steps"; exit 1; fi; \
+	    pads=$$((pads + 1)); rounds=0; pad=eco$$((10 * pads)); \
+	    key=$$(sh scripts/eco_round_key.sh $(T)/stamp/trunk.hash pad$$pads $$results/$$prev) || exit 1; \
+	    if [ ! -f $$results/$$pad/round.key ] || [ "$$(cat $$results/$$pad/round.key)" != "$$key" ]; then \
+	      rm -rf $$results/$$pad $(T)/logs/ihp-sg13g2/puv_top/$$pad $(T)/eco_routing_$$pad; \
+	      mkdir -p $$results/$$pad $(T)/logs/ihp-sg13g2/puv_top/$$pad; \
+	      ECO_DB=$$results/$$prev/6_final.odb ECO_SDC_IN=$$results/$$prev/6_final.sdc ECO_SDC=constraints/puv_top/flow.sdc \
+	        ECO_LIBS_slow="$(CELLS_slow) $(Q)/views/puv_quadrant_slow.lib" ECO_OFFSETS=$$work/offsets_$$measure \
+	        ECO_TOLERANCE=$(T_TRUNK_TOLERANCE) ECO_ROUND=$$((10 * pads)) ECO_OUT=$$results/$$pad \
+	        PUV_ROOT=$(PUV_ROOT) FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	        $(OPENROAD) flow/puv_top/eco_trunk.tcl > $(T)/logs/ihp-sg13g2/puv_top/$$pad/6_0_eco.log 2>&1 || exit 1; \
+	      grep "FLW-011[2-5]" $(T)/logs/ihp-sg13g2/puv_top/$$pad/6_0_eco.log; \
+	      cp $$results/$$pad/6_1_fill.sdc $$results/$$pad/5_route.sdc; \
+	      $(ORFS_TB) FLOW_VARIANT=$$pad do-6_final.sdc do-6_report || exit 1; \
+	      $(ORFS_TB) FLOW_VARIANT=$$pad do-gds || exit 1; \
+	      signoff run signoff/puv_top.toml -D variant=$$pad --only routing --out $(T)/eco_routing_$$pad \
+	        > $(T)/eco_routing_$$pad.log 2>&1; \
+	      python3 scripts/signoff_status.py $(T)/eco_routing_$$pad/report.json routing || exit 1; \
+	      echo $$key > $$results/$$pad/round.key; \
+	    fi; \
+	    prev=$$pad; \
 	  fi; \
-	  $(call eco_rounds,$(T),$$results,signoff/puv_top.toml,puv_top,$(T_ECO_ENV),$(ORFS_TB),$$((10 * pass + $(T_TRUNK_REPAIR_ROUNDS))),$$pad,$$((10 * pass + 1)),$(T)/stamp/trunk.hash); \
+	  if [ $$rounds -eq $(T_TRUNK_REPAIR_ROUNDS) ]; then echo "Trunk: setup or hold still missed after $$rounds rounds, on $$prev"; break; fi; \
+	  rounds=$$((rounds + 1)); next=$$((10 * pads + rounds)); \
+	  $(call eco_rounds,$(T),$$results,signoff/puv_top.toml,puv_top,$(T_ECO_ENV),$(ORFS_TB),$$next,$$prev,$$next,$(T)/stamp/trunk.hash); \
 	done; \
-	[ "$$balanced" = 1 ] || exit 1; \
 	for dir in results logs reports objects; do \
 	  if [ -d $(T)/$$dir/ihp-sg13g2/puv_top/$$prev ]; then ln -sfn $$prev $(T)/$$dir/ihp-sg13g2/puv_top/eco; fi; \
 	done; \
-	cp $$work/flat_$$pass.log $$work/balance.log; \
+	cp $$work/flat_$$measure.log $$work/balance.log; \
 	echo "ECO: the variant eco is $$prev"
 	touch $@
 

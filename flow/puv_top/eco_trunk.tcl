@@ -63,7 +63,9 @@ set ::masters_before {}
 foreach inst [$block getInsts] { dict set ::masters_before [$inst getName] [[$inst getMaster] getName] }
 set changed {}
 set report {}
-set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# The last stage drives the quadrant's clock pin, so only the large sizes: a sg13g2_buf_4 there
+# gave the pin 0.179 ns of slew at slow, twice the others'.
+set sizes {sg13g2_buf_16 sg13g2_buf_8}
 foreach name [lsort $quadrants] {
   set offset [dict get $offsets $name]
   set need [expr {-$offset}]
@@ -153,6 +155,8 @@ foreach name [lsort $quadrants] {
   lappend report $line
   utl::info FLW 112 "Trunk: $line."
 }
+# supplies first: global_connect skips a cell marked do-not-touch
+global_connect
 foreach inst [$block getInsts] {
   if {[string match trunk_pad_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
