@@ -321,14 +321,13 @@ $(T)/eco.done: $(T)/stamp/eco.hash
 	touch $@
 
 # The quadrants' clock trunk, balanced to the top's mean on sign-off's extraction after the ECO
-# rounds (flow/puv_top/eco_trunk.tcl). The tree step balanced it on placement's estimates and
-# nothing balanced it again, so on eco9 of the twelfth closure pass the quadrants' registers sat
-# 0.41 to 0.44 ns before the top's, and the flat netlist missed hold at scan_in[16].
-# Each measurement extracts the last layout, and once the quadrant, as sign-off does; measures
-# each quadrant's registers' mean core_clk arrival against the top's in the flat netlist at slow
-# (scripts/flat_timing.tcl, FLAT_OFFSETS); and reads the top's worst setup and hold at both
-# corners on that extraction once the trunk has changed (the ECO's own start figures, without
-# its electrical count, which stays at 21 fanout pins that sign-off passes). A quadrant off by more than T_TRUNK_TOLERANCE
+# rounds (flow/puv_top/eco_trunk.tcl): the tree step balances it on placement's estimates, and
+# routing and the rounds move the top's clock after that. Each measurement extracts the last
+# layout, and once the quadrant, as sign-off does; measures each quadrant's registers' mean
+# core_clk arrival against the top's in the flat netlist at slow (scripts/flat_timing.tcl,
+# FLAT_OFFSETS); and, once the trunk has changed, reads the top's worst setup and hold at both
+# corners on that extraction (the ECO's own start figures, without its electrical count, which
+# stays at 21 fanout pins that sign-off passes). A quadrant off by more than T_TRUNK_TOLERANCE
 # gets its clock pin padded or unpadded as the variant eco<10 x n> (the n-th such step, at most
 # T_TRUNK_PASSES), and ECO rounds with the top's settings from eco<10 x n + 1> on mend the
 # boundary paths that the shift moved, one round between measurements, until setup and hold

@@ -12,8 +12,8 @@ timing in the specification.
 that produced it. The committed hand-off views (``views/puv_top``) and the figures below are of
 the final layouts of the mended RTL (commit ce424b4): the quadrant of the eleventh closure pass
 (flow of commit 54865be, three ECO rounds; ``SIGNOFF PASS`` in its whole and release runs) and
-the top's layout of the twelfth closure pass (flow of commit 0bd660c; ``eco9``, the eight
-rounds of ``make eco-top`` and its antenna stage), variant ``eco`` of each. The top's whole run
+the top's layout of the thirteenth closure pass (flow of commit bfc8bc1; ``eco12``, the eight
+rounds of ``make eco-top``, its trunk stage and its antenna stage), variant ``eco`` of each. The top's whole run
 gives ``SIGNOFF OPEN``, 30 passed, with only the locked outline-aspect goal open, which
 sign-off cannot evaluate (``tool:`` row; its own ``die_aspect`` passes), and its release run
 ``SIGNOFF FAIL`` on that item alone. The mends (release notes, "The RTL mends after release
@@ -201,6 +201,12 @@ has not been measured.
      - 0.435%
      - 0.423%
      - 1.2%
+   * - ``puv_top`` whole sign-off run, thirteenth closure pass (``eco12``, mended RTL), fed at
+       the six taps
+     - workload
+     - 0.435%
+     - 0.424%
+     - 1.2%
    * - ``make ir-drop``, the mended RTL's layouts (eleventh-pass quadrant, twelfth-pass top),
        both levels added
      - 1.25 x full
@@ -215,8 +221,8 @@ Power
 -----
 
 Power is taken at the typical corner (1.20 V, 25 C) with the bench's activity on the final
-netlists of the mended RTL's layouts (the eleventh pass's quadrant, the twelfth pass's
-``eco9``; release 1.0's layouts gave 208.6, 92.2 and 30.8 mW in all),
+netlists of the mended RTL's layouts (the eleventh pass's quadrant, the thirteenth pass's
+``eco12``; release 1.0's layouts gave 208.6, 92.2 and 30.8 mW in all),
 with the flow's extraction of those databases (``make power-ratios``). SRAM power is that of the 16 macros in the
 same run.
 
@@ -229,22 +235,22 @@ same run.
      - SRAMs, 16 (mW)
      - total (mW)
    * - full (every crossing filled)
-     - 28.4
+     - 28.8
      - 111.4
      - 68.2
-     - 207.9
+     - 208.3
    * - partial (40% filled)
-     - 16.1
+     - 16.4
      - 63.4
      - 12.0
-     - 91.5
+     - 91.8
    * - idle (empty headers, register port polled)
-     - 6.4
+     - 6.6
      - 23.7
      - 0.02
-     - 30.1
+     - 30.3
 
-Standard-cell power at idle is 21.5% and at partial load 56.9% of full load (139.78 mW,
+Standard-cell power at idle is 21.6% and at partial load 56.9% of full load (140.10 mW,
 ``make power-ratios`` on the mended RTL's layouts),
 against 15% and 55%. Most of the idle power is the clock tree above the gates, which keeps
 running without beam (run record "Idle power breakdown").
@@ -277,8 +283,14 @@ may stop between accesses.
 
 The block's registers see ``core_clk`` well after its pin. The mean arrival at the top's
 registers is 5.402 ns at the slow corner, and the port registers lie within 0.386 ns of it
-(the top's whole run on the layout of record, its clocks check). The quadrants' clock pins hang on a trunk of their
-own from the ``core_clk`` pin, padded so that their registers meet the top's mean. The timing models carry this delay in their arcs. Sign-off
+(the top's whole run on the layout of record, its clocks check). The quadrants' clock pins hang
+on a trunk of their own from the ``core_clk`` pin, padded so that their registers meet the top's
+mean at slow: in the flat netlist of the layout of record, with sign-off's extraction of both
+levels, the mean arrival over each quadrant's 3,885 registers lies -0.041 to +0.026 ns from the
+top's 5.402 ns at slow, and the block's mean over all its registers within 0.011 ns of it. At
+fast they lie +0.180 to +0.199 ns after the top's 2.106 ns, and the block's mean about 0.15 ns
+after it (``make flat-timing``, which fails there; see the open items). The timing models carry
+this delay in their arcs. Sign-off
 assumed 250 ps of setup uncertainty on ``core_clk`` and 750 ps on ``reg_clk``, 50 ps of hold
 uncertainty on both, and 5% early and late derates.
 
@@ -451,12 +463,12 @@ Open items
 - ``puv_top`` is not signed off (``signoff/pending``, release notes). ``puv_quadrant`` of the
   mended RTL gives ``SIGNOFF PASS`` in its whole and release runs of the eleventh closure pass
   (port skew 0.476 ns, clock slew 145.2 ps, setup +0.011 ns, hold +0.032 ns). The top's whole
-  run on the twelfth pass's ``eco9`` gives ``SIGNOFF OPEN`` (30 passed), open only on the
+  run on the thirteenth pass's ``eco12`` gives ``SIGNOFF OPEN`` (30 passed), open only on the
   locked outline-aspect goal, whose formula names figures that sign-off does not measure
   (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988 and our floorplan check
   4.499:1, both inside the bounds).
-- The top's setup (+0.103 ns at slow) and hold pass at every corner (+0.040 ns at slow and
-  fast; output hold +0.153 ns at fast on ``reg_rdata``), and so do slew, capacitance, port
+- The top's setup (+0.104 ns at slow) and hold pass at every corner (+0.128 ns at slow,
+  +0.040 ns at fast; output hold +0.153 ns at fast on ``reg_rdata``), and so do slew, capacitance, port
   skew (0.386 ns at slow) and clock slew (111.2 ps). Its LVS, levels, routing and DRC on the
   routine decks pass. Its timing models carry this layout as it is.
 - The kit's extra DRC decks have not run to their end on a top GDS, and not at all on the
@@ -471,18 +483,17 @@ Open items
 - Antennas across the block's edge: the quadrant's LEF has no antenna values, so sign-off's
   antenna check does not cover the quadrants' inputs. Some quadrant outputs reach their driver
   only through Metal5 (``stat_hdr_id[2]`` runs 769 um on Metal4 from its pin), so each quadrant
-  pin at the top has a diode on its net, and the strict antenna deck passes the twelfth pass's
-  ``eco9`` (``make antenna-strict-top``; 7 gates at 200.1 to 211.4, within its 220). The same
+  pin at the top has a diode on its net, and the strict antenna deck passes the thirteenth pass's
+  ``eco12`` (``make antenna-strict-top``; 7 gates at 200.1 to 211.4, within its 220). The same
   holds for ``puv_top``'s own pins in the chip: its LEF carries no antenna values either, so
   the chip should put a diode on each net that meets a ``puv_top`` input.
-- Flat timing over both levels (``make flat-timing``) on the twelfth pass's ``eco9`` misses
-  hold by 0.072 ns at slow, in every mode, at one endpoint: ``scan_in[16]`` into the scan data
-  pin of ``g_status[0].g_link[1].last[7]``, measured against the flat netlist's reference
-  register for the port budgets, whose clock is earlier than the top's own mean. The quadrants'
-  registers arrive 0.41 to 0.44 ns before the top's mean ``core_clk`` arrival at slow (5.402 ns),
-  so a chip that times ``scan_in`` against the views' latency sees the top's reference; the
-  rest passes (setup +0.103 ns at slow, hold +0.040 ns at fast, boundary setup +0.436 ns and
-  hold +0.035 ns at slow). The quadrant's timing view gives its input pins scalar
+- The quadrants' clock meets the top's mean at slow but not at fast (``make flat-timing`` fails
+  its balance item there): each quadrant's registers lie +0.180 to +0.199 ns after the top's
+  mean at fast, since the trunk's delay and the top's tree change by different amounts between
+  the corners. Every slack of the flat netlist passes at both corners (hold +0.017 ns at fast);
+  a chip that times the block flat at fast finds the port budgets' reference about 0.15 ns
+  after the top's mean that these notes give.
+- The quadrant's timing view gives its input pins scalar
   constraints, so a top that drives a quadrant input with a slow slew can miss inside the
   quadrant while the view-based timing passes: keep the slew at quadrant inputs under 1.0 ns,
   as the top's ECO does, or check the flat netlist.

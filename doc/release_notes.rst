@@ -3,20 +3,19 @@ Varna-PUV release 1.0
 
 **The layouts of record are those of the mended RTL (commit ce424b4), and they are not signed
 off, for one item of the tool.** ``puv_quadrant`` (eleventh closure pass, flow of commit
-54865be) gives ``SIGNOFF PASS`` in its whole run and in its release run. ``puv_top`` (twelfth
-closure pass, flow of commit 0bd660c, layout ``eco9`` of that pass: eight ECO rounds from the
-routed database, then the antenna stage) gives ``SIGNOFF OPEN`` in its whole run, 30 passed,
-with only the locked outline-aspect goal open, whose formula names figures that sign-off does
-not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives 4.4988, inside the bounds,
-and so does our floorplan check). Its release run gives ``SIGNOFF FAIL`` with 31 passed,
-failing only ``goals`` on that item (``runs/signoff.rst``, "Twelfth closure pass"). Sign-off's
-timing, the electrical and clock checks, DRC on the routine decks, LVS, antennas and the rest
-pass, and so does the strict antenna deck across the quadrants' edges; our flat timing over
-both levels misses hold at one port endpoint, the power ratios miss, and our Metal4-area check
-fails as written (below).
-The hand-off views under ``views/puv_top`` are rebuilt from the top's ``eco9`` of the twelfth
-pass, and sign-off's rebuilt check passes on them. What is open stands in ``signoff/pending``
-and below.
+54865be) gives ``SIGNOFF PASS`` in its whole run and in its release run. ``puv_top``
+(thirteenth closure pass, flow of commit bfc8bc1, layout ``eco12`` of that pass: eight ECO
+rounds from the routed database, the trunk stage and the antenna stage) gives ``SIGNOFF OPEN``
+in its whole run, 30 passed, with only the locked outline-aspect goal open, whose formula names
+figures that sign-off does not measure (``tool:`` row; sign-off's own ``die_aspect`` goal gives
+4.4988, inside the bounds, and so does our floorplan check). Its release run gives ``SIGNOFF FAIL`` with 31 passed,
+failing only ``goals`` on that item (``runs/signoff.rst``, "Thirteenth closure pass").
+Sign-off's timing, the electrical and clock checks, DRC on the routine decks, LVS, antennas and
+the rest pass, and so do the slacks of our flat timing over both levels and the strict
+antenna deck across the quadrants' edges;
+our flat timing's clock-balance item fails at fast, the power ratios miss, and our Metal4-area
+check fails as written (below). The hand-off views under ``views/puv_top`` are rebuilt from the top's ``eco12``, and
+sign-off's rebuilt check passes on them. What is open stands in ``signoff/pending`` and below.
 
 Release 1.0 was the RTL of commit 0b24219, the flow of commit 76627a9, the quadrant's layout of
 the third pass and the top's ``eco9`` of the tenth pass; it was not signed off for the same
@@ -50,10 +49,12 @@ On the mended RTL the quadrant was laid out again (eleventh closure pass, flow o
 +0.032 ns at fast, port skew 0.476 ns, clock slew 145.2 ps, DRC clean with the kit's extra
 decks, IR 0.051%), and its release run ``SIGNOFF PASS``, 30 passed (``runs/signoff.rst``,
 "Eleventh closure pass"); the scan and reset checks on its netlist pass. The top was built
-again on it (twelfth closure pass): a routed database without routing violations, then eight
-ECO rounds, with a step at commit 0bd660c that buffers gates that cannot grow where they drive
-long wires on near-critical paths, and the antenna stage. Its whole run gives ``SIGNOFF OPEN``
-as above (setup +0.103 ns at slow, hold +0.040 ns at slow and fast). None of the mends changes
+again on it (twelfth and thirteenth closure passes): a routed database without routing
+violations, eight ECO rounds, the trunk stage, which pads the quadrants' clock pins until each
+quadrant's registers meet the top's mean arrival in the flat netlist with sign-off's extraction
+(-0.041 to +0.026 ns at slow; +0.180 to +0.199 ns at fast) and mends the boundary holds in one more ECO round, and the antenna stage.
+Its whole run gives ``SIGNOFF OPEN`` as above (setup +0.104 ns at slow, hold +0.128 ns at slow
+and +0.040 ns at fast). None of the mends changes
 a port, a register of the register map or a timing budget; the top's Liberty views changed in
 their figures only, and its LEF not at all.
 
@@ -71,9 +72,9 @@ Figures against the targets
 ---------------------------
 
 Runs: the quadrant's sign-off figures are those of its whole run of the eleventh closure pass,
-and the top's of its whole run of the twelfth on ``eco9`` (``runs/signoff.rst``, "Eleventh
-closure pass" and "Twelfth closure pass"); the own measurements were run by their make targets
-on those two layouts (``runs/closure.rst``, "Twelfth closure pass"). All are of the RTL of
+and the top's of its whole run of the thirteenth on ``eco12`` (``runs/signoff.rst``, "Eleventh
+closure pass" and "Thirteenth closure pass"); the own measurements were run by their make
+targets on those two layouts (``runs/closure.rst``, "Thirteenth closure pass"). All are of the RTL of
 commit ce424b4; release 1.0's figures stand in the tenth pass's records.
 
 .. list-table::
@@ -109,33 +110,34 @@ commit ce424b4; release 1.0's figures stand in the tenth pass's records.
      - quadrant run, eleventh pass
    * - top setup / hold
      - no negative slack
-     - +0.103 ns at slow / pass at every corner (+0.040 ns slow, +0.040 ns fast, +0.153 ns
+     - +0.104 ns at slow / pass at every corner (+0.128 ns slow, +0.040 ns fast, +0.153 ns
        output hold at fast)
-     - top run, twelfth pass
+     - top run, thirteenth pass
    * - top slew, capacitance, port skew, clock slew
      - Liberty limits, 0.5 ns, 150 ps at typ
      - pass; 0.386 ns; 111.2 ps
-     - top run, twelfth pass
+     - top run, thirteenth pass
    * - top IR at the workload's power
      - 1.2%
-     - VDD 0.435%, VSS 0.423%
-     - top run, twelfth pass
+     - VDD 0.435%, VSS 0.424%
+     - top run, thirteenth pass
    * - top DRC, LVS, levels
      - clean
      - clean on the routine decks; LVS 10 of 10; levels pass
-     - top run, twelfth pass
+     - top run, thirteenth pass
    * - top die area and outline
      - 11,125,000 um2, 4.45 to 4.55
      - 11,124,000 um2; ``die_aspect`` 4.4988, 4.499:1 (the locked aspect item: ``tool:``)
      - top run (area, ``die_aspect``), ``make floorplan-check-final`` (aspect)
    * - flat timing
      - no negative slack
-     - miss: hold -0.072 ns at slow in every mode at one endpoint (``scan_in[16]`` to a scan
-       data pin); setup +0.103 ns at slow, hold +0.040 ns at fast
+     - slack passes in every mode and corner (setup +0.104 ns at slow, hold +0.017 ns at
+       fast); the clock-balance item fails at fast: quadrants +0.180 to +0.199 ns after the
+       top's mean there, -0.041 to +0.026 ns at slow
      - ``make flat-timing``
    * - power ratios
      - idle 15%, partial 55%
-     - 21.5%, 56.9% of 139.78 mW (miss)
+     - 21.6%, 56.9% of 140.10 mW (miss)
      - ``make power-ratios``
    * - IR at 1.25 times full load
      - 2% summed
@@ -166,13 +168,11 @@ commit ce424b4; release 1.0's figures stand in the tenth pass's records.
 Open, and why
 -------------
 
-- Flat timing over both levels misses hold by 0.072 ns at slow, in every mode, from the port
-  ``scan_in[16]`` to the scan data pin of ``g_status[0].g_link[1].last[7]``, whose clock arrives
-  0.647 ns after the flat netlist's reference register; sign-off on the views passes it. The
-  quadrants' registers arrive 0.41 to 0.44 ns before the top's mean at slow (4.964 to
-  4.995 ns against 5.402 ns, a scratch session on the flat files): the trunk was balanced to
-  the top's mean at the tree step, on placement estimates, and not again after routing and
-  the ECO rounds; the boundary paths still pass in flat timing.
+- Flat timing's clock balance at fast: the trunk stage pads the quadrants' clock pins to meet
+  the top's mean at slow (-0.041 to +0.026 ns), and at fast they then lie +0.180 to +0.199 ns
+  after it, since the trunk's delay and the top's tree change by different amounts between the
+  corners (before the stage: -0.438 to -0.405 ns at slow, -0.010 to +0.027 ns at fast). Every
+  slack of the flat netlist passes at both corners.
 - Power ratios: the clock tree above the gates runs without beam.
 - The locked outline-aspect goal cannot be measured by sign-off (``tool:`` row); sign-off's own
   ``die_aspect`` goal and our floorplan check stand in.
@@ -198,7 +198,7 @@ Known limits
 
 - The timing models of ``puv_top`` carry the routed top's clock insertion (sign-off's mean clock
   arrival for ``core_clk`` is 5.402 ns at slow, 3.299 ns at typ and 2.106 ns at fast on the
-  twelfth pass's ``eco9``; 4.789 ns at slow on release 1.0's).
+  thirteenth pass's ``eco12``; 4.789 ns at slow on release 1.0's).
 - The flow's repair at global route still makes detoured nets, which its ECO routes again (30
   and 83 in the fourth pass's two tops, 92 in the first round of ``make eco-top``, ``runs/closure.rst``).
 - The quadrant view's input constraints are scalar (one value whatever the input slew), so the
@@ -220,6 +220,6 @@ Known limits
   runs and every own check to the figures of record in 1 h 35 min (``runs/closure.rst``, "Tenth
   closure pass"); at commit 76627a9 it ran the antenna stage (``eco9`` byte for byte), the
   hand-off, both whole runs and every own check to the verdicts of record in 2 h 6 min.
-- The smallest margins are the top's setup at slow (+0.103 ns, ``u_reg_if.access_word[1]`` to
-  ``u_reg_if.offset_pick[0]``) and its hold at slow and fast (+0.040 ns; at fast
-  ``reg_wdata[11]`` to ``u_reg_if.held_wdata[11]``).
+- The smallest margins are the top's setup at slow (+0.104 ns, ``u_reg_if.access_word[1]`` to
+  ``u_reg_if.offset_pick[0]``) and its hold at fast (+0.040 ns, ``reg_wdata[11]`` to
+  ``u_reg_if.held_wdata[11]``).

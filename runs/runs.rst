@@ -308,7 +308,7 @@ run did not reach.
      - closure.rst, signoff.rst
    * - puv_top
      - ``make eco-top``: eight ECO rounds and the antenna stage, ``eco9``, GDS (twelfth closure
-       pass, flow 0bd660c; layout of record)
+       pass, flow 0bd660c)
      - ce424b4
      - +0.103 (sign-off, whole run: ``SIGNOFF OPEN``, only the ``tool:`` goal)
      - 0 (sign-off)
@@ -317,7 +317,19 @@ run did not reach.
      - 0 (routine decks)
      - 626,868 (standard cells, sign-off's figures), 74.9% with the quadrants
      - closure.rst, signoff.rst
+   * - puv_top
+     - ``make eco-top`` from ``eco8``: the trunk stage (step ``eco10``, round ``eco11``) and the
+       antenna stage, ``eco12``, GDS (thirteenth closure pass, flow bfc8bc1; layout of record)
+     - ce424b4
+     - +0.104 (sign-off, whole run: ``SIGNOFF OPEN``, only the ``tool:`` goal)
+     - 0 (sign-off)
+     - +0.128 / +0.040, output hold +0.153 at fast (sign-off)
+     - 0
+     - 0 (routine decks)
+     - 632,510 (standard cells, sign-off's figures)
+     - closure.rst, signoff.rst
+
 The closure passes after the first full pass are recorded in ``closure.rst``, each with its
 runs and figures. The layouts of record are those of the mended RTL (ce424b4): the top's
-twelfth-pass ``eco9`` and the quadrant's eleventh-pass ``eco3``. Release 1.0's top was the
+thirteenth-pass ``eco12`` and the quadrant's eleventh-pass ``eco3``. Release 1.0's top was the
 tenth pass's ``eco9`` (RTL 0b24219).

@@ -19,7 +19,7 @@ puv_top,bench_cycles_per_crossing,3
 puv_top,bench_latency_cycles,17
 puv_top,bench_steady_from_ns,3110
 puv_top,bench_steady_to_ns,28058
-puv_top,cell_area_um2,626868
+puv_top,cell_area_um2,632514
 puv_top,core_area_um2,1.10556e+07
 puv_top,die_area_um2,1.11241e+07
 puv_top,die_aspect,4.49878
@@ -29,8 +29,8 @@ puv_top,hold_slack_ns,0.040307
 puv_top,max_delays_ns,48.3167
 puv_top,multicycles,7
 puv_top,period_ns,8.3167
-puv_top,power_mw,198.038
-puv_top,setup_slack_ns,0.102546
+puv_top,power_mw,198.361
+puv_top,setup_slack_ns,0.1037
 puv_top,synth_cells,32310
 puv_top,timed_endpoints,28909
-puv_top,wire_length_um,7.30942e+06
+puv_top,wire_length_um,7.31186e+06

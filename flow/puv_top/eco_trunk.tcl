@@ -1,17 +1,13 @@
-# The quadrants' clock trunk balanced to the top's mean on sign-off's extraction: one round on
+# The quadrants' clock trunk balanced to the top's mean on sign-off's extraction: one step on
 # the routed database after the top's ECO rounds
 #
 # The tree step (flow/puv_top/clock.tcl) pads each quadrant's clock pin until the pin's
 # arrival plus the latency that the quadrant's view gives meets the top's registers' mean, on
-# placement's estimates. Routing and the ECO rounds then move the top's clock (later gated
-# branches, useful skew, hold buffers), and the view's latency is not the quadrant's own at the
-# slew that the trunk gives: on eco9 of the twelfth closure pass, routed and extracted by
-# sign-off, the quadrants' registers sat 0.41 to 0.44 ns before the top's (flat netlist,
-# scripts/flat_timing.tcl), where the tree step had left them within 0.053 ns. Nothing
-# balanced the trunk again, so the flat netlist's mean, from which the port budgets count, lay
-# 0.34 ns before the top's.
+# placement's estimates. Routing and the ECO rounds then move the top's clock (gated branches,
+# useful skew, hold buffers), and the view's latency is not the quadrant's own at the slew that
+# the trunk gives, so the trunk is balanced again here, on the routed layout.
 #
-# Here each quadrant's offset comes from the flat netlist of the last layout with both levels'
+# Each quadrant's offset comes from the flat netlist of the last layout with both levels'
 # sign-off extraction (ECO_OFFSETS: instance and its registers' mean minus the top's, ns). A
 # quadrant that is early gets stages in front of its clock pin, each measured as it is added
 # (placement's estimate of the change in the pin's arrival at slow), until the offset is met
@@ -63,8 +59,8 @@ set ::masters_before {}
 foreach inst [$block getInsts] { dict set ::masters_before [$inst getName] [[$inst getMaster] getName] }
 set changed {}
 set report {}
-# The last stage drives the quadrant's clock pin, so only the large sizes: a sg13g2_buf_4 there
-# gave the pin 0.179 ns of slew at slow, twice the others'.
+# The last stage drives the quadrant's clock pin, so only the large sizes keep its slew with
+# the other pins'.
 set sizes {sg13g2_buf_16 sg13g2_buf_8}
 foreach name [lsort $quadrants] {
   set offset [dict get $offsets $name]

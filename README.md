@@ -10,13 +10,14 @@ times) and `puv_top` (the quadrants and the band logic).
 ![puv_top routed](runs/puv_top_routed.png)
 
 **Status: the RTL of record is commit ce424b4, which mends five defects of the RTL of release
-1.0, and both levels have been laid out on it (flow of commit 0bd660c). `puv_quadrant` gives
-`SIGNOFF PASS` in its whole run and in its release run. `puv_top` gives `SIGNOFF OPEN` in its
-whole run: 30 checks pass, and the one open item is the locked outline-aspect goal, which
-divides figures that sign-off does not measure and so ends as an error of the tool (`tool:`
-row); sign-off's own goal `die_aspect` on the measured outline passes (4.4988, inside 4.45 to
-4.55), as does our floorplan check. Its release run gives `SIGNOFF FAIL` on that item alone,
-since a release run allows nothing open. So the top is not signed off, for that item only.**
+1.0, and both levels have been laid out on it (the top by the flow of commit bfc8bc1).
+`puv_quadrant` gives `SIGNOFF PASS` in its whole run and in its release run. `puv_top` gives
+`SIGNOFF OPEN` in its whole run: 30 checks pass, and the one open item is the locked
+outline-aspect goal, which divides figures that sign-off does not measure and so ends as an
+error of the tool (`tool:` row); sign-off's own goal `die_aspect` on the measured outline passes
+(4.4988, inside 4.45 to 4.55), as does our floorplan check. Its release run gives `SIGNOFF FAIL`
+on that item alone, since a release run allows nothing open. So the top is not signed off, for
+that item only.**
 The mends (`xing_seq`: one clear for each
 `READ_DELAY` or `OFFSET` write; `link_rx`: no commit in a clear's cycle; `align_bank`: no macro
 write against a read of its address; `mbist_ctrl`: the MBIST tail counted from the release;
@@ -35,24 +36,28 @@ extraction before the constraints, so that its port budgets count from sign-off'
 register, and a clock gate whose enable misses setup from an input port gets a buffer in front
 of its clock (`runs/closure.rst`, "Eleventh closure pass").
 
-The top was built again on the mended RTL (`make eco-top`, twelfth closure pass): synthesis
-32,310 cells, global route without overflow, detailed route without violations, eight ECO
-rounds and the antenna stage (layout `eco9` of that pass, the top's layout of record). Its
-first rounds missed setup at `u_xing_seq.rd_xing`, on paths from `ref_select` through the
-report multiplexer, where a gate that cannot grow (`sg13g2_o21ai_1`) drove 115 fF of wire at
-1.73 ns of slew; the top's ECO now buffers such drivers first, on sign-off's extraction (commit
-0bd660c, `flow/puv_top/weak_drivers.tcl`), and from round 3 on every round started with setup
-met. The whole run (`signoff run signoff/puv_top.toml --record`) reads setup +0.103 ns at slow,
-hold +0.040 ns at slow and at fast, DRC clean on the routine decks, LVS 10 of 10, IR 0.435%,
-198.0 mW (`runs/signoff.rst`, "Twelfth closure pass"). The hand-off views in `views/puv_top`
+The top was built on the mended RTL by `make eco-top` (twelfth and thirteenth closure passes):
+synthesis 32,310 cells, global route without overflow, detailed route without violations, eight
+ECO rounds, the trunk stage and the antenna stage (layout `eco12` of the thirteenth pass, the
+top's layout of record). The trunk stage balances the quadrants' clock trunk to the top's mean
+on sign-off's extraction: each quadrant's clock pin has four more `sg13g2_buf_8` in front of it,
+one ECO round mended the boundary holds that this moved, and in the flat netlist of the layout
+of record each quadrant's registers' mean `core_clk` arrival lies -0.041 to +0.026 ns from the
+top's 5.402 ns at slow, but +0.180 to +0.199 ns after the top's 2.106 ns at fast, so `make
+flat-timing` fails its balance item at fast while every slack passes (see Open). The whole run
+(`signoff run signoff/puv_top.toml --record`) reads setup +0.104 ns at slow, hold +0.128 ns at
+slow and +0.040 ns at fast, DRC clean on the routine decks, LVS 10 of 10, IR 0.435%,
+198.4 mW (`runs/signoff.rst`, "Thirteenth closure pass"). The hand-off views in `views/puv_top`
 were rebuilt from that layout before the run. Of the own measurements on it, the power ratios
 miss as before and the Metal4-area check fails as written, since its point belongs to the old
-quadrant's layout (see Open); the rest pass.
+quadrant's layout, and flat timing fails its clock-balance item at fast (see Open); the rest
+pass.
 
 Every open item stands in `signoff/pending` with its figure and in the list below. The
 release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 Figures below come from the runs named with them, on the layouts built by the flow of commit
-0bd660c (top) and 54865be (quadrant) from the RTL of commit ce424b4.
+bfc8bc1 (top; later commits change the flow's comments only) and 54865be (quadrant) from the
+RTL of commit ce424b4.
 
 **RTL of record: commit ce424b4** (the five mends on the change set of commit 0b24219, which
 added clock gating for idle and registered paths across the top).
@@ -64,10 +69,11 @@ the eleventh closure pass (flow of commit 54865be, RTL of commit ce424b4). The m
 coverage rows are of the mended RTL, from `signoff run --only lock,design,bench,mutants,coverage`
 at both levels (`runs/bench_coverage.rst`); the whole runs give the same counts. The top's
 sign-off figures come from its whole run `signoff run signoff/puv_top.toml --record` of the
-twelfth closure pass (flow of commit 0bd660c, layout `eco9` of that pass, RTL of commit
+thirteenth closure pass (flow of commit bfc8bc1, layout `eco12` of that pass, RTL of commit
 ce424b4). `runs/signoff.csv` holds the figures of those two whole runs. The own measurements
-(the rows that name a make target) were run in the twelfth pass on those two layouts, with
-`make netlist-checks-quadrant` from the eleventh (`runs/closure.rst`, "Twelfth closure pass").
+(the rows that name a make target) were run in the thirteenth pass on those two layouts, with
+`make netlist-checks-quadrant` from the eleventh (`runs/closure.rst`, "Thirteenth closure
+pass").
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -83,24 +89,24 @@ ce424b4). `runs/signoff.csv` holds the figures of those two whole runs. The own 
 | quadrant slew, capacitance | within Liberty limits | pass | same |
 | quadrant port skew, clock slew | 0.5 ns at most, 150 ps at typ | 0.476 ns at `mbist_addr_q[4]`, 145.2 ps at `link_b_valid_q` (pass) | same, `clocks` |
 | quadrant DRC, LVS, antennas, IR (0.4%), equivalence, crossings | pass | pass (DRC 0 markers of 862 rules with the kit's extra decks, 4,608 s; IR VDD 0.051%, VSS 0.046%) | same |
-| top setup, slow | no negative slack | +0.103 ns (worst `u_reg_if.access_word[1]` to `u_reg_if.offset_pick[0]`), pass; +1.748 ns typ, +2.603 ns fast | top run |
-| top hold | no negative slack | pass: +0.040 ns slow, +0.084 ns typ, +0.040 ns fast; output hold +0.153 ns at fast (`reg_rdata[14]`) | same |
+| top setup, slow | no negative slack | +0.104 ns (worst `u_reg_if.access_word[1]` to `u_reg_if.offset_pick[0]`), pass; +1.979 ns typ, +2.762 ns fast | top run |
+| top hold | no negative slack | pass: +0.128 ns slow, +0.084 ns typ, +0.040 ns fast; output hold +0.153 ns at fast (`reg_rdata[14]`) | same |
 | top slew, capacitance | within Liberty limits | pass (28 of 28 items; worst capacitance 285.9 of 300 fF, worst slew 2.348 of 2.507 ns) | same |
 | top clocks | port skew 0.5 ns, clock slew 150 ps at typ | pass: port skew 0.386 ns at slow (`u_hist_sum.g_group[5].group_total[11]`), clock slew 111.2 ps | same, `clocks` |
 | top routing, antennas | no opens, no violations | pass (sign-off notes that it cannot check the quadrants' inputs, whose LEF has no antenna values) | same |
 | antenna ratios across the quadrants' edges, strict copy of the kit's deck | 200, up to 220 on this copy | pass: 7 gates over 200, worst 211.4, none over 220 | `make antenna-strict-top` |
-| top IR at the workload's power | 1.2% | VDD 0.435%, VSS 0.423% (pass) | same |
-| top power at the workload, typ | recorded | 198.0 mW, each quadrant counted with its own run's 42.36 mW | same, `power` |
-| top DRC | clean | clean on the routine decks (590 rules, 4,173 s); the kit's extra decks: see Open | same |
+| top IR at the workload's power | 1.2% | VDD 0.435%, VSS 0.424% (pass) | same |
+| top power at the workload, typ | recorded | 198.4 mW, each quadrant counted with its own run's 42.36 mW | same, `power` |
+| top DRC | clean | clean on the routine decks (590 rules, 4,000 s); the kit's extra decks: see Open | same |
 | top LVS and levels | clean | pass (the top's ten LVS items; levels finds the quadrant's run passing on the same GDS) | same |
-| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco9` before the run; each pin's timing groups put in one order by `scripts/handoff/lib_order.py`) | same, `rebuilt` |
+| top hand-off views | equal to the rebuilt ones | pass (4 of 4; `make handoff-views views-commit` from `eco12` before the run; each pin's timing groups put in one order by `scripts/handoff/lib_order.py`) | same, `rebuilt` |
 | top die area, outline | 11,125,000 um2 at most, 4.45 to 4.55 | 11,124,101 um2 (pass); `die_aspect` 4.4988 (pass); the locked aspect item ends as an error (`tool:` row); 7,074.24 x 1,572.48 um, 4.499:1 by our floorplan check | top run, `goals`; `make floorplan-check-final` |
-| flat timing over both levels | no negative slack | miss: hold -0.072 ns at slow in `func`, `mbist` and `shift` at one endpoint, `scan_in[16]` to the scan data pin of `g_status[0].g_link[1].last[7]` (see Open); the rest passes: setup +0.103 ns at slow, hold +0.040 ns at fast; across the quadrant boundaries setup +0.436 ns, hold +0.035 ns at slow and +0.084 ns at fast | `make flat-timing` |
+| flat timing over both levels | no negative slack; each quadrant's registers' mean `core_clk` arrival within 0.06 ns of the top's | slack passes in `func`, `mbist` and `shift` at both corners: setup +0.104 ns and hold +0.124 ns at slow, hold +0.017 ns at fast; across the quadrant boundaries setup +0.158 ns and hold +0.432 ns at slow, hold +0.017 ns at fast; balance -0.041 to +0.026 ns at slow, but +0.180 to +0.199 ns at fast (fail, see Open) | `make flat-timing` |
 | partition utilization (final) | 46% within 2 points | 46.9% (559,849 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
 | plain channels between partitions | 40 um at most | 39.84 um, band 444.78 um (pass) | same |
 | flops behind clock gates | 92% at least | 97.83% of 19,315 flops (pass) | `make clock-gating` |
 | static IR at 1.25 x full load, both levels | 2% | VDD 0.670% (top 0.512%, quadrant 0.158%), VSS 0.778% (top 0.496%, quadrant 0.281%), pass | `make ir-drop` |
-| idle / partial power against full load | 15% / 55% at most | 21.5% / 56.9% of 139.78 mW (miss) | `make power-ratios` |
+| idle / partial power against full load | 15% / 55% at most | 21.6% / 56.9% of 140.10 mW (miss) | `make power-ratios` |
 | scan shift through every chain | no broken or misordered chain | quadrant 4 chains (3,877 flops) pass; top 20 chains (19,315 flops) pass | `make netlist-checks` |
 | no control output unknown after reset | none | quadrant pass (7 outputs, 21 bits); top pass (5 outputs, 102 bits) | same |
 | MBIST on the final netlist | 16 fail bits clear | pass, `MBIST_FAIL` 0000 within 61,680 core cycles; a stuck bit planted in one macro gives 0040 | `make netlist-mbist-top` |
@@ -111,32 +117,29 @@ ce424b4). `runs/signoff.csv` holds the figures of those two whole runs. The own 
 - **The top is not signed off only for the outline-aspect goal** (`tool:` row below): the
   locked goal's formula names `width_um` and `height_um`, which sign-off does not measure (it
   measures `die_width_um` and `die_height_um`), so the item ends as an error in every run, and
-  again in the twelfth pass's whole run on the mended RTL. Sign-off's own `die_aspect` goal on
+  again in the thirteenth pass's whole run on the mended RTL. Sign-off's own `die_aspect` goal on
   those figures passes, and so does our floorplan check.
 - **Release**: `signoff run --release` on the mended RTL: `puv_quadrant` gives `SIGNOFF PASS`
-  (30 passed; eleventh pass); `puv_top` on `eco9` of the twelfth pass gives `SIGNOFF FAIL` with
-  31 passed, failing only `goals` on the locked outline-aspect item, since a release run allows
-  nothing open (`runs/signoff.rst`, "Twelfth closure pass"). The release is therefore not
-  signed off.
+  (30 passed; eleventh pass); `puv_top` on `eco12` of the thirteenth pass gives `SIGNOFF FAIL` with 31 passed,
+  failing only `goals` on the locked outline-aspect item, since a release run allows nothing
+  open (`runs/signoff.rst`, "Thirteenth closure pass"). The release is therefore not signed
+  off.
 - **Metal4 area check** (`make metal-area-top`) fails on the mended layout: it measures the
   Metal4 at one point of the quadrant, where sign-off's black-box copy of the old quadrant kept
   a wire piece without its via landing and the kit's extra rules flagged M4.d; the mended
   quadrant was laid out anew and has no Metal4 at that point. Where the extra rules would flag
   the new copy is not known, since the top's extra-rules DRC has not run on its GDS (below); the
   quadrant's own extra-rules DRC is clean.
-- **Flat timing** misses hold by 0.072 ns at slow in `func`, `mbist` and `shift` at one
-  endpoint: the port `scan_in[16]` into the scan data pin of `g_status[0].g_link[1].last[7]`,
-  whose clock arrives 0.647 ns after the port budgets' reference register of the flat netlist.
-  Sign-off, which times the top on the quadrants' views, passes the same path. The two
-  references differ because the quadrants' registers now arrive before the top's: in a
-  scratch session on the flat files the mean `core_clk` arrival at slow was 5.402 ns over the
-  top's 3,755 registers (sign-off's figure) and 4.964 to 4.995 ns over each quadrant's 3,885,
-  where the tree step had put them within 0.053 ns of each other on placement estimates; the
-  top's mean read 5.262 ns at the start of the ECO rounds and 5.402 ns after them, and the
-  quadrants' trunk is not balanced again after the tree step. Boundary paths pass in flat
-  timing (setup +0.436 ns, hold +0.035 ns at slow). Not mended in this pass: padding the
-  quadrants' trunk to the top's routed mean, or a hold buffer on that port, needs new ECO
-  rounds and new whole runs.
+- **Flat timing's clock balance at fast**: `make flat-timing` fails at fast in `func`, `mbist`
+  and `shift`, because each quadrant's registers' mean `core_clk` arrival lies +0.180 to
+  +0.199 ns after the top's registers' mean (2.106 ns), against 0.06 ns; at slow it lies within
+  -0.041 to +0.026 ns of the top's 5.402 ns, and every endpoint's slack passes at both corners.
+  The trunk stage pads the quadrants' clock pins to meet the top's mean at slow, and the trunk's
+  delay and the top's tree change by different amounts between the corners: on the ECO rounds'
+  last layout, before the stage, the quadrants sat -0.438 to -0.405 ns at slow and -0.010 to
+  +0.027 ns at fast, so padding meets one corner only. At fast the block's mean over all its
+  registers, from which a flat netlist's port budgets count, lies about 0.15 ns after the top's
+  (`runs/closure.rst`, "Thirteenth closure pass").
 - **Power ratios** miss (see the table): the tree above the clock gates runs without beam;
   attempts are recorded in `runs/power_breakdown.rst` and `runs/closure.rst`.
 - **Top DRC with the kit's extra decks** (`signoff/puv_top_extra.toml`, `patience = 10`) has
@@ -165,9 +168,9 @@ ce424b4). `runs/signoff.csv` holds the figures of those two whole runs. The own 
 - Surviving mutants: the quadrant's reset synchroniser stage 2 without reset, the register
   port's `respond` without reset, a link-timing term and the hit buffer's write enable at the
   top (`runs/bench_coverage.rst`).
-- The smallest margins are the top's setup at slow (+0.103 ns, `u_reg_if.access_word[1]` to
-  `u_reg_if.offset_pick[0]`), its hold at slow and fast (+0.040 ns, at fast `reg_wdata[11]` to
-  `u_reg_if.held_wdata[11]`) and the flat timing's hold (see the table). The hold margin at the
+- The smallest margins are the top's setup at slow (+0.104 ns, `u_reg_if.access_word[1]` to
+  `u_reg_if.offset_pick[0]`), its hold at fast (+0.040 ns, `reg_wdata[11]` to
+  `u_reg_if.held_wdata[11]`) and the flat timing's figures (see the table). The hold margin at the
   functional outputs rests on the difference between the port budgets' reference register on
   the views and in the flat netlist, about 0.125 ns at fast on the old RTL's `eco4`
   (`runs/closure.rst`, "Eighth closure pass").
@@ -188,7 +191,7 @@ ce424b4). `runs/signoff.csv` holds the figures of those two whole runs. The own 
 | `model/` | reference model `puv_model.py`, the pair-table and mask-probe generators and their tables, Murphi models |
 | `tests/cases/` | generated bench data and the bad inputs that each own check must fail on |
 | `constraints/` | SDC per level and mode (`func`, `mbist`, `shift`, and `flow` for implementation) |
-| `flow/` | Tcl flow per level on ORFS: setup, floorplan, power grid, clock, routing, ECO, the top's antenna stage |
+| `flow/` | Tcl flow per level on ORFS: setup, floorplan, power grid, clock, routing, ECO, the top's trunk and antenna stages |
 | `mk/` | make fragments: CI, netlist checks, timing, power and IR, pictures, hand-off and sign-off |
 | `scripts/` | own measurements: floorplan and scan targets, flat timing, clock-gating share, power and IR, hand-off writers, pictures, the strict antenna deck's writer and summary; `gds_digest.py` compares two GDS files without their dates |
 | `signoff/` | sign-off configuration of each level, the specification's limits, the pending list |
@@ -208,9 +211,11 @@ here), which alone signs the design off. `make model` also needs Debian's `rumur
     make ci                      # the test command: bench, mutants and coverage of both levels,
                                  # the quadrant's flow through placement with its checks, early runs
     make eco-quadrant            # quadrant: synthesis to GDS, then three ECO rounds (variant eco)
-    make eco-top                 # views of the quadrant, then the top to GDS, eight ECO rounds and
-                                 # the antenna stage (variant eco); a rerun keeps each finished
-                                 # round whose inputs are unchanged (its round.key)
+    make eco-top                 # views of the quadrant, then the top to GDS, eight ECO rounds,
+                                 # the trunk stage (the quadrants' clock balanced to the top's
+                                 # mean in the flat netlist, then ECO rounds) and the antenna
+                                 # stage (variant eco); a rerun keeps each finished round or
+                                 # step whose inputs are unchanged (its round.key)
     make VIEW_STAGE=cts place-top   # the top early, on views of the quadrant after its tree
     signoff run signoff/puv_quadrant.toml   # whole sign-off of a level (then puv_top.toml)
     signoff run signoff/puv_top_extra.toml  # the top with the kit's extra DRC rules (latch-up)
