@@ -213,6 +213,12 @@ has not been measured.
      - 0.670% (top 0.512%, quadrant 0.158%)
      - 0.778% (top 0.496%, quadrant 0.281%)
      - 2%
+   * - ``make ir-drop``, the mended RTL's layouts (eleventh-pass quadrant, thirteenth-pass top),
+       both levels added
+     - 1.25 x full
+     - 0.670% (top 0.512%, quadrant 0.158%)
+     - 0.778% (top 0.497%, quadrant 0.281%)
+     - 2%
 
 The earlier rows are kept for comparison. The grid and tap changes between them are in the run
 record "IR of the top".

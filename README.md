@@ -40,7 +40,7 @@ The top was built on the mended RTL by `make eco-top` (twelfth and thirteenth cl
 synthesis 32,310 cells, global route without overflow, detailed route without violations, eight
 ECO rounds, the trunk stage and the antenna stage (layout `eco12` of the thirteenth pass, the
 top's layout of record). The trunk stage balances the quadrants' clock trunk to the top's mean
-on sign-off's extraction: each quadrant's clock pin has four more `sg13g2_buf_8` in front of it,
+at slow on sign-off's extraction: each quadrant's clock pin has four more `sg13g2_buf_8` in front of it,
 one ECO round mended the boundary holds that this moved, and in the flat netlist of the layout
 of record each quadrant's registers' mean `core_clk` arrival lies -0.041 to +0.026 ns from the
 top's 5.402 ns at slow, but +0.180 to +0.199 ns after the top's 2.106 ns at fast, so `make
@@ -105,7 +105,7 @@ pass").
 | partition utilization (final) | 46% within 2 points | 46.9% (559,849 um2 of cells over 1,194,825 um2, pass) | `make floorplan-check-final` |
 | plain channels between partitions | 40 um at most | 39.84 um, band 444.78 um (pass) | same |
 | flops behind clock gates | 92% at least | 97.83% of 19,315 flops (pass) | `make clock-gating` |
-| static IR at 1.25 x full load, both levels | 2% | VDD 0.670% (top 0.512%, quadrant 0.158%), VSS 0.778% (top 0.496%, quadrant 0.281%), pass | `make ir-drop` |
+| static IR at 1.25 x full load, both levels | 2% | VDD 0.670% (top 0.512%, quadrant 0.158%), VSS 0.778% (top 0.497%, quadrant 0.281%), pass | `make ir-drop` |
 | idle / partial power against full load | 15% / 55% at most | 21.6% / 56.9% of 140.10 mW (miss) | `make power-ratios` |
 | scan shift through every chain | no broken or misordered chain | quadrant 4 chains (3,877 flops) pass; top 20 chains (19,315 flops) pass | `make netlist-checks` |
 | no control output unknown after reset | none | quadrant pass (7 outputs, 21 bits); top pass (5 outputs, 102 bits) | same |
